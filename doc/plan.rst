@@ -1,0 +1,409 @@
+Majalengka-APS specification
+============================
+
+Majalengka-APS is the azimuth presummer of the SAR processor. It takes
+range-compressed pulses from the range compressor on a 256-bit AXI4-Stream,
+corrects each pulse for range walk, rotates every 128-bin range block by a
+tracked per-pulse phase, correlates each pulse with the previous one to track
+the Doppler of every block, and low-pass filters and decimates in azimuth.
+Presummed pulses leave on a second 256-bit AXI4-Stream toward the azimuth
+processor, each behind two header beats of per-block rate estimates.
+
+The design has one clock (``clk``, 1.125 GHz), one synchronous active-low
+reset (``rst_n``) and eight identical hardened lane slices (``aps_slice``,
+instances ``u_slice_0`` to ``u_slice_7``) around the top (``aps``). Lane
+``k`` is handled by slice ``k``. ``LANES`` is 8 and is not a parameter that
+the design supports changing.
+
+The ports and registers are given in the interface note. This document fixes
+the arithmetic, the pipeline, the memory schedule, the tracker and the
+floorplan.
+
+Conventions
+-----------
+
+- Cycles are counted in rising clock edges. A beat is *accepted at edge 0*
+  when ``s_axis_tvalid`` and ``s_axis_tready`` are both high just before
+  that edge. A register output *appears at edge E* when it takes its new
+  value just after edge E.
+- All arithmetic is two's complement. ``x >>> n`` is an arithmetic shift
+  right (rounds toward minus infinity). ``sat16`` clamps to
+  [-32768, 32767] and ``sat32`` to [-2^31, 2^31 - 1].
+- ``round15(v)`` is ``(v + 2^14) >>> 15``.
+- Phases are 16-bit unsigned, a full turn is 2^16, and all phase and rate
+  sums wrap modulo 2^16.
+
+Data formats
+------------
+
+=============================  =====================================================
+item                           format
+=============================  =====================================================
+sample                         16-bit I in bits [15:0], 16-bit Q in [31:16]
+lane k of a beat               ``tdata[32k+31:32k]``
+swath N                        B blocks of 128 bins, B = 2 to 32 (N = 256 to 4,096)
+input beat j of a pulse        bins 8j to 8j + 7, j = 0 to N/8 - 1
+walk shift s                   0 to N - 1 bins, per pulse
+lane word w                    corrected bin c = 8w + k, w = 0 to N/8 - 1
+block m                        lane words 16m to 16m + 15, m = 0 to B - 1
+phase, rate                    16 bits, 2^16 per turn
+filter coefficient             16-bit signed
+accumulator                    32-bit I and 32-bit Q per filter phase
+correlation sum                23-bit I and 23-bit Q, I in bits [22:0]
+=============================  =====================================================
+
+Processing
+----------
+
+Walk correction
+~~~~~~~~~~~~~~~
+
+Corrected bin ``c`` of a pulse holds input bin ``c + s``, and is zero where
+``c + s >= N``. With ``s = 8q + r`` (``q = s >> 3``, ``r = s & 7``), corrected
+word ``w`` needs input beats ``w + q`` and ``w + q + 1``. The crossbar keeps a
+window of the current and the previous beat of the pulse. Form the 16-lane
+vector ``V`` with lanes 0 to 7 from beat ``w + q`` and lanes 8 to 15 from beat
+``w + q + 1``; lane ``k`` of corrected word ``w`` is ``V[k + r]``. A beat with
+an index of ``N/8`` or more reads as zero.
+
+Corrected word ``w`` is issued when input beat ``w + q + 1`` is taken from the
+input register, so the corrected pulse lags the input by ``q + 1`` beats. Beats
+0 to ``q - 1`` contribute nothing, and beat ``q`` only fills the window. The
+last ``q + 1`` words of a pulse (its *tail*) need beats past the pulse and are
+issued later, one per cycle, in any cycle in which no word of a newer pulse is
+issued: an idle cycle, a cycle in which a configuration beat is taken, or the
+lag slots (beats 0 to ``q'``) of the next pulse. The first tail word holds
+lanes of the last beat; the rest are zero.
+
+When a pulse starts with ``P`` tail words of the previous pulse still pending
+and a lag of ``q' + 1`` with ``P > q' + 1``, the ingress holds
+``s_axis_tready`` low for exactly ``P - (q' + 1)`` cycles. A rising or
+constant walk costs nothing, and a walk that falls by 8 bins between pulses
+sent back to back costs one cycle, less one for each configuration beat or
+idle cycle between them.
+
+Every pulse is therefore processed as words 0 to ``N/8 - 1``, in order, in
+every lane, and all lanes work on the same word in the same cycle. The whole
+output is a function of the order of the input beats alone: idle cycles and
+back-pressure change only its timing.
+
+Mixer
+~~~~~
+
+Each block of each pulse has a phase ``phi`` from the tracker. The slice
+converts it to ``cos`` and ``sin`` (below) before the block starts, and
+multiplies every sample of the block by ``cos - j sin``::
+
+    I' = sat16(round15(I * cos + Q * sin))
+    Q' = sat16(round15(Q * cos - I * sin))
+
+The rotated sample is what the correlator, the previous-pulse store and the
+filter use.
+
+Phase conversion
+~~~~~~~~~~~~~~~~
+
+Rotation-mode CORDIC of 14 iterations on 18-bit signed ``x``, ``y`` and
+``z``. With ``A[i] = round(atan(2^-i) * 2^16 / (2 pi))``:
+
+=====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====
+A[0]   A[1]   A[2]   A[3]   A[4]   A[5]   A[6]   A[7]   A[8]   A[9]   A[10]  A[11]  A[12]  A[13]
+=====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====
+8192   4836   2555   1297   651    326    163    81     41     20     10     5      3      1
+=====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====
+
+1. Quadrant ``u = ((phi + 8192) >> 14) & 3`` and residual
+   ``z = phi - 16384 u``, taken as signed in [-8192, 8191].
+2. ``x = 19895``, ``y = 0``.
+3. For ``i = 0`` to 13: if ``z >= 0`` then ``x, y, z = x - (y >>> i),
+   y + (x >>> i), z - A[i]``, else ``x, y, z = x + (y >>> i), y - (x >>> i),
+   z + A[i]`` (all three from the old values).
+4. By quadrant, ``(cos, sin)`` is ``(x, y)``, ``(-y, x)``, ``(-x, -y)`` or
+   ``(y, -x)`` for ``u`` = 0, 1, 2, 3, each through ``sat16``.
+
+Correlator
+~~~~~~~~~~
+
+For each rotated sample ``a`` of word ``w`` and the previous pulse's rotated
+sample ``b`` of the same word::
+
+    pI = aI * bI + aQ * bQ
+    pQ = aQ * bI - aI * bQ
+    contribution = (pI >>> 14, pQ >>> 14)
+
+The block sum of lane ``k`` is the sum of the 16 contributions of its words
+``16m`` to ``16m + 15`` (23 bits each part, which cannot overflow). It is
+written into the slice's correlation store at address ``m``.
+
+The previous-pulse store holds the walk-corrected, rotated samples of the
+pulse before. The sums of the first pulse after reset, and of the first pulse
+after a swath change, are invalid, and the tracker ignores them.
+
+Tracker
+~~~~~~~
+
+The tracker keeps, for each block ``m`` (0 to 31), a phase ``phase[m]``, a
+rate ``rate[m]`` and two pending errors ``pend[0][m]`` and ``pend[1][m]``,
+one for each pulse parity. All reset to zero.
+
+*Loop.* When block ``m`` of corrected pulse ``p`` has been written in every
+slice, the tracker reads the eight sums, adds them (``X`` from the I parts,
+``Y`` from the Q parts, 26 bits) and takes the angle and magnitude by a
+vectoring CORDIC of 10 iterations on 28-bit signed ``x``, ``y`` and 16-bit
+``z``:
+
+1. If ``X < 0``: ``x, y, z = -X, -Y, 32768``; else ``x, y, z = X, Y, 0``.
+2. For ``i = 0`` to 9: if ``y >= 0`` then ``x, y, z = x + (y >>> i),
+   y - (x >>> i), z + A[i]``, else ``x, y, z = x - (y >>> i),
+   y + (x >>> i), z - A[i]``.
+3. The error is ``e = z`` (16 bits, signed) and the magnitude is ``M = x``.
+
+If pulse ``p``'s sums are valid and ``M >= 1024 * CORR_THRESHOLD``, ``e`` is
+written into ``pend[p mod 2][m]``. Otherwise nothing is written.
+
+*Advance.* Block ``m``'s phase for pulse ``p`` is computed one block ahead:
+for ``m >= 1`` when word ``16(m - 1)`` of pulse ``p`` is issued, and for
+``m = 0`` when word ``16(B - 1)`` of pulse ``p - 1`` is issued (``B`` of pulse
+``p - 1``). The first pulse after reset has no such word, and its block 0
+keeps phase 0. The advance takes ``e = pend[p mod 2][m]``, clears that entry,
+and with the gains ``KP`` and ``KI`` of the pulse whose word was issued::
+
+    rate[m]  = rate[m] + ((e * KI) >>> 8)
+    phase[m] = phase[m] + rate[m] + ((e * KP) >>> 8)
+
+using the new rate. The new phase is broadcast to the slices on ``rot_``.
+
+The error of pulse ``p`` is applied by the advance of pulse ``p + 2``. Since
+at least 32 words are issued between the end of block ``m`` of pulse ``p``
+and that advance, and the loop takes at most 30 cycles, this holds at every
+swath and for every pattern of idle cycles. The loop writes only
+``pend[p mod 2]`` and the advances in flight at that time only clear
+``pend[(p + 1) mod 2]``, so the two never write the same entry.
+
+A constant Doppler of ``f`` counts per pulse is tracked with no residual,
+because the rate integrates the error. With ``KP = KI = 0`` the loop is open
+and every phase stays zero.
+
+Azimuth filter
+~~~~~~~~~~~~~~
+
+The filter has decimation ``D`` (2 to 8) and ``T`` taps (1 to ``2D``) with
+coefficients ``h[0]`` to ``h[T - 1]``. Pulses are numbered ``i`` from the
+schedule origin (below). Phase a opens a window at every ``i = 2Dn``, phase
+b at every ``i = 2Dn + D``. A window covers ``T`` pulses, so each pulse lies
+in at most one window of each phase. For a phase whose window started at
+``i0`` and ``t = i - i0 < T``, the pulse is tap ``t`` of that window, with
+coefficient ``h[t]``; otherwise its coefficient is 0.
+
+For each lane word and each phase, with ``x`` the rotated sample::
+
+    acc = (t == 0 ? 0 : acc) + h[t] * x          (sat32, I and Q apart)
+
+At the last tap (``t = T - 1``) the phase *dumps*: ``sat16(round15(acc))``
+is the presummed sample of that word. The two phases never dump in the same
+pulse. A dump pulse gives one presummed pulse of ``N/8`` beats.
+
+The schedule origin is the first pulse after reset, the first pulse of a new
+swath, and the pulse at which a new filter configuration takes effect. At an
+origin every open window (one that has started and not yet dumped) is
+discarded without output, and phase a opens a window.
+
+A write to ``DECIMATION``, ``TAPS`` or any ``COEF`` register makes the
+filter configuration pending. It takes effect at the first pulse start after
+the write at which ``i mod D = 0`` under the old schedule (a window
+boundary), and that pulse becomes the origin. With ``T <= D`` no window is
+open at a boundary, so nothing is lost. A swath change takes effect at the
+next pulse start, which is then an origin, and also applies a pending filter
+configuration.
+
+Output
+~~~~~~
+
+An output pulse is two header beats followed by ``N/8`` data beats. Data beat
+``w`` carries the presummed samples of lane word ``w`` of all lanes. Header
+beat 0 holds ``rate[0]`` to ``rate[15]`` (block ``m`` in bits
+``[16m+15:16m]``) and header beat 1 holds ``rate[16]`` to ``rate[31]``.
+Entries for ``m >= B`` are zero. The header is taken when the dump pulse's
+word 0 is issued: entry 0 then holds the rate with which block 0 of the dump
+pulse was advanced, and entries 1 to ``B - 1`` the rates of the pulse before.
+Word 0 also triggers the advance of block 1, and the header is taken ahead of
+it.
+
+=========================  ================  ============  ===========
+beat                       ``tuser[1:0]``    ``tlast``     ``tdata``
+=========================  ================  ============  ===========
+header 0                   ``2'b11``         0             rates 0 to 15
+header 1                   ``2'b10``         0             rates 16 to 31
+data 0 to ``N/8 - 2``      ``2'b00``         0             samples
+data ``N/8 - 1``           ``2'b00``         1             samples
+=========================  ================  ============  ===========
+
+Configuration and pulse control
+-------------------------------
+
+Configuration arrives in-band as beats with ``s_axis_tuser[1]`` high. Each
+lane word of such a beat is one register write, ``{we, 7'b0, addr[7:0],
+data[15:0]}``. Words with ``we`` low are skipped. The writes of a beat apply
+in lane order, so a later lane wins over an earlier one at the same address.
+``tlast`` and ``tuser[0]`` are ignored on configuration beats.
+
+Writes go to shadow registers. Each input pulse takes a copy of the shadow
+registers when its first beat is accepted, and the copy travels with the
+corrected pulse, including its tail. ``DECIMATION``, ``TAPS`` and ``COEF``
+take effect as given under the filter. A configuration beat taken while a
+pulse is open is dropped whole and sets ``status_error[0]``.
+
+Input pulses
+~~~~~~~~~~~~
+
+A beat with ``tuser[1]`` low and ``tuser[0]`` high opens a pulse when none is
+open. A pulse is exactly ``N/8`` beats of the active swath:
+
+- A pulse whose ``tlast`` comes early is padded with zero beats to ``N/8``,
+  for which the ingress holds ``s_axis_tready`` low, and ``status_error[1]``
+  is set.
+- A pulse that reaches ``N/8`` beats without ``tlast`` ends there. Further
+  beats up to and including the next ``tlast`` are dropped, and
+  ``status_error[1]`` is set.
+- ``tuser[0]`` inside an open pulse is ignored.
+- A sample beat with ``tuser[0]`` low while no pulse is open (and none is
+  being dropped) is dropped, and ``status_error[2]`` is set.
+
+A pulse with ``N`` different from the previous pulse's is a swath change. A
+walk of ``N`` or more is replaced by ``N - 1`` for that pulse, and a value
+that a register clamps sets ``status_error[3]``.
+
+Pipeline
+--------
+
+Edges are counted from the acceptance (edge 0) of the input beat whose arrival
+completes a corrected word. A sample that comes from the earlier beat of the
+window was accepted one edge before, so its counts are one higher.
+
+=================================================  ===========
+stage                                              edge
+=================================================  ===========
+input register                                     0
+sequencer (word issue, pulse control)              1
+crossbar input                                     2
+crossbar output                                    3
+lane launch register, beside each slice            4
+slice input register                               5
+mixer multiply                                     6, 7
+mixer sum, round and saturate                      8
+filter multiply                                    9, 10
+accumulate                                         11
+accumulator write (write waits one cycle: 13)      12
+presummed sample rounded                           12
+slice output register                              13
+top return register                                14
+gather beat register                               15
+output FIFO write                                  16
+``m_axis`` beat appears (FIFO empty, tready high)  17
+=================================================  ===========
+
+Loop path of block ``m``, counted from the acceptance of the beat that
+completes word ``16m + 15``:
+
+=================================================  ===========
+stage                                              edge
+=================================================  ===========
+correlator multiply                                9, 10
+block accumulate                                   11
+block sum register                                 12
+correlation store write                            13
+correlation store read                             14
+slice output register                              15
+top return register                                16
+lane sum                                           17, 18
+CORDIC, two iterations an edge                     19 to 23
+pending error written                              24
+phase path: table, broadcast, launch, mixer        25 to 27
+=================================================  ===========
+
+The *output path depth* is 5: from the accumulator write edge of a word's
+last tap to the edge at which its ``m_axis`` beat appears, with the FIFO
+empty and ``m_axis_tready`` high.
+
+The *bank latency* of a sample is the edge at which its output beat appears,
+less the edge at which its own input beat was accepted, less the output path
+depth. At full rate it is 12 for samples from the later beat of the window and
+13 for those from the earlier one. Every lane of a corrected word writes its
+accumulator at the same edge, so the spread over the lanes of one corrected
+word is 0.
+
+The *loop latency* of a block is the edge at which ``status_corr_valid``
+appears for it, less the acceptance edge of the beat that completes its last
+word. ``status_corr_valid`` appears 3 edges after the pending error is
+written, the depth of the phase path from the tracker's table to the mixer's
+phase register, so the loop latency is 27. It is measured on blocks whose
+last word is not a tail word.
+
+Memory access
+-------------
+
+Each slice holds four memories behind wrappers:
+
+====================  =====================  =========================================
+memory                macro                  word
+====================  =====================  =========================================
+previous pulse        ``fakeram_256x64``     pair ``w >> 1``: word 2i in [31:0], 2i+1 in [63:32]
+accumulators, even    ``fakeram_256x128``    word ``w >> 1`` of even ``w``
+accumulators, odd     ``fakeram_256x128``    word ``w >> 1`` of odd ``w``
+correlation sums      ``fakeregfile_32x46``  block ``m``
+====================  =====================  =========================================
+
+An accumulator word holds phase a I, phase a Q, phase b I and phase b Q in
+bits [31:0], [63:32], [95:64] and [127:96].
+
+The single-port memories take one access per cycle. At full rate each takes
+one read and one write every two cycles: an accumulator memory is read at
+edge 9 of its word and written at edge 12, and the previous-pulse store is
+read at edge 7 of an even word and written at edge 9 of the odd word after
+it. Reads always go first. A write that meets a read waits one cycle in a
+one-entry write buffer.
+
+*Bound.* Reads of one memory come only from words of one parity (the
+previous-pulse store reads on even words only), and consecutive words of one
+parity are separated by a word of the other, so two reads of one memory are
+at least two cycles apart. Writes follow their reads by a fixed count, so
+they too are at least two cycles apart. A write that meets a read at edge
+``x`` is written at ``x + 1``, where no read can be, and the next write comes
+at ``x + 2`` at the earliest. The buffer is therefore empty whenever a write
+arrives, for any pattern of idle cycles. ``N/8`` is even, so parity alternates
+across pulse boundaries too. A word is next read in the next pulse, at least
+32 words later, so no read meets a pending write to its own address.
+
+The correlation store is written at edge 13 and read at edge 14 of the same
+block, so a read always returns the sum of the current pulse. Memories are not
+reset, and their contents are not used until written.
+
+Output FIFO
+-----------
+
+The output FIFO holds ``m_axis`` beats (256 data bits, ``tlast`` and
+``tuser``). Every dump word and header beat takes a credit when it is issued,
+and returns it when its beat leaves on ``m_axis``. The ingress accepts a beat,
+and the sequencer issues a tail word, only while enough credit is left for
+everything that can be issued before the decision takes effect. ``m_axis_tready``
+low therefore never loses data, and only stalls the input.
+
+Reset
+-----
+
+``rst_n`` is synchronous and active low. It is registered at the top and
+pipelined to the slices. While it is low and until every register behind a
+port is out of reset, ``s_axis_tready`` and ``m_axis_tvalid`` are low. The
+minimum reset length is 16 cycles, which covers the reset pipeline and the
+longest flush. Reset clears the configuration to its reset values, the
+tracker table, the pulse and filter schedule, the output FIFO and every valid
+bit of the pipeline. The memories are not reset.
+
+Clocks and test
+---------------
+
+There is one clock and no crossing. Scan shift runs at 200 MHz with
+``scan_en`` high. Every flip-flop is a mux-D scan flip-flop without
+asynchronous reset, on four balanced chains per slice and four at the top.
+Clock gates are instances of one wrapper around the kit's integrated clock
+gate, with the test enable on ``scan_en``.

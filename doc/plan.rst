@@ -78,9 +78,10 @@ lanes of the last beat; the rest are zero.
 When a pulse starts with ``P`` tail words of the previous pulse still pending
 and a lag of ``q' + 1`` with ``P > q' + 1``, the ingress holds
 ``s_axis_tready`` low for exactly ``P - (q' + 1)`` cycles. A rising or
-constant walk costs nothing, and a walk that falls by 8 bins between pulses
-sent back to back costs one cycle, less one for each configuration beat or
-idle cycle between them.
+constant walk costs nothing, and a walk that falls by ``8d`` bins costs ``d``
+cycles, less one for each configuration beat or idle cycle between the two
+pulses. Since a new walk is written by a configuration beat, a fall of 8 bins
+costs nothing and a fall of 24 bins costs two cycles.
 
 Every pulse is therefore processed as words 0 to ``N/8 - 1``, in order, in
 every lane, and all lanes work on the same word in the same cycle. The whole
@@ -176,13 +177,19 @@ using the new rate. The new phase is broadcast to the slices on ``rot_``.
 The error of pulse ``p`` is applied by the advance of pulse ``p + 2``. Since
 at least 32 words are issued between the end of block ``m`` of pulse ``p``
 and that advance, and the loop takes at most 30 cycles, this holds at every
-swath and for every pattern of idle cycles. The loop writes only
-``pend[p mod 2]`` and the advances in flight at that time only clear
-``pend[(p + 1) mod 2]``, so the two never write the same entry.
+swath and for every pattern of idle cycles. The loop writes
+``pend[p mod 2][m]``, and an advance that falls in the same cycle clears
+either an entry of the other parity or that of another block of pulse ``p``
+(at least two blocks ahead), so the two never write the same entry. The
+table therefore needs a loop write and an advance clear in the same cycle.
 
-A constant Doppler of ``f`` counts per pulse is tracked with no residual,
-because the rate integrates the error. With ``KP = KI = 0`` the loop is open
-and every phase stays zero.
+A constant Doppler of ``f`` counts per pulse is tracked because the rate
+integrates the error. The shifts round toward minus infinity, so the rate
+settles where ``(e * KI) >>> 8`` is zero, which leaves a residual error of
+less than ``256 / KI`` counts a pulse (2 to 8 counts at the gains of the
+tracking case). With ``KP = KI = 0`` the loop is open and every phase stays
+zero. Phase 0 converts to (32764, 4), so the open-loop mixer scales by
+-0.01 dB and rotates by 0.007 degrees.
 
 Azimuth filter
 ~~~~~~~~~~~~~~
@@ -269,9 +276,20 @@ open. A pulse is exactly ``N/8`` beats of the active swath:
 - A sample beat with ``tuser[0]`` low while no pulse is open (and none is
   being dropped) is dropped, and ``status_error[2]`` is set.
 
-A pulse with ``N`` different from the previous pulse's is a swath change. A
-walk of ``N`` or more is replaced by ``N - 1`` for that pulse, and a value
-that a register clamps sets ``status_error[3]``.
+While the rest of a long pulse is being dropped, a configuration beat is
+dropped too and sets ``status_error[0]``, and ``tuser[0]`` is ignored until
+the ``tlast``. The bit for a long pulse is set when its beat ``N/8`` arrives.
+
+A pulse with ``N`` different from the previous pulse's is a swath change.
+``WALK`` keeps the value written. A walk of ``N`` or more is replaced by
+``N - 1`` for that pulse and sets ``status_error[3]`` for every pulse that it
+clamps. A ``TAPS`` value is clamped to 1 to 16 when written and to ``2D``
+when the filter configuration takes effect, and each clamp sets
+``status_error[3]``. A pending filter configuration is applied at any origin:
+after reset, at a swath change and at a window boundary. An error and an
+``ERROR_CLEAR`` in one configuration beat keep the error, whatever their lane
+order. Pad beats hold ``s_axis_tready`` low like the walk's tail, one cycle a
+beat.
 
 Pipeline
 --------

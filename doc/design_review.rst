@@ -1,0 +1,106 @@
+Design review
+=============
+
+The plan was reviewed against the requirements by working concrete cases
+through it. Each row gives the failing case, its severity, the fix and the
+test or run that covers it. Rows S1 and S2 come from a second reading of the
+plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Swath 256, walk 1: with a rotate inside one beat, lane 7 never visits
+       word 31 and handles 31 samples while the others handle 32.
+     - high
+     - Two-beat crossbar window. Every pulse runs words 0 to N/8 - 1 in order
+       in every lane, and the tail is issued after the pulse.
+     - bench runs ``workload``, ``falling_walk`` and ``swath_mix`` against the
+       model
+   * - R2
+     - Swath 256: pulse n steered pulse n + 1 or n + 2 depending on the idle
+       cycles, and the advance raced the loop write on one table entry.
+     - high
+     - Pending errors by pulse parity, applied by the advance of pulse p + 2.
+       The advance is tied to word issue, so steering does not depend on idle
+       cycles.
+     - bench runs ``tracking`` and ``idles`` (random idles and back-pressure)
+   * - R3
+     - Squinted pass with the walk stepping every pulse: every sum invalid,
+       so the loop never runs.
+     - high
+     - The previous-pulse store holds walk-corrected bins. Only reset and a
+       swath change invalidate it.
+     - bench run ``workload`` (rising walk, loop on) against the model
+   * - R4
+     - Swath 256, walk 1 then 0: lane 7 reads its even memory twice in a row.
+     - medium
+     - Removed by R1. The one-entry write buffer absorbs idle cycles only;
+       the bound is proved in the specification.
+     - RTL assertions on the write buffers, in every bench run
+   * - R5
+     - Seven lanes: a block is 18.3 beats, the stream is 224 bits and the
+       build has 28 SRAMs.
+     - high
+     - LANES is held at 8 and the planned size is corrected instead.
+     - first synthesis count in the runs table
+   * - R6
+     - About 830 nets cross the spine west of the centre against about 1,025
+       usable tracks in a 40 um spine.
+     - medium
+     - Spine of about 55 um, header estimates on a narrow bus.
+     - global-route congestion of the first top placement (not run yet)
+   * - R7
+     - (32767, 32767) rotated by 45 degrees gives 46,339, which wraps to
+       -19,197. Three taps of 0x7FFF overflow a 32-bit accumulator.
+     - medium
+     - Rounding saturates to 16 bits and the accumulate saturates to 32.
+     - bench run ``fullscale`` against the model
+   * - R8
+     - D changes from 8 to 2 and T from 16 to 4 inside an open window, and a
+       third window would overlap the two.
+     - medium
+     - A filter change takes effect at a window boundary, which becomes the
+       schedule origin. Open windows are discarded without output.
+     - bench run ``config``
+   * - R9
+     - M8 runs parallel to the slices' M6 supply pins, so the mirrored row may
+       get no vias.
+     - medium
+     - M7 straps over the slices, across their M6 pins.
+     - top grid and IR checks (not run yet)
+   * - R10
+     - Launch registers beside the slices race the slices' clock latency
+       (about 15 ps of hold margin at the fast corner).
+     - medium
+     - The top's tree is balanced to the latency in the slice's timing view.
+     - flat hold at the fast corner (not run yet)
+   * - R11
+     - The output FIFO, the tracker table and the memories' hold buffers make
+       the cell plan too small.
+     - medium
+     - Counts are corrected from the first synthesis. Nothing is padded or
+       cut.
+     - first synthesis count in the runs table
+   * - S1
+     - The loop wrote only a correction that the advance cleared, so the rate
+       was never updated. A Doppler of 3,000 counts a pulse with a gain of 1/2
+       left a residual of 2,000 counts, and the header's rate stayed 0.
+     - high
+     - The advance adds the scaled pending error to the stored rate and then
+       adds the new rate to the phase. The header sends the stored rate.
+     - bench run ``tracking`` (constant Doppler of 3,000 counts; the model's
+       rate reaches it)
+   * - S2
+     - D = 4, T = 8, N from 256 to 512 inside a window: words 32 to 63 had no
+       start in the window and the dump sent stale sums.
+     - high
+     - A swath change makes its first pulse a schedule origin, and open
+       windows are discarded without output.
+     - bench run ``config`` (swath change with open windows)

@@ -1,0 +1,79 @@
+# MODE
+# Sign-off names the mode it times. The flow names none and leaves scan_en free, so that the
+# functional and the shift paths are both timed, and repaired, at the functional period.
+set mode flow
+if {[info exists ::env(SIGNOFF_MODE)]} {
+    set mode $::env(SIGNOFF_MODE)
+}
+
+# CLOCK
+set period 888
+if {$mode eq "shift"} {
+    set period 5000
+}
+create_clock -name clk -period $period [get_ports clk]
+set_clock_uncertainty -setup 27 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# SCAN ENABLE
+if {$mode eq "func"} {
+    # Functional mode: scan_en is low, so every flip-flop loads D and every clock gate follows its enable.
+    set_case_analysis 0 [get_ports scan_en]
+} elseif {$mode eq "shift"} {
+    # Shift mode: scan_en is high, so every flip-flop loads SI and every clock gate is held open.
+    set_case_analysis 1 [get_ports scan_en]
+}
+
+# PORT DRIVERS AND LOADS
+# The timing views are written without drivers, because the driver on clk would add to every arc.
+if {![info exists ::env(SDC_NO_DRIVERS)]} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
+set_load 10 [all_outputs]
+
+# PORT BUDGETS
+# Every port has a register beside its pin on both sides of the boundary. The top is given 300 ps
+# from the edge at the registers to reach an input pin, and 300 ps from an output pin to its return
+# register, which leaves the slice 561 ps of the 861 ps inside each crossing.
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+set input_max 300
+set output_max 300
+
+# lane, pulse and phase inputs from the launch register
+set lane_inputs [get_ports {lane_* pulse_* rot_*}]
+set_input_delay {*}$outside -max $input_max $lane_inputs
+set_input_delay {*}$outside -min 0 $lane_inputs
+
+# correlation store read
+set corr_inputs [get_ports {corr_rd_*}]
+set_input_delay {*}$outside -max $input_max $corr_inputs
+set_input_delay {*}$outside -min 0 $corr_inputs
+
+set corr_outputs [get_ports {corr_sum* corr_valid}]
+set_output_delay {*}$outside -max $output_max $corr_outputs
+set_output_delay {*}$outside -min 0 $corr_outputs
+
+# presummed samples
+set sample_outputs [get_ports {out_*}]
+set_output_delay {*}$outside -max $output_max $sample_outputs
+set_output_delay {*}$outside -min 0 $sample_outputs
+
+# reset and scan
+set test_inputs [get_ports {rst_n scan_en scan_in*}]
+set_input_delay {*}$outside -max $input_max $test_inputs
+set_input_delay {*}$outside -min 0 $test_inputs
+
+set test_outputs [get_ports {scan_out*}]
+set_output_delay {*}$outside -max $output_max $test_outputs
+set_output_delay {*}$outside -min 0 $test_outputs
+
+# DERATES
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# The memories have a typical view only, so their delays take 10% each way.
+foreach macro {fakeram_256x64 fakeram_256x128 fakeregfile_32x46} {
+    set_timing_derate -cell_delay -early 0.90 [get_lib_cells */$macro]
+    set_timing_derate -cell_delay -late 1.10 [get_lib_cells */$macro]
+}

@@ -1,0 +1,150 @@
+# PLATFORM
+set platform $::env(FLOW_HOME)/platforms/asap7
+set liberty_dir $platform/lib/NLDM
+set lef_dir $platform/lef
+set build build/aps_slice
+set design aps_slice
+set sdc_file constraints/aps_slice.sdc
+set thread_count 8
+
+# LIBRARIES
+# Slow corner only. LVT comes first, since the first library sets the units (ps, fF). The
+# memories come last because their views are in ns and pF, and have no other corner.
+set macro_masters {fakeram_256x64 fakeram_256x128 fakeregfile_32x46}
+set liberty_files {}
+foreach vt {LVT RVT SLVT} {
+    foreach group {AO INVBUF OA SEQ SIMPLE} {
+        lappend liberty_files {*}[glob $liberty_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib*]
+    }
+}
+foreach macro $macro_masters {
+    lappend liberty_files $liberty_dir/$macro.lib
+}
+set lef_files [list $lef_dir/asap7_tech_1x_201209.lef]
+foreach vt {L R SL} {
+    lappend lef_files $lef_dir/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach macro $macro_masters {
+    lappend lef_files $lef_dir/$macro.lef
+}
+
+# CELL CHOICE
+# Every flip-flop must have a scan twin of the same drive and Vt (DFFHQNx* to SDFHx*), and the
+# flip-flops stay LVT, so the other sequential cells are barred. Scan flip-flops come in by the
+# swap. The weakest cells are barred as in the platform, for pin access.
+set dont_use_cells {
+    DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL* SDF*
+    DFFHQN*_ASAP7_75t_R DFFHQN*_ASAP7_75t_SL
+    *x1p*_ASAP7* *xp*_ASAP7*
+}
+set slvt_share_limit 25
+
+# FLOORPLAN
+# The row count is 4 modulo 8, which puts the core's top edge on the 0.048 um pitch of the M4
+# tracks, so that the memories stand flush with it and their pins fall on tracks.
+set site asap7sc7p5t
+set core_width 112.05                ;# 2075 sites
+set core_height 100.44               ;# 372 rows
+set core_margin 1.08
+
+# MACROS
+# The halo is cut out of the rows, and the grid keeps its rails out of it too. The channel
+# between a side memory and a far-edge memory leaves 14.58 um of rows inside the two halos,
+# since a row piece under 14 um gets no tap.
+set macro_halo 2.16
+set macro_gap 18.9
+
+# PINS
+set pin_layer M5
+set pin_edge bottom
+
+# TAPS AND GRID
+set tap_cell TAPCELL_ASAP7_75t_L
+set tap_distance 25
+set row_min_width 14
+set supply_pin_layer M6
+
+# ROUTING
+set signal_layers M2-M6
+set clock_layers M4-M6
+
+# PLACEMENT
+set place_density 0.60
+
+# STAGES
+proc read_libraries {} {
+    foreach file $::liberty_files {
+        read_liberty $file
+    }
+}
+
+# A constraint that matches nothing only warns in the timer, so the flow stops on any warning.
+proc read_constraints {} {
+    with_output_to_variable messages { read_sdc $::sdc_file }
+    puts -nonewline $messages
+    if {[regexp {WARNING|ERROR} $messages]} {
+        error "$::sdc_file does not read cleanly"
+    }
+}
+
+proc open_stage {previous} {
+    set_thread_count $::thread_count
+    read_libraries
+    read_db $::build/$previous.odb
+    read_constraints
+    source $::platform/setRC.tcl
+    set_dont_use $::dont_use_cells
+    set_routing_layers -signal $::signal_layers -clock $::clock_layers
+}
+
+proc save_stage {name} {
+    write_db $::build/$name.odb
+    write_def $::build/$name.def
+    write_verilog $::build/$name.v
+}
+
+# CHECKS
+# Unconstrained endpoints, ports without a delay and unclocked registers stop the flow.
+proc check_constraints {} {
+    with_output_to_variable gaps { check_setup -verbose }
+    if {$gaps ne ""} {
+        puts -nonewline $gaps
+        error "the constraints leave gaps"
+    }
+}
+
+proc check_macros {} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set boxes {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
+            error "[$inst getName] is not fixed in place"
+        }
+        if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+            error "[$inst getName] lies outside the core"
+        }
+        foreach {other other_box} $boxes {
+            if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] && [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+                error "[$inst getName] overlaps $other"
+            }
+        }
+        lappend boxes [$inst getName] $box
+    }
+}
+
+# The grid must join every shape and memory pin, and every cell must sit on both supply nets.
+proc check_supplies {} {
+    foreach net {VDD VSS} {
+        check_power_grid -net $net -floorplanning
+    }
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+                error "[$inst getName]/[[$iterm getMTerm] getName] is on no supply net"
+            }
+        }
+    }
+}

@@ -115,8 +115,11 @@ port                     width  dir     meaning
 The ``pulse_`` inputs are held for the whole corrected pulse and sampled with
 ``lane_valid``. The slice counts its words from ``lane_first``, which gives
 the memory addresses and the block. A ``rot_`` phase received during block
-``m - 1`` is converted and used from word ``16m``. ``corr_sum`` appears two
-cycles after ``corr_rd_en`` is taken.
+``m - 1`` is converted and used from word ``16m``. The conversion takes 8
+cycles, so the slice's input register must take ``rot_`` at least 8 edges
+before the edge that takes word ``16m - 1``. The top broadcasts it 3 edges
+after the issue of word ``16(m - 1)``, which leaves 5 cycles to spare at full
+rate. ``corr_sum`` appears two cycles after ``corr_rd_en`` is taken.
 
 Requests that meet
 ------------------

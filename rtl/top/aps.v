@@ -297,27 +297,27 @@ module aps (
     // The top's own chains 0 to 3 are stitched after placement.
     assign scan_out[3:0] = 4'b0000;
 
+    wire [7:0]     slice_rst_n;
+    wire [7:0]     slice_lane_valid;
+    wire [7:0]     slice_lane_first;
+    wire [255:0]   slice_lane_sample;
+    wire [127:0]   slice_coef_a;
+    wire [127:0]   slice_coef_b;
+    wire [7:0]     slice_start_a;
+    wire [7:0]     slice_start_b;
+    wire [7:0]     slice_dump_a;
+    wire [7:0]     slice_dump_b;
+    wire [7:0]     slice_rot_valid;
+    wire [127:0]   slice_rot_phase;
+    wire [7:0]     slice_corr_rd_en;
+    wire [39:0]    slice_corr_rd_addr;
+    wire [367:0]   slice_corr_sum;
+    wire [7:0]     slice_corr_valid;
+    wire [7:0]     slice_out_valid;
+    wire [255:0]   slice_out_sample;
+
     generate
         for (lane = 0; lane < LANES; lane = lane + 1) begin : g_lane
-            wire        slice_rst_n;
-            wire        slice_lane_valid;
-            wire        slice_lane_first;
-            wire [31:0] slice_lane_sample;
-            wire [15:0] slice_coef_a;
-            wire [15:0] slice_coef_b;
-            wire        slice_start_a;
-            wire        slice_start_b;
-            wire        slice_dump_a;
-            wire        slice_dump_b;
-            wire        slice_rot_valid;
-            wire [15:0] slice_rot_phase;
-            wire        slice_corr_rd_en;
-            wire [4:0]  slice_corr_rd_addr;
-            wire [45:0] slice_corr_sum;
-            wire        slice_corr_valid;
-            wire        slice_out_valid;
-            wire [31:0] slice_out_sample;
-
             aps_lane_port u_port (
                 .clk               (clk),
                 .reset             (unit_reset[8]),
@@ -331,56 +331,231 @@ module aps (
                 .rot_phase_in      (rot_phase),
                 .corr_rd_en_in     (corr_rd_en),
                 .corr_rd_addr_in   (corr_rd_addr),
-                .slice_rst_n       (slice_rst_n),
-                .lane_valid        (slice_lane_valid),
-                .lane_first        (slice_lane_first),
-                .lane_sample       (slice_lane_sample),
-                .pulse_coef_a      (slice_coef_a),
-                .pulse_coef_b      (slice_coef_b),
-                .pulse_start_a     (slice_start_a),
-                .pulse_start_b     (slice_start_b),
-                .pulse_dump_a      (slice_dump_a),
-                .pulse_dump_b      (slice_dump_b),
-                .rot_valid         (slice_rot_valid),
-                .rot_phase         (slice_rot_phase),
-                .corr_rd_en        (slice_corr_rd_en),
-                .corr_rd_addr      (slice_corr_rd_addr),
-                .corr_sum          (slice_corr_sum),
-                .corr_valid        (slice_corr_valid),
-                .out_valid         (slice_out_valid),
-                .out_sample        (slice_out_sample),
+                .slice_rst_n       (slice_rst_n[lane]),
+                .lane_valid        (slice_lane_valid[lane]),
+                .lane_first        (slice_lane_first[lane]),
+                .lane_sample       (slice_lane_sample[32*lane +: 32]),
+                .pulse_coef_a      (slice_coef_a[16*lane +: 16]),
+                .pulse_coef_b      (slice_coef_b[16*lane +: 16]),
+                .pulse_start_a     (slice_start_a[lane]),
+                .pulse_start_b     (slice_start_b[lane]),
+                .pulse_dump_a      (slice_dump_a[lane]),
+                .pulse_dump_b      (slice_dump_b[lane]),
+                .rot_valid         (slice_rot_valid[lane]),
+                .rot_phase         (slice_rot_phase[16*lane +: 16]),
+                .corr_rd_en        (slice_corr_rd_en[lane]),
+                .corr_rd_addr      (slice_corr_rd_addr[5*lane +: 5]),
+                .corr_sum          (slice_corr_sum[46*lane +: 46]),
+                .corr_valid        (slice_corr_valid[lane]),
+                .out_valid         (slice_out_valid[lane]),
+                .out_sample        (slice_out_sample[32*lane +: 32]),
                 .return_corr_sum   (return_corr_sum[46*lane +: 46]),
                 .return_corr_valid (return_corr_valid[lane]),
                 .return_out_valid  (return_out_valid[lane]),
                 .return_out_sample (return_out_sample[32*lane +: 32])
             );
-
-            aps_slice u_slice (
-                .clk           (clk),
-                .rst_n         (slice_rst_n),
-                .lane_valid    (slice_lane_valid),
-                .lane_first    (slice_lane_first),
-                .lane_sample   (slice_lane_sample),
-                .pulse_coef_a  (slice_coef_a),
-                .pulse_coef_b  (slice_coef_b),
-                .pulse_start_a (slice_start_a),
-                .pulse_start_b (slice_start_b),
-                .pulse_dump_a  (slice_dump_a),
-                .pulse_dump_b  (slice_dump_b),
-                .rot_valid     (slice_rot_valid),
-                .rot_phase     (slice_rot_phase),
-                .corr_rd_en    (slice_corr_rd_en),
-                .corr_rd_addr  (slice_corr_rd_addr),
-                .corr_sum      (slice_corr_sum),
-                .corr_valid    (slice_corr_valid),
-                .out_valid     (slice_out_valid),
-                .out_sample    (slice_out_sample),
-                .scan_en       (scan_en),
-                .scan_in       (scan_in[4 + 4*lane +: 4]),
-                .scan_out      (scan_out[4 + 4*lane +: 4])
-            );
         end
     endgenerate
+
+        aps_slice u_slice_0 (
+            .clk           (clk),
+            .rst_n         (slice_rst_n[0]),
+            .lane_valid    (slice_lane_valid[0]),
+            .lane_first    (slice_lane_first[0]),
+            .lane_sample   (slice_lane_sample[31:0]),
+            .pulse_coef_a  (slice_coef_a[15:0]),
+            .pulse_coef_b  (slice_coef_b[15:0]),
+            .pulse_start_a (slice_start_a[0]),
+            .pulse_start_b (slice_start_b[0]),
+            .pulse_dump_a  (slice_dump_a[0]),
+            .pulse_dump_b  (slice_dump_b[0]),
+            .rot_valid     (slice_rot_valid[0]),
+            .rot_phase     (slice_rot_phase[15:0]),
+            .corr_rd_en    (slice_corr_rd_en[0]),
+            .corr_rd_addr  (slice_corr_rd_addr[4:0]),
+            .corr_sum      (slice_corr_sum[45:0]),
+            .corr_valid    (slice_corr_valid[0]),
+            .out_valid     (slice_out_valid[0]),
+            .out_sample    (slice_out_sample[31:0]),
+            .scan_en       (scan_en),
+            .scan_in       (scan_in[7:4]),
+            .scan_out      (scan_out[7:4])
+        );
+
+        aps_slice u_slice_1 (
+            .clk           (clk),
+            .rst_n         (slice_rst_n[1]),
+            .lane_valid    (slice_lane_valid[1]),
+            .lane_first    (slice_lane_first[1]),
+            .lane_sample   (slice_lane_sample[63:32]),
+            .pulse_coef_a  (slice_coef_a[31:16]),
+            .pulse_coef_b  (slice_coef_b[31:16]),
+            .pulse_start_a (slice_start_a[1]),
+            .pulse_start_b (slice_start_b[1]),
+            .pulse_dump_a  (slice_dump_a[1]),
+            .pulse_dump_b  (slice_dump_b[1]),
+            .rot_valid     (slice_rot_valid[1]),
+            .rot_phase     (slice_rot_phase[31:16]),
+            .corr_rd_en    (slice_corr_rd_en[1]),
+            .corr_rd_addr  (slice_corr_rd_addr[9:5]),
+            .corr_sum      (slice_corr_sum[91:46]),
+            .corr_valid    (slice_corr_valid[1]),
+            .out_valid     (slice_out_valid[1]),
+            .out_sample    (slice_out_sample[63:32]),
+            .scan_en       (scan_en),
+            .scan_in       (scan_in[11:8]),
+            .scan_out      (scan_out[11:8])
+        );
+
+        aps_slice u_slice_2 (
+            .clk           (clk),
+            .rst_n         (slice_rst_n[2]),
+            .lane_valid    (slice_lane_valid[2]),
+            .lane_first    (slice_lane_first[2]),
+            .lane_sample   (slice_lane_sample[95:64]),
+            .pulse_coef_a  (slice_coef_a[47:32]),
+            .pulse_coef_b  (slice_coef_b[47:32]),
+            .pulse_start_a (slice_start_a[2]),
+            .pulse_start_b (slice_start_b[2]),
+            .pulse_dump_a  (slice_dump_a[2]),
+            .pulse_dump_b  (slice_dump_b[2]),
+            .rot_valid     (slice_rot_valid[2]),
+            .rot_phase     (slice_rot_phase[47:32]),
+            .corr_rd_en    (slice_corr_rd_en[2]),
+            .corr_rd_addr  (slice_corr_rd_addr[14:10]),
+            .corr_sum      (slice_corr_sum[137:92]),
+            .corr_valid    (slice_corr_valid[2]),
+            .out_valid     (slice_out_valid[2]),
+            .out_sample    (slice_out_sample[95:64]),
+            .scan_en       (scan_en),
+            .scan_in       (scan_in[15:12]),
+            .scan_out      (scan_out[15:12])
+        );
+
+        aps_slice u_slice_3 (
+            .clk           (clk),
+            .rst_n         (slice_rst_n[3]),
+            .lane_valid    (slice_lane_valid[3]),
+            .lane_first    (slice_lane_first[3]),
+            .lane_sample   (slice_lane_sample[127:96]),
+            .pulse_coef_a  (slice_coef_a[63:48]),
+            .pulse_coef_b  (slice_coef_b[63:48]),
+            .pulse_start_a (slice_start_a[3]),
+            .pulse_start_b (slice_start_b[3]),
+            .pulse_dump_a  (slice_dump_a[3]),
+            .pulse_dump_b  (slice_dump_b[3]),
+            .rot_valid     (slice_rot_valid[3]),
+            .rot_phase     (slice_rot_phase[63:48]),
+            .corr_rd_en    (slice_corr_rd_en[3]),
+            .corr_rd_addr  (slice_corr_rd_addr[19:15]),
+            .corr_sum      (slice_corr_sum[183:138]),
+            .corr_valid    (slice_corr_valid[3]),
+            .out_valid     (slice_out_valid[3]),
+            .out_sample    (slice_out_sample[127:96]),
+            .scan_en       (scan_en),
+            .scan_in       (scan_in[19:16]),
+            .scan_out      (scan_out[19:16])
+        );
+
+        aps_slice u_slice_4 (
+            .clk           (clk),
+            .rst_n         (slice_rst_n[4]),
+            .lane_valid    (slice_lane_valid[4]),
+            .lane_first    (slice_lane_first[4]),
+            .lane_sample   (slice_lane_sample[159:128]),
+            .pulse_coef_a  (slice_coef_a[79:64]),
+            .pulse_coef_b  (slice_coef_b[79:64]),
+            .pulse_start_a (slice_start_a[4]),
+            .pulse_start_b (slice_start_b[4]),
+            .pulse_dump_a  (slice_dump_a[4]),
+            .pulse_dump_b  (slice_dump_b[4]),
+            .rot_valid     (slice_rot_valid[4]),
+            .rot_phase     (slice_rot_phase[79:64]),
+            .corr_rd_en    (slice_corr_rd_en[4]),
+            .corr_rd_addr  (slice_corr_rd_addr[24:20]),
+            .corr_sum      (slice_corr_sum[229:184]),
+            .corr_valid    (slice_corr_valid[4]),
+            .out_valid     (slice_out_valid[4]),
+            .out_sample    (slice_out_sample[159:128]),
+            .scan_en       (scan_en),
+            .scan_in       (scan_in[23:20]),
+            .scan_out      (scan_out[23:20])
+        );
+
+        aps_slice u_slice_5 (
+            .clk           (clk),
+            .rst_n         (slice_rst_n[5]),
+            .lane_valid    (slice_lane_valid[5]),
+            .lane_first    (slice_lane_first[5]),
+            .lane_sample   (slice_lane_sample[191:160]),
+            .pulse_coef_a  (slice_coef_a[95:80]),
+            .pulse_coef_b  (slice_coef_b[95:80]),
+            .pulse_start_a (slice_start_a[5]),
+            .pulse_start_b (slice_start_b[5]),
+            .pulse_dump_a  (slice_dump_a[5]),
+            .pulse_dump_b  (slice_dump_b[5]),
+            .rot_valid     (slice_rot_valid[5]),
+            .rot_phase     (slice_rot_phase[95:80]),
+            .corr_rd_en    (slice_corr_rd_en[5]),
+            .corr_rd_addr  (slice_corr_rd_addr[29:25]),
+            .corr_sum      (slice_corr_sum[275:230]),
+            .corr_valid    (slice_corr_valid[5]),
+            .out_valid     (slice_out_valid[5]),
+            .out_sample    (slice_out_sample[191:160]),
+            .scan_en       (scan_en),
+            .scan_in       (scan_in[27:24]),
+            .scan_out      (scan_out[27:24])
+        );
+
+        aps_slice u_slice_6 (
+            .clk           (clk),
+            .rst_n         (slice_rst_n[6]),
+            .lane_valid    (slice_lane_valid[6]),
+            .lane_first    (slice_lane_first[6]),
+            .lane_sample   (slice_lane_sample[223:192]),
+            .pulse_coef_a  (slice_coef_a[111:96]),
+            .pulse_coef_b  (slice_coef_b[111:96]),
+            .pulse_start_a (slice_start_a[6]),
+            .pulse_start_b (slice_start_b[6]),
+            .pulse_dump_a  (slice_dump_a[6]),
+            .pulse_dump_b  (slice_dump_b[6]),
+            .rot_valid     (slice_rot_valid[6]),
+            .rot_phase     (slice_rot_phase[111:96]),
+            .corr_rd_en    (slice_corr_rd_en[6]),
+            .corr_rd_addr  (slice_corr_rd_addr[34:30]),
+            .corr_sum      (slice_corr_sum[321:276]),
+            .corr_valid    (slice_corr_valid[6]),
+            .out_valid     (slice_out_valid[6]),
+            .out_sample    (slice_out_sample[223:192]),
+            .scan_en       (scan_en),
+            .scan_in       (scan_in[31:28]),
+            .scan_out      (scan_out[31:28])
+        );
+
+        aps_slice u_slice_7 (
+            .clk           (clk),
+            .rst_n         (slice_rst_n[7]),
+            .lane_valid    (slice_lane_valid[7]),
+            .lane_first    (slice_lane_first[7]),
+            .lane_sample   (slice_lane_sample[255:224]),
+            .pulse_coef_a  (slice_coef_a[127:112]),
+            .pulse_coef_b  (slice_coef_b[127:112]),
+            .pulse_start_a (slice_start_a[7]),
+            .pulse_start_b (slice_start_b[7]),
+            .pulse_dump_a  (slice_dump_a[7]),
+            .pulse_dump_b  (slice_dump_b[7]),
+            .rot_valid     (slice_rot_valid[7]),
+            .rot_phase     (slice_rot_phase[127:112]),
+            .corr_rd_en    (slice_corr_rd_en[7]),
+            .corr_rd_addr  (slice_corr_rd_addr[39:35]),
+            .corr_sum      (slice_corr_sum[367:322]),
+            .corr_valid    (slice_corr_valid[7]),
+            .out_valid     (slice_out_valid[7]),
+            .out_sample    (slice_out_sample[255:224]),
+            .scan_en       (scan_en),
+            .scan_in       (scan_in[35:32]),
+            .scan_out      (scan_out[35:32])
+        );
 
     // GATHER AND OUTPUT
     wire         gather_valid;

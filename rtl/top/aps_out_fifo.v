@@ -27,6 +27,12 @@ module aps_out_fifo #(
     wire empty = count == 5'd0;
     wire out_load = ~empty & (~m_axis_tvalid | m_axis_tready);
 
+    // m_axis_tready arrives late in the cycle, so the next count and read
+    // pointer are formed from registers alone and it only selects among them.
+    wire [4:0] count_up = count + 5'd1;
+    wire [4:0] count_down = count - 5'd1;
+    wire [4:0] read_next = (read_pointer == LAST) ? 5'd0 : read_pointer + 5'd1;
+
     // ENTRIES
     genvar slot;
 
@@ -61,9 +67,13 @@ module aps_out_fifo #(
                 write_pointer <= (write_pointer == LAST) ? 5'd0 : write_pointer + 5'd1;
             end
             if (out_load) begin
-                read_pointer <= (read_pointer == LAST) ? 5'd0 : read_pointer + 5'd1;
+                read_pointer <= read_next;
             end
-            count <= count + {4'd0, write} - {4'd0, out_load};
+            if (write & ~out_load) begin
+                count <= count_up;
+            end else if (~write & out_load) begin
+                count <= count_down;
+            end
         end
     end
 

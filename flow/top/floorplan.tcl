@@ -1,0 +1,278 @@
+source flow/top/config.tcl
+source flow/top/checks.tcl
+set_thread_count $thread_count
+
+# LIBRARIES AND NETLIST
+read_lef $tech_lef
+foreach lef $cell_lefs {
+    read_lef $lef
+}
+read_lef $abstract/aps_slice.lef
+foreach lib [corner_libs SS] {
+    read_liberty $lib
+}
+read_liberty $abstract/aps_slice_slow.lib
+read_verilog $build/synth.v
+link_design aps
+read_constraints $sdc_file
+source $platform_dir/setRC.tcl
+
+set block [ord::get_db_block]
+set slices {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "aps_slice"} {
+        dict set slices [slice_index $inst] $inst
+    }
+}
+if {[lsort [dict keys $slices]] ne {0 1 2 3 4 5 6 7}} {
+    error "floorplan: slices [lsort [dict keys $slices]] found, not 0 to 7"
+}
+
+# OUTLINE
+# Two rows of four slices face a spine that holds all of the top's logic.
+# The outline follows from the slice's LEF: the width from four slices and
+# three channels, the height from two slices and the spine.
+set slice_master [[dict get $slices 0] getMaster]
+set slice_width [ord::dbu_to_microns [$slice_master getWidth]]
+set slice_height [ord::dbu_to_microns [$slice_master getHeight]]
+set site_width 0.054
+set row_height 0.270
+
+# A channel of 4.32 um is a whole number of sites (0.054) and of M5 tracks
+# (0.048), so every slice lands on both grids. It carries only the clock and
+# reset feed and the supply straps.
+set channel 4.320
+
+# The spine is 204 rows (55.08 um), which keeps the through traffic of the
+# centre cut near 60% of its usable M4 and M6 tracks.
+set spine_rows 204
+set spine_bottom [expr {ceil($slice_height / $row_height) * $row_height}]
+set spine_top [expr {$spine_bottom + $spine_rows * $row_height}]
+set die_width [expr {ceil((4 * $slice_width + 3 * $channel) / $site_width) * $site_width}]
+set die_height [expr {ceil(($spine_top + $slice_height) / $row_height) * $row_height}]
+
+initialize_floorplan -site asap7sc7p5t \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list 0 0 $die_width $die_height]
+source $platform_dir/openRoad/make_tracks.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# SLICES
+# Slices 0 to 3 stand in the upper row from west to east, R0 with their
+# ports on the south edge. Slices 4 to 7 stand below them, mirrored (MX) so
+# that their ports face north. Both rows face the spine.
+dict for {index inst} $slices {
+    set x [expr {($index % 4) * ($slice_width + $channel)}]
+    if {$index < 4} {
+        place_macro -macro_name [$inst getName] -location [list $x $spine_top] -orientation R0
+    } else {
+        place_macro -macro_name [$inst getName] -location [list $x 0] -orientation MX
+    }
+    $inst setPlacementStatus FIRM
+}
+
+# CHANNELS
+# No logic between neighbouring slices, in either row.
+foreach column {1 2 3} {
+    set x_right [expr {$column * ($slice_width + $channel)}]
+    set x_left [expr {$x_right - $channel}]
+    create_blockage -region [list $x_left 0 $x_right $spine_bottom]
+    create_blockage -region [list $x_left $spine_top $x_right $die_height]
+}
+
+# ROWS AND TAPS
+# Rows stay only in the spine. Pieces under 14 um, as in the channels, get
+# no tap and are dropped.
+tapcell -distance 25 \
+    -tapcell_master TAPCELL_ASAP7_75t_L \
+    -endcap_master TAPCELL_ASAP7_75t_L \
+    -halo_width_x 1.08 -halo_width_y 1.08 \
+    -row_min_width 14
+
+# SCAN FLIP-FLOPS
+# The slice's method: each DFFHQNx<n> becomes the SDFHx<n> of its Vt, which
+# keeps D, CLK and QN, with SE on scan_en. Until the chains are stitched, SI
+# takes the flop's own D, so that no pin floats.
+set db [ord::get_db]
+set scan_enable [$block findNet scan_en]
+set swapped 0
+foreach inst [$block getInsts] {
+    if {![regexp {^DFFHQNx([0-9])_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] -> drive vt]} {
+        continue
+    }
+    set master [$db findMaster SDFHx${drive}_ASAP7_75t_$vt]
+    if {$master eq "NULL"} {
+        error "floorplan: no scan twin for [$inst getName]"
+    }
+    set name [$inst getName]
+    set nets {}
+    foreach pin {CLK D QN} {
+        dict set nets $pin [[$inst findITerm $pin] getNet]
+    }
+    odb::dbInst_destroy $inst
+    set flop [odb::dbInst_create $block $master $name]
+    dict for {pin net} $nets {
+        [$flop findITerm $pin] connect $net
+    }
+    [$flop findITerm SE] connect $scan_enable
+    [$flop findITerm SI] connect [dict get $nets D]
+    incr swapped
+}
+puts "floorplan: $swapped flip-flops swapped for scan flip-flops"
+
+# PINS
+# The input stream enters on the spine's west edge and the output stream
+# leaves on its east edge. Scan inputs join the west edge, scan outputs and
+# status the east edge. The clock, the reset and the scan enable reach every
+# part of the die, so they come in at the north end of the centre channel,
+# the boundary point nearest the middle of the spine, where their trees
+# start.
+set west_pins [get_ports {s_axis_* scan_in*}]
+set east_pins [get_ports {m_axis_* scan_out* status_*}]
+set_io_pin_constraint -pin_names $west_pins -region left:$spine_bottom-$spine_top
+set_io_pin_constraint -pin_names $east_pins -region right:$spine_bottom-$spine_top
+
+set centre [expr {$die_width / 2.0}]
+place_pin -pin_name clk -layer M5 -location [list $centre $die_height] -force_to_die_boundary
+place_pin -pin_name rst_n -layer M5 -location [list [expr {$centre - 1.0}] $die_height] -force_to_die_boundary
+place_pin -pin_name scan_en -layer M5 -location [list [expr {$centre + 1.0}] $die_height] -force_to_die_boundary
+place_pins -hor_layers {M4 M6} -ver_layers {M5}
+
+# LAUNCH AND RETURN REGISTERS
+# Each slice has a port instance of its own in the RTL, which holds the
+# registers that drive and receive its pins. The instance is found from the
+# register that drives the slice's lane_valid pin, through any buffers or
+# inverters, and all cells under its name stand in a band of 16 rows along
+# the slice's port edge, so that every crossing is one short
+# register-to-register path.
+set band [expr {16 * $row_height}]
+dict for {index inst} $slices {
+    set net [[$inst findITerm lane_valid] getNet]
+    set launch ""
+    while {$launch eq "" && $net ne "NULL"} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            break
+        }
+        set cell [$driver getInst]
+        if {[[$cell getMaster] isSequential]} {
+            set launch $cell
+            break
+        }
+        set inputs {}
+        foreach iterm [$cell getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend inputs $iterm
+            }
+        }
+        if {[llength $inputs] != 1} {
+            break
+        }
+        set net [[lindex $inputs 0] getNet]
+    }
+    if {$launch eq "" || ![regexp {^(.*u_port[^.]*)\.} [$launch getName] -> scope]} {
+        error "floorplan: no port instance drives [$inst getName]/lane_valid"
+    }
+
+    set box [$inst getBBox]
+    if {$index < 4} {
+        set y_top $spine_top
+        set y_bottom [expr {$spine_top - $band}]
+    } else {
+        set y_bottom $spine_bottom
+        set y_top [expr {$spine_bottom + $band}]
+    }
+    set region [odb::dbRegion_create $block region_slice_$index]
+    odb::dbBox_create $region [$box xMin] [ord::microns_to_dbu $y_bottom] [$box xMax] [ord::microns_to_dbu $y_top]
+    $region setRegionType INCLUSIVE
+    set group [odb::dbGroup_create $region group_slice_$index]
+
+    set members 0
+    set registers 0
+    foreach cell [$block getInsts] {
+        if {[string first $scope. [$cell getName]] == 0} {
+            $group addInst $cell
+            incr members
+            if {[[$cell getMaster] isSequential]} {
+                incr registers
+            }
+        }
+    }
+    puts "floorplan: region_slice_$index holds $members cells of $scope, $registers of them sequential"
+}
+
+# POWER GRID
+# Rails and M5/M6 straps feed the spine. M7 straps run over the whole die,
+# across the slices' M6 supply pins in both rows, under an M8 and M9 mesh.
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# An M7 strap that ends over the end of a slice's M6 pin meets it on a
+# sliver too narrow for a via, so the straps take the first offset on the M7
+# tracks that keeps both nets 0.5 um clear of the ends of every M6 pin.
+set strap_width 0.544
+set strap_spacing 0.48
+set strap_pitch 10.8
+set pin_ends {}
+foreach pin [[$slice_master findMTerm VDD] getMPins] {
+    foreach box [$pin getGeometry] {
+        lappend pin_ends [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box xMax]]
+    }
+}
+set pin_ends [lsort -real -unique $pin_ends]
+set pin_ends [list [lindex $pin_ends 0] [lindex $pin_ends end]]
+set pair_width [expr {2 * $strap_width + $strap_spacing}]
+set strap_offset ""
+for {set offset 0.0} {$offset < $strap_pitch && $strap_offset eq ""} {set offset [expr {$offset + 0.064}]} {
+    set clear 1
+    dict for {index inst} $slices {
+        set slice_x [ord::dbu_to_microns [[$inst getBBox] xMin]]
+        foreach end $pin_ends {
+            set phase [expr {fmod($slice_x + $end - $offset + 100 * $strap_pitch, $strap_pitch)}]
+            if {$phase < $pair_width + 0.5 || $phase > $strap_pitch - 0.5} {
+                set clear 0
+            }
+        }
+    }
+    if {$clear} {
+        set strap_offset $offset
+    }
+}
+if {$strap_offset eq ""} {
+    error "floorplan: no M7 strap offset clears the slices' pin ends"
+}
+puts [format "floorplan: M7 straps from x = %.3f um" $strap_offset]
+
+define_pdn_grid -name top -voltage_domains CORE -pins M9
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 2.7
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 1.35
+add_pdn_stripe -grid top -layer M7 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch -offset $strap_offset
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 5.4
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 5.4
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+
+# The kit's deck wants 45 nm between V6 cuts and pdngen packs them at 34,
+# so the M6 to M7 arrays get a cut pitch of 78 nm. The M8 to M9 arrays need
+# 114 nm for the same reason.
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid top -layers {M7 M8}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+define_pdn_grid -name slices -macro -cells aps_slice -voltage_domains CORE
+add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078
+pdngen
+
+# CHECKS
+global_connect
+check_supplies -floorplanning
+check_macros
+write_db $build/floorplan.odb
+write_def $build/floorplan.def
+puts [format "floorplan: die %.3f x %.3f um, spine %.3f um from y = %.3f, channels %.3f um" \
+    $die_width $die_height [expr {$spine_top - $spine_bottom}] $spine_bottom $channel]

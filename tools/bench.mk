@@ -1,0 +1,65 @@
+# TESTBENCH
+
+BENCH_DIR ?= build/bench
+BENCH_TOP := aps_tb
+BENCH_TB := tb/aps_tb.sv
+BENCH_RTL = $(wildcard rtl/common/*.v) $(wildcard rtl/slice/*.v) $(wildcard rtl/top/*.v) $(wildcard models/*.v)
+BENCH_PERIOD_NS ?= 0.888
+BENCH_THREADS ?= 4
+BENCH_SEED ?= 1
+BENCH_RUN_ARGS ?=
+
+# One entry a run, with commas in place of the spaces between plusargs.
+BENCH_RUNS ?= test=workload test=falling_walk test=swath_mix test=decimation \
+  test=idles,seed=1 test=config test=fullscale test=reset test=errors \
+  test=tracking test=idles,seed=2
+
+BENCH_VERILATOR := $(BENCH_DIR)/verilator
+BENCH_POPPY := $(BENCH_DIR)/poppy
+
+# A run passes when the bench's last line is BENCH PASS, the simulator exits 0
+# and no BENCH FAIL or error appears. Lines that start with "- " are the simulator's.
+define bench_judge
+status=0; \
+for run in $(BENCH_RUNS); do \
+  args="$(BENCH_RUN_ARGS) +$$(echo $$run | sed 's/,/ +/g') +period_ns=$(BENCH_PERIOD_NS)"; \
+  log=$(2)/$$run.log; \
+  start=$$(date +%s.%N); \
+  $(1) $$args > $$log 2>&1; code=$$?; \
+  seconds=$$(awk -v a=$$start -v b=$$(date +%s.%N) 'BEGIN { print b - a }'); \
+  last=$$(grep -v '^- ' $$log | grep -v '^ *$$' | tail -n 1); \
+  if [ $$code -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL\|%Error\|Assertion failed' $$log; then \
+    printf 'PASS  %-22s %6.1f s\n' $$run $$seconds; \
+  else \
+    printf 'FAIL  %-22s %6.1f s  %s\n' $$run $$seconds "$$(grep -m 1 -E 'FAIL|ERROR|%Error|Assertion' $$log)"; status=1; \
+  fi; \
+done; \
+exit $$status
+endef
+
+.PHONY: bench bench-build bench-poppy bench-clean
+
+bench-build: $(BENCH_VERILATOR)/V$(BENCH_TOP)
+
+$(BENCH_VERILATOR)/V$(BENCH_TOP): $(BENCH_TB) $(BENCH_RTL)
+	mkdir -p $(BENCH_VERILATOR)
+	verilator --binary --timing -j $(BENCH_THREADS) --timescale 1ns/1ps -Wno-fatal \
+	  --x-initial unique --x-assign unique \
+	  --top-module $(BENCH_TOP) -Mdir $(BENCH_VERILATOR) +incdir+rtl/common \
+	  $(BENCH_TB) $(BENCH_RTL) > $(BENCH_VERILATOR)/build.log 2>&1 \
+	  || { tail -n 20 $(BENCH_VERILATOR)/build.log; exit 1; }
+
+bench: $(BENCH_VERILATOR)/V$(BENCH_TOP)
+	@$(call bench_judge,$(BENCH_VERILATOR)/V$(BENCH_TOP),$(BENCH_VERILATOR))
+
+$(BENCH_POPPY)/files.f: $(BENCH_TB) $(BENCH_RTL)
+	mkdir -p $(BENCH_POPPY)
+	printf '%s\n' +incdir+rtl/common $(BENCH_TB) $(BENCH_RTL) > $@
+
+bench-poppy: $(BENCH_POPPY)/files.f
+	@$(call bench_judge,poppy sim -f $(BENCH_POPPY)/files.f --top $(BENCH_TOP) --timescale 1ns/1ps \
+	  --seed $(BENCH_SEED) --threads $(BENCH_THREADS) --build-threads $(BENCH_THREADS) \
+	  --cache $(BENCH_POPPY)/cache,$(BENCH_POPPY))
+
+bench-clean:
+	rm -rf $(BENCH_VERILATOR) $(BENCH_POPPY)

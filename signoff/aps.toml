@@ -1,0 +1,40 @@
+include = "signoff/aps.limits.toml"
+design = "designs/aps.json"
+patience = 4
+
+[files]
+synth = "build/aps/synth.v"
+def = "build/aps/final.def"
+gds = "build/aps/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/aps.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/aps.sdc"]
+
+[[macro]]
+name = "aps_slice"
+lef = "build/aps_abstract/aps_slice.lef"
+gds = "build/aps_slice/final.gds"
+lib = { slow = "build/aps_abstract/aps_slice_slow.lib", typical = "build/aps_abstract/aps_slice_typical.lib", fast = "build/aps_abstract/aps_slice_fast.lib" }
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["models/fakeregfile_32x46.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the top's scan chains are stitched after placement, so the RTL leaves its own four chains unconnected"

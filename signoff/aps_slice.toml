@@ -1,0 +1,54 @@
+include = "signoff/aps_slice.limits.toml"
+design = "designs/aps_slice.json"
+
+[files]
+synth = "build/aps_slice/synth.v"
+def = "build/aps_slice/final.def"
+gds = "build/aps_slice/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/aps_slice.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/aps_slice.sdc"]
+
+# PORT BUDGETS
+# Every slice port has a register beside its pin and the top has its launch or
+# return register beside the slice's port edge. The top takes 300 ps of each
+# crossing, which leaves the slice 561 ps inside the 888 ps period less the
+# 27 ps setup uncertainty.
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.300]
+output_ns = [0.0, 0.300]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 0.300]
+output_ns = [0.0, 0.300]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["models/fakeregfile_32x46.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan chains are stitched after placement, so the RTL has the scan ports unconnected"

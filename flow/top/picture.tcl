@@ -9,7 +9,11 @@ read_def $build/place.def
 
 # Supply straps hide the cells, and cells under a pixel are not drawn, so
 # the picture leaves the grid out and takes 0.25 um a pixel.
-save_image -resolution 0.25 \
+set resolution 0.25
+if {[info exists ::env(PICTURE_RESOLUTION)]} {
+    set resolution $::env(PICTURE_RESOLUTION)
+}
+save_image -resolution $resolution \
     -display_option {Nets/Power false} \
     -display_option {Nets/Ground false} \
     $build/place.png

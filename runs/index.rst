@@ -1,0 +1,53 @@
+Runs
+====
+
+Each row is one run of the flow from committed files. Slack is the worst
+setup slack at SS (0.63 V, 100 C) with 5% derates and 27 ps of setup
+uncertainty, on wires estimated from the placement and ideal clocks. Hold is
+the worst hold slack before the clock tree and hold repair. Area is standard
+cells without macros, taps and slices. Figures rest on the memories' typical
+view and so are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - cells
+     - area (um2)
+   * - :doc:`001_first_synthesis`
+     - both
+     - synthesis
+     - +19 (slice), +1 (top), estimates
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 14,644 a slice, 34,237 top
+     - 2,093 a slice, 52,657 top with slices
+   * - :doc:`002_slice_placement`
+     - ``aps_slice``
+     - global placement
+     - 0 (worst +27.4)
+     - 0
+     - -10.1
+     - not routed
+     - not routed
+     - 15,146
+     - 2,341 (with taps)
+   * - :doc:`003_top_placement`
+     - ``aps``
+     - global placement
+     - -10.3 (func), -145.8 (scan_en free)
+     - -61.5 (func)
+     - not read
+     - none at a trial global route
+     - not routed
+     - 40,231
+     - 7,621

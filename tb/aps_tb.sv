@@ -604,6 +604,7 @@ module aps_tb;
           fail($sformatf("status_error %h at the end of reset", status_error));
         rst_n = 1'b1;
         released = 1;
+        $asserton;
         phase = S_RUN;
         last_progress = cycle;
       end
@@ -748,6 +749,9 @@ module aps_tb;
   // MAIN
   initial begin
     rst_n = 1'b0;
+    // The design's assertions hold only once the first reset has acted, since a random start
+    // state can break them before it.
+    $assertoff;
     s_axis_tvalid = 1'b0;
     s_axis_tdata = '0;
     s_axis_tlast = 1'b0;

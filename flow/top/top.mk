@@ -8,8 +8,9 @@ TOP_CONFIG := flow/top/config.tcl flow/top/checks.tcl
 TOP_ROLES := slow typical fast
 TOP_VIEWS := $(TOP_ABSTRACT)/aps_slice.lef $(TOP_ROLES:%=$(TOP_ABSTRACT)/aps_slice_%.lib)
 
-# The slice's views are written from its placed database until it is routed.
-TOP_SLICE_DB ?= $(SLICE)/place.odb
+# The slice's views come from its routed database once it exists, and from its placed one
+# before, so that the early run of the top needs no routed slice.
+TOP_SLICE_DB ?= $(firstword $(wildcard $(SLICE)/final.odb) $(SLICE)/place.odb)
 
 .PHONY: top-abstract top-synth top-floorplan top-place top-picture top-early
 
@@ -19,7 +20,7 @@ top-floorplan: $(TOP)/floorplan.odb
 top-place: $(TOP)/place.odb
 top-picture: $(TOP)/place.png
 
-top-early: $(TOP)/place.def
+top-early: $(TOP)/place.def $(TOP_VIEWS)
 	signoff run signoff/aps.toml --early $(TOP)/place.def
 
 # CONTENT OF THE INPUTS

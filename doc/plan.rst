@@ -406,12 +406,32 @@ and the sequencer issues a tail word, only while enough credit is left for
 everything that can be issued before the decision takes effect. ``m_axis_tready``
 low therefore never loses data, and only stalls the input.
 
+The depth follows from the credit round trip. A word issued at edge 1
+appears on ``m_axis`` at edge 17 and is taken at edge 18. Its credit goes
+back through a register beside the FIFO and another beside the sequencer,
+and the registered count makes it usable for the issue at edge 21, so a
+credit is busy for 20 issue slots. Full rate with ``m_axis_tready`` high
+therefore needs 20 credits. The two header beats of a dump pulse take their
+credits with word 0 and leave two cycles and one cycle before it, so their
+credits are back before word 17 needs one and they add no depth. The skid
+entry of the ingress holds beats that have not been issued and takes no
+credit. The FIFO holds 19 entries and the ``m_axis`` register the twentieth.
+At most 20 beats are outstanding, so the FIFO cannot overflow however long
+``m_axis_tready`` stays low.
+
+The header beats enter the gather at edges 13 and 14 of word 0's issue, so
+word 0 of a dump pulse is issued only when no dump word was issued in the two
+cycles before it. This can delay word 0 by up to two cycles only where two
+dump pulses follow each other at a schedule origin.
+
 Reset
 -----
 
 ``rst_n`` is synchronous and active low. It is registered at the top and
-pipelined to the slices. While it is low and until every register behind a
-port is out of reset, ``s_axis_tready`` and ``m_axis_tvalid`` are low. The
+pipelined to the slices, where it is registered again at the pin. From the
+second edge at which ``rst_n`` is low, and until every register behind a
+port is out of reset, ``s_axis_tready``, ``m_axis_tvalid`` and
+``status_corr_valid`` are low. The
 minimum reset length is 16 cycles, which covers the reset pipeline and the
 longest flush. Reset clears the configuration to its reset values, the
 tracker table, the pulse and filter schedule, the output FIFO and every valid
@@ -425,3 +445,44 @@ There is one clock and no crossing. Scan shift runs at 200 MHz with
 asynchronous reset, on four balanced chains per slice and four at the top.
 Clock gates are instances of one wrapper around the kit's integrated clock
 gate, with the test enable on ``scan_en``.
+
+Slice port budgets
+------------------
+
+Every slice port has a register beside its pin, and the top has its launch or
+return register in a band beside the slice's port edge, so each crossing is a
+single register-to-register path. Of the 861 ps left by the period after the
+setup uncertainty, the top takes 300 ps (the launch register's clock to
+output of 60 to 90 ps at SS and its wire to the pin) and the slice keeps
+561 ps from its pin to its register. The budgets are 300 ps of input and
+output delay, counted from the mean clock arrival at the slice's port
+registers, with a minimum of 0 so that each level meets hold at its pins on
+its own.
+
+Floorplan
+---------
+
+The slice holds 3,613 um2 of memories and about 2,690 um2 of cells once the
+clock tree, the repair and the hold buffers are in (1,994 um2 at synthesis,
+172 um2 for the scan flip-flops and 15% for the rest). At 56% utilisation
+the core is 11,250 um2, which is 112.05 x 100.44 um (2,075 sites by 372
+rows), and the die is 114.21 x 102.60 um. The accumulator memories stand
+tall on the west edge (mirrored, MY) and the east edge (R0), the
+previous-pulse store (MY) and the register file (R0) on the north edge, all
+flush with the core edge and with their pins towards the logic. Every port
+is on M5 along the south edge: bank and phase inputs in the west part,
+clock, reset and scan in the middle, correlation and sample outputs in the
+east part. The slice routes on M1 to M6, with supply pins on its M6 straps.
+
+The top is two rows of four slices around a horizontal spine of 55.08 um
+(204 rows), which holds all of the top's logic. The upper row is placed R0
+and the lower row MX, so that every slice's ports face the spine. Channels
+between slices are 4.32 um, blocked for cells, and carry only the clock,
+reset and scan enable feed. The die is 469.80 x 260.28 um (1.80:1). Input
+ports are on the spine's west edge, output and status ports on its east
+edge, and ``clk``, ``rst_n`` and ``scan_en`` at the north end of the
+centre channel, nearest the middle of the spine, where the clock tree starts.
+Each slice's launch and return registers are held in a band of 16 rows
+beside its port edge. The top routes on M1 to M7. Its grid puts M7 straps
+across the slices' M6 supply pins, under an M8 and M9 mesh.
+

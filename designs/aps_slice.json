@@ -66,7 +66,8 @@
    "+test=reset",
    "+test=errors",
    "+test=tracking",
-   "+test=idles +seed=2"
+   "+test=idles +seed=2",
+   "+test=weak"
   ],
   "timescale": "1ns/1ps",
   "instance": "dut.u_slice_0"

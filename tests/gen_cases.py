@@ -377,10 +377,13 @@ def case_errors():
         for tdata in Stream().sample_beats(scene.complex_noise(8 * count, 3000.0)):
             stream.beat(0, 0, tdata)
 
-    # short pulses are padded
+    # short pulses are padded, two of them with a configuration beat right behind
     start()
     normal(7)
     framed(20)
+    stream.config((ADDRESS_KP, 40))
+    framed(12)
+    stream.config((ADDRESS_KP, 32))
     framed(1)
     normal(7)
     stream.reset(16)
@@ -423,7 +426,7 @@ def case_errors():
     def check(result):
         statuses = [value for marker, value in result.outputs if marker == model.MARK_STATUS]
         require(statuses == [2, 2, 4, 8, 14], f'unexpected status sequence {statuses}')
-        require(result.stats['pad_beats'] == 12 + 31 + 23, 'unexpected pad count')
+        require(result.stats['pad_beats'] == 12 + 20 + 31 + 23, 'unexpected pad count')
         require(result.stats['beats_dropped'] == 8 + 3, 'unexpected dropped count')
     return stream, check, False
 
@@ -440,6 +443,35 @@ def case_tracking():
 
     def check(result):
         check_tracking(result, doppler)
+    return stream, check, False
+
+
+def case_weak():
+    rng = np.random.default_rng(1011)
+    levels = [1.5, 3.0, 40.0, 600.0]
+
+    def noise(bins, sigmas):
+        # one level a block, with no correlation from pulse to pulse
+        sigma = np.repeat(np.resize(sigmas, bins // 128), 128)
+        return sigma * (rng.normal(0.0, 1.0, bins) + 1j * rng.normal(0.0, 1.0, bins))
+
+    stream = Stream()
+    stream.config((ADDRESS_KP, 255), (ADDRESS_KI, 255), (ADDRESS_WALK, 7))
+    stream.filter(2, lowpass(4))
+    for p in range(40):
+        stream.pulse(noise(swath(2), np.roll(levels, p)[:2]))
+
+    # long swath, loop writes and advances of both parities in every block
+    stream.config((ADDRESS_SWATH, 32), (ADDRESS_WALK, 100))
+    for p in range(7):
+        stream.pulse(noise(swath(32), np.roll(levels, p)))
+
+    def check(result):
+        require(result.stats['swath_changes'] == 1, 'expected one swath change')
+        require(result.stats['corrections'] == 39 * 2 + 6 * 32, 'every valid block must write its error')
+        headers = header_rates(result.outputs)
+        require({len(rates) for rates in headers} == {32}, 'header decode failed')
+        require(np.count_nonzero(headers[-1][2:]) >= 28, 'the long swath left blocks 2 to 31 untracked')
     return stream, check, False
 
 
@@ -464,6 +496,7 @@ CASE_LIST = [
     ('reset', case_reset),
     ('errors', case_errors),
     ('tracking', case_tracking),
+    ('weak', case_weak),
 ]
 
 

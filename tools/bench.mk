@@ -12,7 +12,12 @@ BENCH_RUN_ARGS ?=
 # One entry a run, with commas in place of the spaces between plusargs.
 BENCH_RUNS ?= test=workload test=falling_walk test=swath_mix test=decimation \
   test=idles,seed=1 test=config test=fullscale test=reset test=errors \
-  test=tracking test=idles,seed=2
+  test=tracking test=idles,seed=2 test=weak
+
+# Random start states: three seeds, then every bit set.
+BENCH_RANDOM_STARTS ?= verilator+rand+reset+2,verilator+seed+1 verilator+rand+reset+2,verilator+seed+2 \
+  verilator+rand+reset+2,verilator+seed+3 verilator+rand+reset+1
+BENCH_RANDOM_RUNS = $(foreach start,$(BENCH_RANDOM_STARTS),test=reset,$(start) test=workload,$(start))
 
 BENCH_VERILATOR := $(BENCH_DIR)/verilator
 BENCH_POPPY := $(BENCH_DIR)/poppy
@@ -21,7 +26,7 @@ BENCH_POPPY := $(BENCH_DIR)/poppy
 # and no BENCH FAIL or error appears. Lines that start with "- " are the simulator's.
 define bench_judge
 status=0; \
-for run in $(BENCH_RUNS); do \
+for run in $(3); do \
   args="$(BENCH_RUN_ARGS) +$$(echo $$run | sed 's/,/ +/g') +period_ns=$(BENCH_PERIOD_NS)"; \
   log=$(2)/$$run.log; \
   start=$$(date +%s.%N); \
@@ -29,15 +34,15 @@ for run in $(BENCH_RUNS); do \
   seconds=$$(awk -v a=$$start -v b=$$(date +%s.%N) 'BEGIN { print b - a }'); \
   last=$$(grep -v '^- ' $$log | grep -v '^ *$$' | tail -n 1); \
   if [ $$code -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL\|%Error\|Assertion failed' $$log; then \
-    printf 'PASS  %-22s %6.1f s\n' $$run $$seconds; \
+    printf 'PASS  %-56s %6.1f s\n' $$run $$seconds; \
   else \
-    printf 'FAIL  %-22s %6.1f s  %s\n' $$run $$seconds "$$(grep -m 1 -E 'FAIL|ERROR|%Error|Assertion' $$log)"; status=1; \
+    printf 'FAIL  %-56s %6.1f s  %s\n' $$run $$seconds "$$(grep -m 1 -E 'FAIL|ERROR|%Error|Assertion' $$log)"; status=1; \
   fi; \
 done; \
 exit $$status
 endef
 
-.PHONY: bench bench-build bench-poppy bench-clean
+.PHONY: bench bench-random bench-build bench-poppy bench-clean
 
 bench-build: $(BENCH_VERILATOR)/V$(BENCH_TOP)
 
@@ -50,7 +55,11 @@ $(BENCH_VERILATOR)/V$(BENCH_TOP): $(BENCH_TB) $(BENCH_RTL)
 	  || { tail -n 20 $(BENCH_VERILATOR)/build.log; exit 1; }
 
 bench: $(BENCH_VERILATOR)/V$(BENCH_TOP)
-	@$(call bench_judge,$(BENCH_VERILATOR)/V$(BENCH_TOP),$(BENCH_VERILATOR))
+	@$(call bench_judge,$(BENCH_VERILATOR)/V$(BENCH_TOP),$(BENCH_VERILATOR),$(BENCH_RUNS))
+
+bench-random: $(BENCH_VERILATOR)/V$(BENCH_TOP)
+	mkdir -p $(BENCH_VERILATOR)/random
+	@$(call bench_judge,$(BENCH_VERILATOR)/V$(BENCH_TOP),$(BENCH_VERILATOR)/random,$(BENCH_RANDOM_RUNS))
 
 $(BENCH_POPPY)/files.f: $(BENCH_TB) $(BENCH_RTL)
 	mkdir -p $(BENCH_POPPY)
@@ -59,7 +68,7 @@ $(BENCH_POPPY)/files.f: $(BENCH_TB) $(BENCH_RTL)
 bench-poppy: $(BENCH_POPPY)/files.f
 	@$(call bench_judge,poppy sim -f $(BENCH_POPPY)/files.f --top $(BENCH_TOP) --timescale 1ns/1ps \
 	  --seed $(BENCH_SEED) --threads $(BENCH_THREADS) --build-threads $(BENCH_THREADS) \
-	  --cache $(BENCH_POPPY)/cache,$(BENCH_POPPY))
+	  --cache $(BENCH_POPPY)/cache,$(BENCH_POPPY),$(BENCH_RUNS))
 
 bench-clean:
 	rm -rf $(BENCH_VERILATOR) $(BENCH_POPPY)

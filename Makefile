@@ -1,5 +1,6 @@
 include tools/tools.mk
 -include tools/bench.mk
+include tools/scan.mk
 
 .DEFAULT_GOAL := slice-place
 
@@ -9,6 +10,7 @@ SLICE_SDC := constraints/aps_slice.sdc
 SLICE_CONFIG := flow/slice/config.tcl
 
 .PHONY: ci function slice-synth slice-floorplan slice-place slice-early slice-check slice-equiv slice-abstract slice-picture
+.PHONY: slice-stitch slice-cts slice-route slice-final slice-gds slice-views slice-signoff slice-check-final slice-final-picture
 
 # CONTINUOUS INTEGRATION
 # Sources and testbench with mutants at both levels, the slice through global placement with its
@@ -32,10 +34,31 @@ slice-check: $(SLICE)/place.def
 slice-equiv: $(SLICE)/place.v
 	$(call prove_slice,$(SLICE)/place.v,$(SLICE)/synth_stages,$(SLICE)/equiv,$(SLICE_RTL))
 
-slice-abstract: $(SLICE)/aps_slice.lef
+slice-abstract: $(SLICE)/aps_slice.lef $(SLICE)/aps_slice_slow.lib
 
 slice-picture: $(SLICE)/place.def
 	$(call read_layout,flow/slice/picture.tcl,$(SLICE)/picture.log)
+
+# BACK END
+# From the placement to the routed database, its GDS and the views that the top reads. The top's
+# own copies of the timing views are written by flow/top/top.mk from TOP_SLICE_DB.
+slice-stitch: $(SLICE)/stitch.odb
+slice-cts: $(SLICE)/cts.odb
+slice-route: $(SLICE)/route.odb
+slice-final: $(SLICE)/final.odb
+slice-gds: $(SLICE)/final.gds
+slice-views: $(SLICE)/aps_slice.lef $(SLICE)/aps_slice_slow.lib $(SLICE)/aps_slice_typical.lib \
+  $(SLICE)/aps_slice_fast.lib $(SLICE)/final.v $(SLICE)/final.spef $(SLICE)/final.gds
+
+slice-signoff: $(SLICE)/final.def $(SLICE)/final.gds
+	signoff run signoff/aps_slice.toml
+
+slice-check-final: $(SLICE)/final.def
+	CHECK_DEF=$(SLICE)/final.def $(call read_layout,tests/check_floorplan.tcl,$(SLICE)/check_final.log)
+
+slice-final-picture: $(SLICE)/final.def
+	PICTURE_STAGE=final $(call read_layout,flow/slice/picture.tcl,$(SLICE)/final_picture.log)
+	magick $(SLICE)/final.png -resize 520x -colors 64 runs/aps_slice_final.png
 
 # CONTENT OF THE INPUTS
 # Each stage keeps the sums of the committed files that it reads. The file changes only when a
@@ -47,7 +70,12 @@ pins_inputs := flow/slice/pins.tcl $(SLICE_SDC) $(SLICE_CONFIG)
 pdn_inputs := flow/slice/pdn.tcl $(SLICE_SDC) $(SLICE_CONFIG)
 scan_inputs := flow/slice/scan_swap.tcl $(SLICE_SDC) $(SLICE_CONFIG)
 place_inputs := flow/slice/place.tcl $(SLICE_SDC) $(SLICE_CONFIG)
-abstract_inputs := flow/slice/abstract.tcl $(SLICE_CONFIG)
+abstract_inputs := flow/slice/abstract.tcl $(SLICE_SDC) $(SLICE_CONFIG)
+stitch_inputs := flow/slice/scan_stitch.tcl $(SLICE_SDC) $(SLICE_CONFIG)
+cts_inputs := flow/slice/cts.tcl $(SLICE_SDC) $(SLICE_CONFIG)
+route_inputs := flow/slice/route.tcl $(SLICE_SDC) $(SLICE_CONFIG)
+final_inputs := flow/slice/eco.tcl $(SLICE_SDC) $(SLICE_CONFIG)
+gds_inputs := flow/slice/gds.py
 
 $(SLICE)/%.inputs: FORCE
 	@mkdir -p $(@D)
@@ -79,7 +107,27 @@ $(SLICE)/scan.odb $(SLICE)/scan.def $(SLICE)/scan.v &: $(SLICE)/pdn.odb $(SLICE)
 $(SLICE)/place.odb $(SLICE)/place.def $(SLICE)/place.v &: $(SLICE)/scan.odb $(SLICE)/place.inputs
 	$(call layout_stage,flow/slice/place.tcl,$(SLICE)/place.log)
 
-$(SLICE)/aps_slice.lef: $(SLICE)/place.odb $(SLICE)/abstract.inputs
-	$(call layout_stage,flow/slice/abstract.tcl,$(SLICE)/abstract.log)
+$(SLICE)/stitch.odb $(SLICE)/stitch.def $(SLICE)/stitch.v &: $(SLICE)/place.odb $(SLICE)/stitch.inputs
+	$(call layout_stage,flow/slice/scan_stitch.tcl,$(SLICE)/stitch.log)
+
+$(SLICE)/cts.odb $(SLICE)/cts.def $(SLICE)/cts.v &: $(SLICE)/stitch.odb $(SLICE)/cts.inputs
+	$(call layout_stage,flow/slice/cts.tcl,$(SLICE)/cts.log)
+
+$(SLICE)/route.odb $(SLICE)/route.def $(SLICE)/route.v &: $(SLICE)/cts.odb $(SLICE)/route.inputs
+	$(call layout_stage,flow/slice/route.tcl,$(SLICE)/route.log)
+
+$(SLICE)/final.odb $(SLICE)/final.def $(SLICE)/final.v $(SLICE)/final.spef &: $(SLICE)/route.odb $(SLICE)/final.inputs
+	$(call layout_stage,flow/slice/eco.tcl,$(SLICE)/final.log)
+
+# The GDS merge runs in KLayout, with the platform's layer map and cell layouts where they lie.
+$(SLICE)/final.gds: $(SLICE)/final.def $(SLICE)/gds.inputs
+	klayout -zz -r flow/slice/gds.py > $(SLICE)/gds.log 2>&1 || (tail -20 $(SLICE)/gds.log; exit 1)
+
+# One session a corner, named by its role. The slow one also writes the LEF.
+$(SLICE)/aps_slice_slow.lib $(SLICE)/aps_slice.lef &: $(SLICE)/final.odb $(SLICE)/abstract.inputs
+	ABSTRACT_ROLE=slow $(call layout_stage,flow/slice/abstract.tcl,$(SLICE)/abstract_slow.log)
+
+$(SLICE)/aps_slice_%.lib: $(SLICE)/final.odb $(SLICE)/abstract.inputs
+	ABSTRACT_ROLE=$* $(call layout_stage,flow/slice/abstract.tcl,$(SLICE)/abstract_$*.log)
 
 include flow/top/top.mk

@@ -51,3 +51,13 @@ view and so are estimates.
      - not routed
      - 40,231
      - 7,621
+   * - :doc:`004_slice_first_pass`
+     - ``aps_slice``
+     - GDS, sign-off passed
+     - 0 (worst +32.7, sign-off, extracted)
+     - 0
+     - +12.1 (FF, sign-off)
+     - none
+     - 0 (router and deck)
+     - 17,202
+     - 2,491

@@ -41,10 +41,11 @@ foreach inst [$block getInsts] {
 }
 
 # UTILISATION
-# Cells, taps and memories over the core, between 50% and 62%.
+# Cells, taps and memories over the core, between 50% and 62%. Fill cells are not counted.
 set used 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[regexp {^(FILLER|DECAP)} [$master getName]]} continue
     set used [expr {$used + double([$master getWidth]) * [$master getHeight]}]
 }
 set utilisation [expr {100.0 * $used / ([$core dx] * double([$core dy]))}]
@@ -218,24 +219,41 @@ proc next_loads {net} {
     return $loads
 }
 
-# Follows a chain through buffers and inverters to the next scan input or to a port.
-proc chain_step {net} {
+# Every scan input and output port that a net reaches through buffers and inverters. The net of
+# a flip-flop also feeds logic, and that of a port register an output port too.
+proc chain_ends {net} {
+    set ends {}
     foreach bterm [$net getBTerms] {
         if {[$bterm getIoType] eq "OUTPUT"} {
-            return [list port [$bterm getName]]
+            lappend ends [list port [$bterm getName]]
         }
     }
     foreach iterm [next_loads $net] {
         set mterm [[$iterm getMTerm] getName]
         set master [[[$iterm getInst] getMaster] getName]
         if {$mterm eq "SI" && [string match SDFH* $master]} {
-            return [list flop [$iterm getInst]]
-        }
-        if {[regexp {^(BUF|INV|HB)} $master]} {
-            return [chain_step [[[$iterm getInst] findITerm Y] getNet]]
+            lappend ends [list flop [$iterm getInst]]
+        } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+            lappend ends {*}[chain_ends [[[$iterm getInst] findITerm Y] getNet]]
         }
     }
-    return {}
+    return $ends
+}
+
+# The next scan input of the chain, else its scan output.
+proc chain_step {net chain} {
+    set ends [chain_ends $net]
+    foreach end $ends {
+        if {[lindex $end 0] eq "flop"} {
+            return $end
+        }
+    }
+    foreach end $ends {
+        if {$end eq [list port "scan_out\[$chain\]"]} {
+            return $end
+        }
+    }
+    return [lindex $ends 0]
 }
 
 set stitched 0
@@ -257,10 +275,10 @@ for {set chain 0} {$chain < 4} {incr chain} {
     }
     if {!$stitched} continue
     set length 0
-    set step [chain_step [$scan_in getNet]]
+    set step [chain_step [$scan_in getNet] $chain]
     while {[lindex $step 0] eq "flop" && $length <= [llength $flops]} {
         incr length
-        set step [chain_step [[[lindex $step 1] findITerm QN] getNet]]
+        set step [chain_step [[[lindex $step 1] findITerm QN] getNet] $chain]
     }
     if {$step ne [list port "scan_out\[$chain\]"]} {
         miss "chain $chain leaves scan_in\[$chain\] and does not reach scan_out\[$chain\]"

@@ -1,10 +1,36 @@
 source flow/slice/config.tcl
-set stage place
-if {[info exists ::env(ABSTRACT_STAGE)]} {
-    set stage $::env(ABSTRACT_STAGE)
+set role slow
+if {[info exists ::env(ABSTRACT_ROLE)]} {
+    set role $::env(ABSTRACT_ROLE)
 }
-read_db $build/$stage.odb
+set corner [dict get {slow SS typical TT fast FF} $role]
+set_thread_count $thread_count
+
+# LIBRARIES OF ONE CORNER
+# Each corner is written in a session of its own. With several corners loaded, the fast view
+# takes the slow clock-to-output and hides hold misses at the top.
+foreach file [corner_liberty_files $corner] {
+    read_liberty $file
+}
+read_db $build/final.odb
+
+# CONSTRAINTS
+# The port drivers are left out, since the timing model would count the clock driver into every
+# arc. No mode is named, so scan_en stays free and the one view carries the arcs of both modes.
+set ::env(SDC_NO_DRIVERS) 1
+unset -nocomplain ::env(SIGNOFF_MODE)
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+source $platform/setRC.tcl
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+
+# VIEWS
+report_clock_latency -clocks clk
+write_timing_model -library_name aps_slice_$role -cell_name $design $build/${design}_$role.lib
 
 # The slice routes M1 to M6, so the top sees those layers blocked over the whole block, with the
 # signal pins on the port edge and the supply pins on the M6 straps.
-write_abstract_lef -bloat_occupied_layers $build/$design.lef
+if {$role eq "slow"} {
+    write_abstract_lef -bloat_occupied_layers $build/$design.lef
+}

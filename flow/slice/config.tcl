@@ -71,6 +71,49 @@ set clock_layers M4-M6
 # PLACEMENT
 set place_density 0.60
 
+# CORNERS
+# From the clock tree on, repair sees the slow and the fast corner together. The kit has two
+# issues of the RVT FF simple cells, and the older one, as in the other groups, is taken.
+set corners {slow SS fast FF}
+
+proc corner_liberty_files {corner} {
+    set files {}
+    foreach vt {LVT RVT SLVT} {
+        foreach group {AO INVBUF OA SEQ SIMPLE} {
+            set found [lsort [glob $::liberty_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib*]]
+            lappend files [lindex $found 0]
+        }
+    }
+    foreach macro $::macro_masters {
+        lappend files $::liberty_dir/$macro.lib
+    }
+    return $files
+}
+
+# CLOCK TREE
+# Sign-off allows 60 ps of slew at the clock pins at the typical corner, and the port registers
+# 44 ps (5% of the period) about the mean arrival. The tree aims at four fifths of the slew limit.
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_wire_layer M5
+set clock_max_skew 30
+set clock_slew_limit 60
+
+# REPAIR
+# The memories want 50 ps of hold on their inputs, which their own checks carry. The margin
+# below is for the extraction and the single-corner memory views.
+set hold_margin 10
+set setup_margin 5
+
+# FILL
+# The placer fills each gap with cells of its neighbours' Vt, so every flavour's set is given.
+set fill_cells {}
+foreach vt {L R SL} {
+    foreach fill {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fill_cells ${fill}_ASAP7_75t_$vt
+    }
+}
+
 # STAGES
 proc read_libraries {} {
     foreach file $::liberty_files {
@@ -78,18 +121,35 @@ proc read_libraries {} {
     }
 }
 
-# A constraint that matches nothing only warns in the timer, so the flow stops on any warning.
-proc read_constraints {} {
-    with_output_to_variable messages { read_sdc $::sdc_file }
-    puts -nonewline $messages
-    if {[regexp {WARNING|ERROR} $messages]} {
-        error "$::sdc_file does not read cleanly"
+proc read_corner_libraries {} {
+    define_corners {*}[dict keys $::corners]
+    dict for {name corner} $::corners {
+        foreach file [corner_liberty_files $corner] {
+            read_liberty -corner $name $file
+        }
     }
 }
 
-proc open_stage {previous} {
+# A constraint that matches nothing only warns in the timer, so the flow stops on any warning.
+# Behind the tree the SDC times the design to find the mean clock arrival, which links the fast
+# library, whose XOR and XNOR cells lack some arcs (STA-1122). Those warnings are the kit's.
+proc read_constraints {} {
+    with_output_to_variable messages { read_sdc $::sdc_file }
+    puts -nonewline $messages
+    set faults [lsearch -all -inline -regexp [split $messages \n] {WARNING|ERROR}]
+    set faults [lsearch -all -inline -not $faults {*STA-1122*}]
+    if {[llength $faults]} {
+        error "$::sdc_file does not read cleanly: [lindex $faults 0]"
+    }
+}
+
+proc open_stage {previous {libraries slow}} {
     set_thread_count $::thread_count
-    read_libraries
+    if {$libraries eq "corners"} {
+        read_corner_libraries
+    } else {
+        read_libraries
+    }
     read_db $::build/$previous.odb
     read_constraints
     source $::platform/setRC.tcl
@@ -147,4 +207,67 @@ proc check_supplies {} {
             }
         }
     }
+}
+
+# REPORTS
+proc report_corner_slacks {} {
+    dict for {name corner} $::corners {
+        foreach side {max min} {
+            puts "worst [dict get {max setup min hold} $side] slack at $name"
+            report_checks -path_delay $side -scene $name -format slack_only -digits 1
+        }
+    }
+}
+
+# Registers whose data comes from an input port, or whose output goes to one, through at most
+# the port buffer, an inverter and hold buffers.
+proc port_registers {} {
+    set registers {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$bterm getSigType] in {POWER GROUND CLOCK} || [$bterm getName] eq "clk"} continue
+        lappend registers {*}[port_register_search $net [$bterm getIoType] 6]
+    }
+    return [lsort -unique $registers]
+}
+
+proc port_register_search {net direction depth} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        set inward [expr {$direction eq "INPUT" && [$iterm isInputSignal]}]
+        set outward [expr {$direction eq "OUTPUT" && [$iterm isOutputSignal]}]
+        if {!$inward && !$outward} continue
+        if {[string match SDFH* $master]} {
+            if {[[$iterm getMTerm] getName] in {D SI QN}} {
+                lappend found [$inst getName]
+            }
+        } elseif {$depth > 1 && [regexp {^(BUF|INV|HB)} $master]} {
+            set next [expr {$inward ? [$inst findITerm Y] : [$inst findITerm A]}]
+            if {[$next getNet] ne "NULL"} {
+                lappend found {*}[port_register_search [$next getNet] $direction [expr {$depth - 1}]]
+            }
+        }
+    }
+    return $found
+}
+
+# The spread of the port registers' clock arrival about the mean of all registers, at each corner.
+proc report_port_clock_spread {} {
+    set ports [port_registers]
+    set worst 0.0
+    dict for {corner pins} [::clock_arrival::sinks clk] {
+        set mean [::clock_arrival::mean $pins]
+        set spread 0.0
+        dict for {pin time} $pins {
+            if {[[sta::sta_to_db_inst [$pin instance]] getName] in $ports} {
+                set spread [expr {max($spread, abs($time - $mean))}]
+            }
+        }
+        set worst [expr {max($worst, $spread)}]
+        puts [format "port registers at %s: %d, mean clock arrival %.1f, farthest %.1f from it" \
+            $corner [llength $ports] $mean $spread]
+    }
+    return $worst
 }

@@ -1,0 +1,64 @@
+import os
+import re
+import sys
+
+import pya
+
+# INPUTS
+platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
+design = os.environ.get("GDS_DESIGN", "aps_slice")
+build = os.environ.get("GDS_BUILD", "build/aps_slice")
+def_file = os.path.join(build, "final.def")
+gds_file = os.path.join(build, "final.gds")
+macros = ["fakeram_256x64", "fakeram_256x128", "fakeregfile_32x46"]
+lef_files = [os.path.join(platform, "lef", "asap7_tech_1x_201209.lef")]
+lef_files += [os.path.join(platform, "lef", f"asap7sc7p5t_28_{vt}_1x_220121a.lef") for vt in ("L", "R", "SL")]
+lef_files += [os.path.join(platform, "lef", f"{macro}.lef") for macro in macros]
+cell_gds = [os.path.join(platform, "gds", f"asap7sc7p5t_28_{vt}_220121a.gds") for vt in ("L", "R", "SL")]
+
+# The platform has no layout for any of the memories, so they stay empty cells, which sign-off
+# takes as black boxes with their LEF pins.
+empty_allowed = re.compile(r"^fake.*")
+
+# DESIGN FROM DEF
+# The LEF paths are given in full, since the technology file's count from the DEF's folder.
+# Every cell of the library comes in as a ghost, to be filled from the cell layouts below.
+technology = pya.Technology()
+technology.load(os.path.join(platform, "KLayout", "asap7.lyt"))
+options = technology.load_layout_options
+options.lefdef_config.lef_files = lef_files
+options.lefdef_config.read_lef_with_def = False
+options.lefdef_config.macro_resolution_mode = 2
+layout = pya.Layout()
+layout.read(def_file, options)
+top = layout.cell(design)
+if top is None:
+    sys.exit(f"gds: {def_file} holds no cell {design}")
+
+# CELL LAYOUTS
+for path in cell_gds:
+    layout.read(path)
+
+missing = []
+for cell in layout.each_cell():
+    if cell.cell_index() == top.cell_index():
+        continue
+    if cell.is_ghost_cell() or cell.is_empty():
+        if not empty_allowed.match(cell.name):
+            missing.append(cell.name)
+        cell.ghost_cell = False
+if missing:
+    sys.exit(f"gds: no layout for {', '.join(sorted(missing))}")
+
+# TOP CELL ONLY
+# Cells that the GDS files hold but the design does not use are dropped.
+used = set(top.called_cells()) | {top.cell_index()}
+for cell in list(layout.each_cell()):
+    if cell.cell_index() not in used:
+        layout.delete_cell(cell.cell_index())
+for cell in layout.top_cells():
+    if cell.cell_index() != top.cell_index():
+        sys.exit(f"gds: a second top cell {cell.name}")
+
+layout.write(gds_file)
+print(f"gds: wrote {gds_file}, {len(used)} cells, top {design}")

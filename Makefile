@@ -13,13 +13,14 @@ SLICE_CONFIG := flow/slice/config.tcl
 .PHONY: slice-stitch slice-cts slice-route slice-final slice-gds slice-views slice-signoff slice-check-final slice-final-picture
 
 # CONTINUOUS INTEGRATION
-# Sources and testbench with mutants at both levels, the slice through global placement with its
-# checks and proof, and the early sign-off of both levels on their placed layouts.
-ci: function slice-place slice-check slice-equiv slice-early top-early
+# Sources and testbench with coverage and mutants at both levels, the testbench from random
+# start states, the slice through global placement with its checks and proof, and the early
+# sign-off of both levels on their placed layouts.
+ci: function bench-random slice-place slice-check slice-equiv slice-early top-early
 
 function:
-	signoff run signoff/aps_slice.toml --only lock,design,bench,mutants
-	signoff run signoff/aps.toml --only lock,design,bench,mutants
+	signoff run signoff/aps_slice.toml --only lock,design,bench,coverage,mutants
+	signoff run signoff/aps.toml --only lock,design,bench,coverage,mutants
 
 slice-synth: $(SLICE)/synth.v
 slice-floorplan: $(SLICE)/scan.odb

@@ -61,3 +61,13 @@ view and so are estimates.
      - 0 (router and deck)
      - 17,202
      - 2,491
+   * - :doc:`005_top_first_pass`
+     - ``aps``
+     - GDS, whole sign-off
+     - 0 (worst +27.9, sign-off, extracted)
+     - 0
+     - +8.6 (FF, sign-off)
+     - none
+     - 0 (router and deck)
+     - 50,540
+     - 8,621

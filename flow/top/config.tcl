@@ -4,6 +4,9 @@ set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 set cell_lefs [lmap vt {L R SL} { file join $platform_dir/lef asap7sc7p5t_28_${vt}_1x_220121a.lef }]
 set memories {fakeram_256x64 fakeram_256x128 fakeregfile_32x46}
 set build build/aps
+if {[info exists ::env(TOP_BUILD)]} {
+    set build $::env(TOP_BUILD)
+}
 set abstract build/aps_abstract
 set sdc_file constraints/aps.sdc
 set slice_sdc_file constraints/aps_slice.sdc
@@ -46,4 +49,55 @@ proc slice_index {inst} {
         error "no lane in the name [$inst getName]"
     }
     return $index
+}
+
+# CORNERS
+# From the clock tree on, repair sees the slow and the fast corner together,
+# each with the slice's own view of that corner.
+set corners {slow SS fast FF}
+
+proc read_corner_libraries {} {
+    define_corners {*}[dict keys $::corners]
+    dict for {name corner} $::corners {
+        foreach lib [corner_libs $corner] {
+            read_liberty -corner $name $lib
+        }
+        read_liberty -corner $name $::abstract/aps_slice_$name.lib
+    }
+}
+
+# CLOCK TREE
+# LVT buffers only, and wires priced as M5, on which the tree mostly runs.
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_wire_layer M5
+set clock_max_skew 30
+set clock_slew_limit 60
+
+# REPAIR
+set setup_margin 5
+set hold_margin 10
+
+# FILL
+set fill_cells {}
+foreach vt {L R SL} {
+    foreach fill {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fill_cells ${fill}_ASAP7_75t_$vt
+    }
+}
+
+# REPORTS
+# Setup with scan_en low, as in the func mode, and hold with it free, which
+# covers both modes, at each corner.
+proc report_corner_slacks {stage} {
+    foreach name [dict keys $::corners] {
+        set_case_analysis 0 [get_ports scan_en]
+        set setup [worst_slack -max -scene $name]
+        set setup_total [total_negative_slack -max -scene $name]
+        unset_case_analysis [get_ports scan_en]
+        set hold [worst_slack -min -scene $name]
+        set hold_total [total_negative_slack -min -scene $name]
+        puts [format "%s: %s: setup %.1f ps (tns %.1f) with scan_en low, hold %.1f ps (tns %.1f)" \
+            $stage $name $setup $setup_total $hold $hold_total]
+    }
 }

@@ -122,21 +122,44 @@ puts "floorplan: $swapped flip-flops swapped for scan flip-flops"
 
 # PINS
 # The input stream enters on the spine's west edge and the output stream
-# leaves on its east edge. Scan inputs join the west edge, scan outputs and
-# status the east edge. The clock, the reset and the scan enable reach every
-# part of the die, so they come in at the north end of the centre channel,
-# the boundary point nearest the middle of the spine, where their trees
-# start.
-set west_pins [get_ports {s_axis_* scan_in*}]
-set east_pins [get_ports {m_axis_* scan_out* status_*}]
+# leaves on its east edge. The error bits leave on the west edge beside the
+# configuration that sets them, and the tracker's strobe on the east edge.
+#
+# The slices' scan ports are timed at the functional period too, since the
+# slice's view keeps its scan arcs whatever scan_en holds. A slice's chain
+# ends about 240 ps after the clock edge, so each slice's scan inputs and
+# outputs are on the edge nearer that slice. From the far end of the spine
+# the outputs missed by 155 ps. The top's own chains run from west to east.
+set west_names {s_axis_* status_error* scan_in[0] scan_in[1] scan_in[2] scan_in[3]}
+set east_names {m_axis_* status_corr_* scan_out[0] scan_out[1] scan_out[2] scan_out[3]}
+for {set index 0} {$index < 8} {incr index} {
+    for {set chain 0} {$chain < 4} {incr chain} {
+        set bit [expr {4 + 4 * $index + $chain}]
+        if {$index % 4 < 2} {
+            lappend west_names "scan_in\[$bit\]" "scan_out\[$bit\]"
+        } else {
+            lappend east_names "scan_in\[$bit\]" "scan_out\[$bit\]"
+        }
+    }
+}
+set west_pins [get_ports $west_names]
+set east_pins [get_ports $east_names]
+if {[llength $west_pins] + [llength $east_pins] != [llength [all_inputs]] + [llength [all_outputs]] - 3} {
+    error "floorplan: [llength $west_pins] west and [llength $east_pins] east pins do not cover the ports"
+}
 set_io_pin_constraint -pin_names $west_pins -region left:$spine_bottom-$spine_top
 set_io_pin_constraint -pin_names $east_pins -region right:$spine_bottom-$spine_top
 
+# The clock, the reset and the scan enable reach every part of the die, so
+# they come in at the north end of the centre channel, the boundary point
+# nearest the middle of the spine, where their trees start.
 set centre [expr {$die_width / 2.0}]
 place_pin -pin_name clk -layer M5 -location [list $centre $die_height] -force_to_die_boundary
 place_pin -pin_name rst_n -layer M5 -location [list [expr {$centre - 1.0}] $die_height] -force_to_die_boundary
 place_pin -pin_name scan_en -layer M5 -location [list [expr {$centre + 1.0}] $die_height] -force_to_die_boundary
-place_pins -hor_layers {M4 M6} -ver_layers {M5}
+# The edge pins stay on M4. On M6 they met the ends of the M6 straps at the
+# die edge, which left 55 spacing and short markers there.
+place_pins -hor_layers {M4} -ver_layers {M5}
 
 # LAUNCH AND RETURN REGISTERS
 # Each slice has a port instance of its own in the RTL, which holds the
@@ -251,8 +274,12 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 2.7
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 1.35
 add_pdn_stripe -grid top -layer M7 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch -offset $strap_offset
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 5.4
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 5.4
+
+# The slices draw nearly all of the power through their M6 pins, and at a
+# pitch of 21.6 um on M8 and M9 their supply sagged by 4% of VDD at sign-off.
+# Half the pitch takes the drop at the slices' pins down by about two fifths.
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 5.4
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 5.4
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}

@@ -5,7 +5,11 @@ foreach lef $cell_lefs {
     read_lef $lef
 }
 read_lef $abstract/aps_slice.lef
-read_def $build/place.def
+set stage place
+if {[info exists ::env(PICTURE_STAGE)]} {
+    set stage $::env(PICTURE_STAGE)
+}
+read_def $build/$stage.def
 
 # Supply straps hide the cells, and cells under a pixel are not drawn, so
 # the picture leaves the grid out and takes 0.25 um a pixel.
@@ -16,4 +20,4 @@ if {[info exists ::env(PICTURE_RESOLUTION)]} {
 save_image -resolution $resolution \
     -display_option {Nets/Power false} \
     -display_option {Nets/Ground false} \
-    $build/place.png
+    $build/$stage.png

@@ -25,7 +25,13 @@ global_placement -timing_driven -density 0.50
 # paths are repaired before timing is read.
 estimate_parasitics -placement
 repair_design
+
+# Setup is repaired with scan_en low. The shift paths are timed at 5 ns in
+# their own mode, and at the flow's period those into the slices' scan_en
+# pins miss by 450 ps, which took the repair away from the functional paths.
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup
+unset_case_analysis [get_ports scan_en]
 
 # CHECKS
 global_connect

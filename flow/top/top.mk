@@ -12,22 +12,42 @@ TOP_VIEWS := $(TOP_ABSTRACT)/aps_slice.lef $(TOP_ROLES:%=$(TOP_ABSTRACT)/aps_sli
 # before, so that the early run of the top needs no routed slice.
 TOP_SLICE_DB ?= $(firstword $(wildcard $(SLICE)/final.odb) $(SLICE)/place.odb)
 
-.PHONY: top-abstract top-synth top-floorplan top-place top-picture top-early
+.PHONY: top-abstract top-synth top-floorplan top-place top-picture top-early \
+  top-scan top-cts top-route top-final top-gds top-final-picture top-flat top-power top-signoff
 
 top-abstract: $(TOP_VIEWS)
 top-synth: $(TOP)/synth.v
 top-floorplan: $(TOP)/floorplan.odb
 top-place: $(TOP)/place.odb
 top-picture: $(TOP)/place.png
+top-scan: $(TOP)/scan.odb
+top-cts: $(TOP)/cts.odb
+top-route: $(TOP)/route.odb
+top-final: $(TOP)/final.odb
+top-gds: $(TOP)/final.gds
+top-final-picture: runs/aps_final.png
+top-flat: $(TOP)/flat.log
+top-power: $(TOP)/power.log
 
 top-early: $(TOP)/place.def $(TOP_VIEWS)
 	signoff run signoff/aps.toml --early $(TOP)/place.def
+
+# The whole run needs the slice's own whole run, for the check of the levels.
+top-signoff: $(TOP)/final.def $(TOP)/final.gds
+	signoff run signoff/aps.toml
 
 # CONTENT OF THE INPUTS
 top_abstract_inputs := flow/top/abstract.tcl $(SLICE_SDC) $(TOP_CONFIG)
 top_synth_inputs := $(TOP_RTL) $(TOP_SDC) $(TOP_CONFIG) $(TOP_SYNTH_SCRIPT) tools/top_tools.mk
 top_floorplan_inputs := flow/top/floorplan.tcl $(TOP_SDC) $(TOP_CONFIG)
 top_place_inputs := flow/top/place.tcl $(TOP_SDC) $(TOP_CONFIG)
+top_scan_inputs := flow/top/scan.tcl $(TOP_SDC) $(TOP_CONFIG)
+top_cts_inputs := flow/top/cts.tcl $(TOP_SDC) $(TOP_CONFIG)
+top_route_inputs := flow/top/route.tcl $(TOP_SDC) $(TOP_CONFIG)
+top_final_inputs := flow/top/eco.tcl $(TOP_SDC) $(TOP_CONFIG)
+top_gds_inputs := flow/top/gds.py
+top_flat_inputs := flow/top/flat_timing.tcl $(TOP_SDC) $(TOP_CONFIG)
+top_power_inputs := flow/top/power.tcl $(TOP_SDC) $(TOP_CONFIG)
 
 $(TOP)/%.inputs: FORCE
 	@mkdir -p $(@D)
@@ -36,7 +56,9 @@ $(TOP)/%.inputs: FORCE
 
 # THREADS
 # The top's stages take four threads, whatever the slice's take.
-$(TOP_VIEWS) $(TOP)/floorplan.odb $(TOP)/floorplan.def $(TOP)/place.odb $(TOP)/place.def $(TOP)/place.v $(TOP)/place.png: private THREADS := 4
+TOP_LAYOUT_FILES := floorplan place scan cts route final
+$(TOP_VIEWS) $(foreach stage,$(TOP_LAYOUT_FILES),$(TOP)/$(stage).odb $(TOP)/$(stage).def $(TOP)/$(stage).v) \
+  $(TOP)/place.png $(TOP)/final.png $(TOP)/flat.log $(TOP)/power.log: private THREADS := 4
 
 # SLICE VIEWS
 # One session a corner, named by its role. The slow one also writes the LEF.
@@ -63,3 +85,45 @@ $(TOP)/place.odb $(TOP)/place.def $(TOP)/place.v &: $(TOP)/floorplan.odb $(TOP)/
 
 $(TOP)/place.png: $(TOP)/place.def flow/top/picture.tcl
 	$(call read_layout,flow/top/picture.tcl,$(TOP)/picture.log)
+
+$(TOP)/scan.odb $(TOP)/scan.def $(TOP)/scan.v &: $(TOP)/place.odb $(TOP)/scan.inputs
+	$(call layout_stage,flow/top/scan.tcl,$(TOP)/scan.log)
+
+$(TOP)/cts.odb $(TOP)/cts.def $(TOP)/cts.v &: $(TOP)/scan.odb $(TOP)/cts.inputs $(TOP_VIEWS)
+	$(call layout_stage,flow/top/cts.tcl,$(TOP)/cts.log)
+
+$(TOP)/route.odb $(TOP)/route.def $(TOP)/route.v $(TOP)/route.spef &: $(TOP)/cts.odb $(TOP)/route.inputs
+	$(call layout_stage,flow/top/route.tcl,$(TOP)/route.log)
+
+$(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef &: $(TOP)/route.odb $(TOP)/final.inputs
+	$(call layout_stage,flow/top/eco.tcl,$(TOP)/final.log)
+
+# The GDS merge runs in KLayout and takes the slice's own GDS.
+$(TOP)/final.gds: $(TOP)/final.def $(TOP)/gds.inputs $(SLICE)/final.gds
+	klayout -zz -r flow/top/gds.py > $(TOP)/gds.log 2>&1 || (tail -20 $(TOP)/gds.log; exit 1)
+
+$(TOP)/final.png: $(TOP)/final.def flow/top/picture.tcl
+	PICTURE_STAGE=final $(call read_layout,flow/top/picture.tcl,$(TOP)/final_picture.log)
+
+runs/aps_final.png: $(TOP)/final.png
+	magick $< -resize 900x -colors 64 $@
+
+# STATIC DROP
+# The flow's own estimate at the bumps of the sign-off configuration, with the timer's activity.
+$(TOP)/power.log: $(TOP)/final.odb $(TOP)/final.spef $(TOP_VIEWS) $(TOP)/power.inputs
+	$(call layout_stage,flow/top/power.tcl,$@)
+
+# FLAT TIMING
+# Both levels' netlists and parasitics, one session for each corner and mode. Every run is
+# made, and the target fails after them if any of them met a negative slack or could not run.
+TOP_FLAT_RUNS := slow-func slow-shift fast-func fast-shift
+
+$(TOP)/flat.log: $(TOP)/final.v $(TOP)/final.spef $(SLICE)/final.v $(SLICE)/final.spef $(TOP)/flat.inputs
+	@rm -f $@; failed=0; \
+	for run in $(TOP_FLAT_RUNS); do \
+	  FLAT_CORNER=$${run%-*} FLAT_MODE=$${run#*-} $(call flat_timing,flow/top/flat_timing.tcl,$(TOP)/flat_$$run.log) \
+	    || failed=1; \
+	  grep '^flat:' $(TOP)/flat_$$run.log >> $@.new || echo "flat: $$run: no result" >> $@.new; \
+	done; \
+	cat $@.new; \
+	if [ $$failed = 0 ]; then mv $@.new $@; else rm $@.new; exit 1; fi

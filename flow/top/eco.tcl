@@ -1,0 +1,103 @@
+source flow/top/config.tcl
+source flow/top/checks.tcl
+set_thread_count $thread_count
+
+# LIBRARIES AND ROUTED DESIGN
+read_corner_libraries
+read_db $build/route.odb
+set ::clock_tree_built 1
+read_constraints $sdc_file
+set_propagated_clock [all_clocks]
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer $clock_wire_layer
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set block [ord::get_db_block]
+
+# TIMING ON EXTRACTED WIRES
+foreach corner [dict keys $corners] {
+    read_spef -corner $corner $build/route.spef
+}
+report_corner_slacks eco
+
+set_case_analysis 0 [get_ports scan_en]
+set setup [tcl::mathfunc::min {*}[lmap corner [dict keys $corners] { worst_slack -max -scene $corner }]]
+unset_case_analysis [get_ports scan_en]
+set hold [tcl::mathfunc::min {*}[lmap corner [dict keys $corners] { worst_slack -min -scene $corner }]]
+
+# REPAIR
+# Only a layout that misses somewhere is touched, since each round costs a
+# detailed route of the whole top.
+if {$setup < 0 || $hold < 0} {
+    set before {}
+    foreach inst [$block getInsts] {
+        dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    }
+
+    global_route -start_incremental
+    remove_fillers
+    repair_design
+    set_case_analysis 0 [get_ports scan_en]
+    repair_timing -setup -setup_margin 0
+    unset_case_analysis [get_ports scan_en]
+    repair_timing -hold -hold_margin 0
+    detailed_placement
+    filler_placement $fill_cells
+    global_connect
+    check_placement
+
+    # The wires of every net on a cell that is new, resized or moved are
+    # taken out, so that the router lays them again from the new guides.
+    set touched {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[string match FILLER_* $name]} {
+            continue
+        }
+        set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+        if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set touched [$net getName] $net
+            }
+        }
+    }
+    foreach net [dict values $touched] {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    puts "eco: [dict size $touched] nets rerouted"
+    global_route -end_incremental
+
+    detailed_route -output_drc $build/eco_drc.rpt -verbose 1
+    check_wiring
+} else {
+    puts "eco: no misses on extracted wires, nothing changed"
+}
+
+# CHECKS
+global_connect
+check_supplies
+check_macros
+check_constrained
+
+write_db $build/final.odb
+write_def $build/final.def
+write_verilog $build/final.v
+
+# HAND-OFF PARASITICS
+# Extracted after the database is written, since the extraction drops the
+# router's patches.
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build/final.spef
+foreach corner [dict keys $corners] {
+    read_spef -corner $corner $build/final.spef
+}
+report_corner_slacks final
+report_clock_skew -digits 1
+report_design_area

@@ -1,0 +1,113 @@
+source flow/top/config.tcl
+source flow/top/checks.tcl
+set_thread_count $thread_count
+
+# LIBRARIES AND CLOCK TREE
+read_corner_libraries
+read_db $build/cts.odb
+set ::clock_tree_built 1
+read_constraints $sdc_file
+set_propagated_clock [all_clocks]
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer $clock_wire_layer
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set block [ord::get_db_block]
+
+# GLOBAL ROUTE
+global_route -congestion_report_file $build/route_congestion.rpt -verbose
+write_guides $build/route.guide
+estimate_parasitics -global_routing
+report_corner_slacks global_route
+
+# SPINE CUTS
+# Nets whose global route crosses the spine at the west quarter, the centre
+# and the east quarter, by layer, against the tracks of that layer across
+# the spine. Only the horizontal layers carry the through traffic.
+set die [$block getDieArea]
+set upper_edges {}
+set lower_edges {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        if {[slice_index $inst] < 4} {
+            lappend upper_edges [[$inst getBBox] yMin]
+        } else {
+            lappend lower_edges [[$inst getBBox] yMax]
+        }
+    }
+}
+set spine_top [tcl::mathfunc::min {*}$upper_edges]
+set spine_bottom [tcl::mathfunc::max {*}$lower_edges]
+set cuts [list west [expr {[$die xMax] / 4}] centre [expr {[$die xMax] / 2}] east [expr {3 * [$die xMax] / 4}]]
+set crossings {}
+set guide_file [open $build/route.guide]
+set net ""
+while {[gets $guide_file line] >= 0} {
+    if {[llength $line] == 1 && $line ni {( )}} {
+        set net $line
+    } elseif {[llength $line] == 5} {
+        lassign $line x0 y0 x1 y1 layer
+        if {$y1 <= $spine_bottom || $y0 >= $spine_top} {
+            continue
+        }
+        foreach {cut x} $cuts {
+            if {$x0 < $x && $x1 > $x} {
+                dict set crossings $cut $layer $net 1
+            }
+        }
+    }
+}
+close $guide_file
+set tech [ord::get_db_tech]
+set spine_height [expr {$spine_top - $spine_bottom}]
+foreach {cut x} $cuts {
+    set line [format "route: spine cut %s (x = %.1f um):" $cut [ord::dbu_to_microns $x]]
+    set total 0
+    foreach layer {M2 M4 M6} {
+        set pitch [[$tech findLayer $layer] getPitch]
+        set tracks [expr {$spine_height / $pitch}]
+        set used [expr {[dict exists $crossings $cut $layer] ? [dict size [dict get $crossings $cut $layer]] : 0}]
+        incr total $used
+        append line [format " %s %d of %d (%.0f%%)" $layer $used $tracks [expr {100.0 * $used / $tracks}]]
+    }
+    puts "$line, $total nets"
+}
+
+# REPAIR ON GLOBAL ROUTES
+global_route -start_incremental
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup -setup_margin $setup_margin
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+report_corner_slacks global_route
+
+# FILL
+# Every row is filled before detailed routing, so that the router sees the
+# fill cells' rails.
+filler_placement $fill_cells
+global_connect
+check_placement
+
+# DETAILED ROUTE
+detailed_route -output_drc $build/route_drc.rpt -verbose 1
+check_wiring
+global_connect
+check_supplies
+
+write_db $build/route.odb
+write_def $build/route.def
+write_verilog $build/route.v
+
+# EXTRACTED TIMING
+# Extracted after the database is written, since the extraction drops the
+# router's patches. The ECO stage reads these parasitics.
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build/route.spef
+foreach corner [dict keys $corners] {
+    read_spef -corner $corner $build/route.spef
+}
+report_corner_slacks route

@@ -23,10 +23,10 @@ scan_shift = mkdir -p $(SCAN_DIR)/$(1) && \
 SCAN_SLICE_NETLIST ?= build/aps_slice/final.v
 SCAN_TOP_NETLIST ?= build/aps/final.v
 
-.PHONY: slice-scan top-scan
+.PHONY: slice-shift top-shift
 
-slice-scan: $(SCAN_DIR)/cells.v $(SCAN_SLICE_NETLIST)
+slice-shift: $(SCAN_DIR)/cells.v $(SCAN_SLICE_NETLIST)
 	@$(call scan_shift,slice,SCAN_LEVEL_SLICE,$(SCAN_SLICE_NETLIST))
 
-top-scan: $(SCAN_DIR)/cells.v $(SCAN_TOP_NETLIST) $(SCAN_SLICE_NETLIST)
+top-shift: $(SCAN_DIR)/cells.v $(SCAN_TOP_NETLIST) $(SCAN_SLICE_NETLIST)
 	@$(call scan_shift,top,SCAN_LEVEL_TOP,$(SCAN_TOP_NETLIST) $(SCAN_SLICE_NETLIST))

@@ -18,6 +18,15 @@ SLICE_CONFIG := flow/slice/config.tcl
 # sign-off of both levels on their placed layouts.
 ci: function bench-random slice-place slice-check slice-equiv slice-early top-early
 
+# SIGN-OFF
+# Every level from its sources to GDS, the whole sign-off of each, and the project's own checks
+# on the final layouts. The slice goes first, since the top reads the routed slice's views.
+.PHONY: signoff
+signoff:
+	$(MAKE) slice-signoff slice-check-final slice-shift
+	$(MAKE) TOP_SLICE_DB=$(SLICE)/final.odb top-signoff top-flat top-shift
+	$(MAKE) bench-poppy bench-random
+
 function:
 	signoff run signoff/aps_slice.toml --only lock,design,bench,coverage,mutants
 	signoff run signoff/aps.toml --only lock,design,bench,coverage,mutants

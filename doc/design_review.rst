@@ -43,7 +43,8 @@ plan.
      - medium
      - Removed by R1. The one-entry write buffer absorbs idle cycles only;
        the bound is proved in the specification.
-     - RTL assertions on the write buffers, in every bench run
+     - RTL assertions on the write buffers, in every bench run, four-state
+       and from random starts
    * - R5
      - Seven lanes: a block is 18.3 beats, the stream is 224 bits and the
        build has 28 SRAMs.
@@ -55,7 +56,9 @@ plan.
        usable tracks in a 40 um spine.
      - medium
      - Spine of about 55 um, header estimates on a narrow bus.
-     - global-route congestion of the first top placement (not run yet)
+     - global route of the top's first pass: the centre cut carries 1,219
+       nets on 45% of the M4 and 33% of the M6 tracks, so the spine stands
+       (``runs/005_top_first_pass``)
    * - R7
      - (32767, 32767) rotated by 45 degrees gives 46,339, which wraps to
        -19,197. Three taps of 0x7FFF overflow a 32-bit accumulator.
@@ -74,13 +77,15 @@ plan.
        get no vias.
      - medium
      - M7 straps over the slices, across their M6 pins.
-     - top grid and IR checks (not run yet)
+     - sign-off's grid and IR checks of the top's first pass
+       (``runs/005_top_first_pass``)
    * - R10
      - Launch registers beside the slices race the slices' clock latency
        (about 15 ps of hold margin at the fast corner).
      - medium
      - The top's tree is balanced to the latency in the slice's timing view.
-     - flat hold at the fast corner (not run yet)
+     - flat timing of both levels with extracted parasitics: hold +8.6 ps
+       at FF (``runs/005_top_first_pass``)
    * - R11
      - The output FIFO, the tracker table and the memories' hold buffers make
        the cell plan too small.

@@ -486,3 +486,23 @@ Each slice's launch and return registers are held in a band of 16 rows
 beside its port edge. The top routes on M1 to M7. Its grid puts M7 straps
 across the slices' M6 supply pins, under an M8 and M9 mesh.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit a781c23, the last commit that changed ``rtl/``.
+After it, an RTL change needs a reason from a sign-off report, a review or a
+failing test, named in its commit. The frozen outlines, from the routed
+layouts:
+
+===========  ========================  ========================  ============
+level        die (um)                  core (um)                 core (um2)
+===========  ========================  ========================  ============
+aps_slice    114.21 x 102.60           112.05 x 100.44           11,254
+aps          469.80 x 260.28           469.80 x 260.28           122,279
+===========  ========================  ========================  ============
+
+The slice's core follows from 56% utilisation of its memories and the cells
+expected after the tree and repair, as derived under the floorplan. The
+routed slice sits at 54.6%. The top's outline is four slices and three 4.32 um
+channels wide and two slices and the 55.08 um spine tall.
+

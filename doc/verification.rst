@@ -87,7 +87,12 @@ Known weaknesses
 ----------------
 
 - The phase conversion's start table has two unreachable arms (above).
-- No gate-level simulation has been run: the netlists are not routed yet.
-- The scan shift simulation waits for the stitched chains.
+- Gate-level runs are sign-off's: every run on the synthesized and the final
+  netlist of each level, from three random starts and from all ones.
+- Shift mode is covered by the scan shift test alone. ``make slice-shift``
+  and ``make top-shift`` flush a random stream through every chain of the
+  routed netlists: 564, 564, 564 and 563 flip-flops in each slice and 3,320,
+  3,320, 3,320 and 3,319 at the top, 31,319 in all. Capture with
+  ``scan_en`` low after a shift is not simulated.
 - The testbench can check ``status_error`` only where a case records an
   expected value, which is at each reset and at the end of a case.

@@ -120,7 +120,54 @@ proc check_macros {} {
         puts "macros: [expr {[llength $boxes] / 2}] blocks, not 8"
         incr faults
     }
+
+    # CHANNELS
+    # Neighbours in a row are slices k and k + 1 of one row, at most 10 um apart.
+    set widest [ord::microns_to_dbu $::channel_limit_um]
+    foreach {name box} $boxes {
+        foreach {other other_box} $boxes {
+            if {[lindex $box 1] != [lindex $other_box 1] || [lindex $other_box 0] < [lindex $box 2]} {
+                continue
+            }
+            set gap [expr {[lindex $other_box 0] - [lindex $box 2]}]
+            set nearer 1
+            foreach {third third_box} $boxes {
+                if {[lindex $third_box 1] == [lindex $box 1] && [lindex $third_box 0] >= [lindex $box 2] &&
+                    [lindex $third_box 0] < [lindex $other_box 0]} {
+                    set nearer 0
+                }
+            }
+            if {$nearer && $gap > $widest} {
+                puts [format "macros: the channel from %s to %s is %.2f um, over %.1f um" $name $other \
+                    [ord::dbu_to_microns $gap] $::channel_limit_um]
+                incr faults
+            }
+        }
+    }
     if {$faults} {
         error "macros: $faults faults"
     }
 }
+
+# SLVT SHARE
+# The top's own cells, slices, taps and fill aside, hold at most the limit in SLVT.
+proc check_slvt_share {} {
+    set cells 0
+    set slvt 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master getType] ne "CORE"} {
+            continue
+        }
+        incr cells
+        if {[string match *_ASAP7_75t_SL [$master getName]]} {
+            incr slvt
+        }
+    }
+    set share [expr {$cells ? 100.0 * $slvt / $cells : 0.0}]
+    puts [format "slvt: %.1f%% of %d cells" $share $cells]
+    if {$share > $::slvt_share_limit} {
+        error [format "slvt: %.1f%% of the cells, over %d%%" $share $::slvt_share_limit]
+    }
+}
+

@@ -36,6 +36,7 @@ set dont_use_cells {
     *x1p*_ASAP7* *xp*_ASAP7*
 }
 set slvt_share_limit 25
+set channel_limit_um 10.0
 
 # ROUTING
 set signal_layers M2-M7

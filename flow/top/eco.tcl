@@ -84,6 +84,7 @@ if {$setup < 0 || $hold < 0} {
 global_connect
 check_supplies
 check_macros
+check_slvt_share
 check_constrained
 
 write_db $build/final.odb

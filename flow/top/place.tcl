@@ -70,6 +70,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 set die [[ord::get_db_block] getDieArea]
 puts [format "place: %d cells of the top, %.0f um2, SLVT %.1f%%, die %.3f x %.3f um" $cells $cell_area \
     [expr {100.0 * $slvt / $cells}] [ord::dbu_to_microns [$die dx]] [ord::dbu_to_microns [$die dy]]]
+check_slvt_share
 
 write_db $build/place.odb
 write_def $build/place.def

@@ -27,9 +27,21 @@ signoff:
 	$(MAKE) TOP_SLICE_DB=$(SLICE)/final.odb top-signoff top-flat top-shift
 	$(MAKE) bench-poppy bench-random
 
+# A mutant's bench can fail to start with ETXTBSY when the sign-off command writes and starts its
+# run script in one moment; that run is repeated once, and any other failure stands.
+function_run = log=build/function_$(1).log; mkdir -p build; \
+  signoff run signoff/$(1).toml --only lock,design,bench,coverage,mutants --out build/signoff/$(1).function 2>&1 | tee $$log; \
+  status=$${PIPESTATUS[0]}; \
+  if [ $$status -ne 0 ] && grep -q 'Text file busy' $$log; then \
+    echo "note: a bench did not start (Text file busy); the run is repeated once"; \
+    signoff run signoff/$(1).toml --only lock,design,bench,coverage,mutants --out build/signoff/$(1).function; status=$$?; \
+  fi; \
+  exit $$status
+
+function: SHELL := /bin/bash
 function:
-	signoff run signoff/aps_slice.toml --only lock,design,bench,coverage,mutants
-	signoff run signoff/aps.toml --only lock,design,bench,coverage,mutants
+	@$(call function_run,aps_slice)
+	@$(call function_run,aps)
 
 slice-synth: $(SLICE)/synth.v
 slice-floorplan: $(SLICE)/scan.odb

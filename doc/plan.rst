@@ -498,11 +498,12 @@ layouts:
 level        die (um)                  core (um)                 core (um2)
 ===========  ========================  ========================  ============
 aps_slice    114.21 x 102.60           112.05 x 100.44           11,254
-aps          469.80 x 260.28           469.80 x 260.28           122,279
+aps          469.80 x 260.28           469.80 x 52.92 (spine)    24,862
 ===========  ========================  ========================  ============
 
 The slice's core follows from 56% utilisation of its memories and the cells
 expected after the tree and repair, as derived under the floorplan. The
 routed slice sits at 54.6%. The top's outline is four slices and three 4.32 um
-channels wide and two slices and the 55.08 um spine tall.
+channels wide and two slices and the 55.08 um spine tall. Its rows, the core
+that sign-off reports, fill the spine inside its power rails.
 

@@ -104,20 +104,22 @@ drop on VSS (sign-off)         4.05%            2.00%
 Result
 ------
 
-The last whole run, on the final layout with the earlier feed points::
+A whole run on the final layout with the earlier feed points failed static
+drop alone (28 checks passed, VSS at 2.16%). The whole run with the redrawn
+feed points, on the same layout, passed every check
+(``runs/aps_signoff.txt``)::
 
-    PASS  slack        36 of 36 items passed, 172 s
-    PASS  routing      6 of 6 items passed, 384 s
-    PASS  lvs          7 of 7 items passed, 413 s
-    PASS  drc          3 of 3 items passed, 1024 s
+    PASS  slack        36 of 36 items passed, 165 s
+    PASS  ir           2 of 2 items passed, 665 s
+    PASS  drc          3 of 3 items passed, 1206 s
     PASS  levels       1 of 1 items passed, 0 s
-    FAIL  ir           1 of 2 items passed, 639 s
-    SIGNOFF FAIL aps (not signed off): 28 passed; failed: ir; not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF PASS aps: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
-Setup slack is +27.9 ps and hold slack +8.6 ps, both at sign-off on extracted
-wires, and the workload gives 261 mW. That run wrote the figures of
-``runs/signoff.csv``. The drop passed afterwards with the redrawn feed points,
-as above, but no whole run has yet been made with them.
+Setup slack is +27.9 ps at SS and hold slack +8.6 ps at FF, both on
+extracted wires. The workload gives 261 mW, of which the slices draw 245 mW.
+Drop is 1.72% on VDD and 2.00% on VSS (1.9967%, 14.0 mV at ``u_slice_1``),
+so VSS passes with almost no margin. That run wrote the top's figures in
+``runs/signoff.csv``.
 
 Flat timing (``make top-flat``) reads the top's and each slice copy's routed
 netlist with their extracted parasitics, one corner and mode a session. From

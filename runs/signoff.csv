@@ -1,4 +1,22 @@
 name,figure,value
+aps,bench_bank_latency_cycles,13
+aps,bench_bank_latency_spread_cycles,0
+aps,bench_cycles,3069
+aps,bench_falling_walk_idle_cycles,30
+aps,bench_lane_samples_per_cycle,1
+aps,bench_loop_latency_cycles,27
+aps,cell_area_um2,8620.72
+aps,core_area_um2,24861.8
+aps,die_area_um2,122280
+aps,excepted_endpoints,0
+aps,exceptions,2
+aps,hold_slack_ns,0.008611
+aps,period_ns,0.888
+aps,power_mw,261.006
+aps,setup_slack_ns,0.027936
+aps,synth_cells,34479
+aps,timed_endpoints,55752
+aps,wire_length_um,474014
 aps_slice,bench_bank_latency_cycles,13
 aps_slice,bench_bank_latency_spread_cycles,0
 aps_slice,bench_cycles,3069

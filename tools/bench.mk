@@ -42,7 +42,7 @@ done; \
 exit $$status
 endef
 
-.PHONY: bench bench-random bench-build bench-poppy bench-clean
+.PHONY: bench bench-random bench-build bench-four-state bench-clean
 
 bench-build: $(BENCH_VERILATOR)/V$(BENCH_TOP)
 
@@ -65,7 +65,7 @@ $(BENCH_POPPY)/files.f: $(BENCH_TB) $(BENCH_RTL)
 	mkdir -p $(BENCH_POPPY)
 	printf '%s\n' +incdir+rtl/common $(BENCH_TB) $(BENCH_RTL) > $@
 
-bench-poppy: $(BENCH_POPPY)/files.f
+bench-four-state: $(BENCH_POPPY)/files.f
 	@$(call bench_judge,poppy sim -f $(BENCH_POPPY)/files.f --top $(BENCH_TOP) --timescale 1ns/1ps \
 	  --seed $(BENCH_SEED) --threads $(BENCH_THREADS) --build-threads $(BENCH_THREADS) \
 	  --cache $(BENCH_POPPY)/cache,$(BENCH_POPPY),$(BENCH_RUNS))

@@ -25,7 +25,7 @@ ci: function bench-random slice-place slice-check slice-equiv slice-early top-ea
 signoff:
 	$(MAKE) slice-signoff slice-check-final slice-shift
 	$(MAKE) TOP_SLICE_DB=$(SLICE)/final.odb top-signoff top-flat top-shift
-	$(MAKE) bench-poppy bench-random
+	$(MAKE) bench-four-state bench-random
 
 # A mutant's bench can fail to start with ETXTBSY when the sign-off command writes and starts its
 # run script in one moment; that run is repeated once, and any other failure stands.

@@ -33,7 +33,7 @@ run                  what it adds to its case
 other cases          light random idles and sink stalls
 ===================  =======================================================
 
-``make bench`` runs the twelve runs as sign-off does, ``make bench-poppy``
+``make bench`` runs the twelve runs as sign-off does, ``make bench-four-state``
 runs them in four states, and ``make bench-random`` runs the reset and
 workload runs from three random start states and from all ones. The
 design's assertions are held off until the first reset has ended, because a

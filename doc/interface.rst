@@ -32,9 +32,10 @@ port                     width  dir     meaning
 ``status_corr_block``    5      out     block of that error
 =======================  =====  ======  ===================================================
 
-Every output is driven from a register. ``s_axis_tready`` and
-``m_axis_tvalid`` are low during reset and until the logic behind them is out
-of reset. ``m_axis`` follows AXI4-Stream: once ``m_axis_tvalid`` is high the
+Every output is driven from a register. ``rst_n`` is registered at the
+input, so ``s_axis_tready``, ``m_axis_tvalid`` and ``status_corr_valid`` are
+low from the second edge at which ``rst_n`` is low until the logic behind
+them is out of reset. ``m_axis`` follows AXI4-Stream: once ``m_axis_tvalid`` is high the
 beat stays unchanged until it is taken.
 
 ``status_corr_valid`` appears 3 cycles after the pending error of a block is

@@ -63,7 +63,7 @@ view and so are estimates.
      - 2,491
    * - :doc:`005_top_first_pass`
      - ``aps``
-     - GDS, whole sign-off
+     - GDS, sign-off passed
      - 0 (worst +27.9, sign-off, extracted)
      - 0
      - +8.6 (FF, sign-off)

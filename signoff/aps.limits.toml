@@ -52,3 +52,8 @@ max = 0
 [[goal]]
 figure = "bench_loop_latency_cycles"
 max = 30
+
+# Outline at RTL freeze: eight slices at 56% utilisation, 4.32 um channels and the spine
+[[goal]]
+figure = "die_area_um2"
+max = 120000

@@ -23,3 +23,8 @@ name = "clk"
 modes = ["shift"]
 period_ns = 5.0
 uncertainty_ns = [0.008, 0.027]
+
+# Outline at RTL freeze: the slice's cells and memories at 56% utilisation
+[[goal]]
+figure = "die_area_um2"
+max = 11450

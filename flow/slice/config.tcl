@@ -41,9 +41,12 @@ set slvt_share_limit 25
 
 # FLOORPLAN
 # The row count is 4 modulo 8, which puts the core's top edge on the 0.048 um pitch of the M4
-# tracks, so that the memories stand flush with it and their pins fall on tracks.
+# tracks, so that the memories stand flush with it and their pins fall on tracks. The height
+# keeps the accumulators' 84 um and the port band below them. The width gives 56% utilisation
+# to the routed cells, taps and memories (6,059 um2), and a narrower slice also narrows the top
+# four times over, where a lower one would widen the spine's share of the height.
 set site asap7sc7p5t
-set core_width 112.05                ;# 2075 sites
+set core_width 107.730               ;# 1995 sites
 set core_height 100.44               ;# 372 rows
 set core_margin 1.08
 
@@ -100,9 +103,10 @@ set clock_max_skew 30
 set clock_slew_limit 60
 
 # REPAIR
-# The memories want 50 ps of hold on their inputs, which their own checks carry. The margin
-# below is for the extraction and the single-corner memory views.
-set hold_margin 10
+# Hold is repaired to 6 ps beyond the 8 ps of uncertainty, since flat timing across both levels
+# reads hold inside a slice 4 to 6 ps worse than the slice alone. A margin of 10 ps left sign-off
+# at +12.1 ps and cost 1,482 hold buffers.
+set hold_margin 6
 set setup_margin 5
 
 # FILL

@@ -1,4 +1,5 @@
 source flow/slice/config.tcl
+source flow/common/scan_order.tcl
 open_stage stitch corners
 check_macros
 
@@ -8,15 +9,89 @@ check_macros
 set_wire_rc -clock -layer $clock_wire_layer
 set_wire_rc -signal -layers {M2 M3}
 
-# MEMORY CLOCK PINS
-# The memories stay on the builder's own macro tree. Moved onto the nearest leaves of the
-# register tree after it was built, they were clocked up to 100 ps after the registers, since
-# the leaves near them are gated, and hold took 2,818 buffers against 849.
-
 # TREE
 estimate_parasitics -placement
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
     -max_skew $clock_max_skew -max_slew [expr {0.8 * $clock_slew_limit}]
+set block [ord::get_db_block]
+
+# MEMORIES ON THE TRUNK
+# The builder hangs the memories on leaves of the register tree, so a memory is clocked with
+# the registers, and its inputs then need 50 ps of hold beyond a register's clock to output,
+# which took 270 buffers. Each memory takes its clock from the trunk through a buffer of its own
+# beside its clock pin instead, a little ahead of the registers. The reads gain as much, and
+# the writes and addresses, which come straight from registers, give it up out of most of a
+# period. Moved onto the nearest leaves, the memories were clocked up to 100 ps after the
+# registers, since the leaves near them are gated. The clock gates stay where the builder puts
+# them: fed from the trunk as well, they doubled the hold buffers at the tree.
+set root NULL
+foreach iterm [[[$block findBTerm clk] getNet] getITerms] {
+    if {[$iterm isInputSignal] && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+        set root [$iterm getInst]
+    }
+}
+if {$root eq "NULL"} {
+    error "cts: no buffer at the clock port"
+}
+set trunk [[$root findITerm Y] getNet]
+set trunk_buffer [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
+
+proc clock_from_trunk {inst pins} {
+    set block [ord::get_db_block]
+    set name [string map {. _} [$inst getName]]
+    set buffer [odb::dbInst_create $block $::trunk_buffer clkbuf_trunk_$name]
+    set net [odb::dbNet_create $block clknet_trunk_$name]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $::trunk
+    [$buffer findITerm Y] connect $net
+    set emptied {}
+    foreach pin $pins {
+        set iterm [$inst findITerm $pin]
+        set leaf [[$iterm getNet] getFirstOutput]
+        lappend emptied [$leaf getInst]
+        $iterm disconnect
+        $iterm connect $net
+        lassign [$iterm getAvgXY] found x y
+    }
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    puts "cts: [$inst getName] clocked by [$buffer getName] from [$::trunk getName]"
+    return $emptied
+}
+
+set moved {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        lappend moved $inst [lmap iterm [$inst getITerms] {
+            expr {[[$iterm getMTerm] getName] in {clk wclk rclk} ? [[$iterm getMTerm] getName] : [continue]}
+        }]
+    }
+}
+set emptied {}
+foreach {inst pins} $moved {
+    foreach buffer [clock_from_trunk $inst $pins] {
+        dict set emptied [$buffer getName] $buffer
+    }
+}
+dict for {name buffer} $emptied {
+    set net [[$buffer findITerm Y] getNet]
+    set loads [llength [lmap load [$net getITerms] { expr {[$load isInputSignal] ? $load : [continue]} }]]
+    if {$loads == 0} {
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $net
+        puts "cts: $name drives nothing and is removed"
+    }
+}
+global_connect
+detailed_placement
+
+# SCAN ORDER BY CLOCK LEAF
+# Stitched by place alone, the SI pins took 420 hold buffers. The chains keep the stitch's
+# course, which ends near the scan outputs in the middle of the port edge. Taken by columns, as
+# at the top, a chain ended at the far edge, and the top's func mode, which times the slice's
+# scan outputs, missed by 12 ps on them.
+order_chains_by_leaf 4 cts chain
 
 # CONSTRAINTS BEHIND THE TREE
 # The port budgets count from the mean clock arrival at the registers, which only the tree gives.

@@ -76,8 +76,11 @@ set clock_max_skew 30
 set clock_slew_limit 60
 
 # REPAIR
+# Hold is repaired to 4 ps beyond the 8 ps of uncertainty. Flat timing reads the top's own paths
+# as the top alone does, and a margin of 10 ps left sign-off at +8.6 ps for 3,203 hold buffers,
+# 1,498 of them to lift 119 endpoints from +2.7 to +10 ps on global routes.
 set setup_margin 5
-set hold_margin 10
+set hold_margin 4
 
 # FILL
 set fill_cells {}

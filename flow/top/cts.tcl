@@ -1,5 +1,6 @@
 source flow/top/config.tcl
 source flow/top/checks.tcl
+source flow/common/scan_order.tcl
 set_thread_count $thread_count
 
 # LIBRARIES AND PLACEMENT
@@ -27,87 +28,9 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
     -max_skew $clock_max_skew -max_slew [expr {0.8 * $clock_slew_limit}]
 
 # SCAN ORDER BY CLOCK LEAF
-# Each chain keeps its flip-flops, but takes them leaf by leaf of the new
-# tree, so that neighbours in a chain mostly share a clock buffer. Stitched
-# by place alone, neighbours stood on leaves up to 74 ps apart, and shift
-# hold took 8,048 buffers on SI pins.
-proc scan_load {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SI"} {
-            return $iterm
-        }
-    }
-    return NULL
-}
-
-proc chain_flops {chain} {
-    set net [[[ord::get_db_block] findBTerm "scan_in\[$chain\]"] getNet]
-    if {[scan_load $net] eq "NULL"} {
-        foreach iterm [$net getITerms] {
-            if {[$iterm isInputSignal] && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
-                set net [[[$iterm getInst] findITerm Y] getNet]
-            }
-        }
-    }
-    set head $net
-    set flops {}
-    while {[set si [scan_load $net]] ne "NULL"} {
-        set flop [$si getInst]
-        lappend flops $flop
-        set net [[$flop findITerm QN] getNet]
-    }
-    set tail {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal] && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
-            lappend tail $iterm
-        }
-    }
-    if {[llength $tail] != 1} {
-        error "cts: chain $chain does not end on one buffer"
-    }
-    return [list $head $flops [lindex $tail 0]]
-}
-
-proc serpentine_key {x y} {
-    set index [expr {int($x / $::column)}]
-    return [list $index [expr {($index % 2) == 0 ? $y : -$y}]]
-}
-
-set column [ord::microns_to_dbu 5.4]
-for {set chain 0} {$chain < 4} {incr chain} {
-    lassign [chain_flops $chain] head flops tail
-    set leaves {}
-    foreach flop $flops {
-        dict lappend leaves [[[$flop findITerm CLK] getNet] getName] $flop
-    }
-    set groups {}
-    dict for {leaf members} $leaves {
-        set sum_x 0.0
-        set sum_y 0.0
-        set keyed {}
-        foreach flop $members {
-            lassign [$flop getLocation] x y
-            set sum_x [expr {$sum_x + $x}]
-            set sum_y [expr {$sum_y + $y}]
-            lappend keyed [list {*}[serpentine_key $x $y] $flop]
-        }
-        set ordered [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $entry 2 }]
-        set count [llength $members]
-        lappend groups [list {*}[serpentine_key [expr {$sum_x / $count}] [expr {$sum_y / $count}]] $ordered]
-    }
-    set previous $head
-    foreach group [lsort -integer -index 0 [lsort -real -index 1 $groups]] {
-        foreach flop [lindex $group 2] {
-            set si [$flop findITerm SI]
-            $si disconnect
-            $si connect $previous
-            set previous [[$flop findITerm QN] getNet]
-        }
-    }
-    $tail disconnect
-    $tail connect $previous
-    puts "cts: chain $chain: [llength $flops] flip-flops on [dict size $leaves] clock leaves"
-}
+# Stitched by place alone, neighbours in a chain stood on leaves up to 74 ps
+# apart, and shift hold took 8,048 buffers on SI pins.
+order_chains_by_leaf 4 cts columns
 
 # CONSTRAINTS BEHIND THE TREE
 # The port budgets count from the mean clock arrival at the registers, which

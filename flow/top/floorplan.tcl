@@ -1,5 +1,6 @@
 source flow/top/config.tcl
 source flow/top/checks.tcl
+source flow/common/scan.tcl
 set_thread_count $thread_count
 
 # LIBRARIES AND NETLIST
@@ -90,35 +91,7 @@ tapcell -distance 25 \
     -row_min_width 14
 
 # SCAN FLIP-FLOPS
-# The slice's method: each DFFHQNx<n> becomes the SDFHx<n> of its Vt, which
-# keeps D, CLK and QN, with SE on scan_en. Until the chains are stitched, SI
-# takes the flop's own D, so that no pin floats.
-set db [ord::get_db]
-set scan_enable [$block findNet scan_en]
-set swapped 0
-foreach inst [$block getInsts] {
-    if {![regexp {^DFFHQNx([0-9])_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] -> drive vt]} {
-        continue
-    }
-    set master [$db findMaster SDFHx${drive}_ASAP7_75t_$vt]
-    if {$master eq "NULL"} {
-        error "floorplan: no scan twin for [$inst getName]"
-    }
-    set name [$inst getName]
-    set nets {}
-    foreach pin {CLK D QN} {
-        dict set nets $pin [[$inst findITerm $pin] getNet]
-    }
-    odb::dbInst_destroy $inst
-    set flop [odb::dbInst_create $block $master $name]
-    dict for {pin net} $nets {
-        [$flop findITerm $pin] connect $net
-    }
-    [$flop findITerm SE] connect $scan_enable
-    [$flop findITerm SI] connect [dict get $nets D]
-    incr swapped
-}
-puts "floorplan: $swapped flip-flops swapped for scan flip-flops"
+puts "floorplan: [swap_scan_flops] flip-flops swapped for scan flip-flops"
 
 # PINS
 # The input stream enters on the spine's west edge and the output stream

@@ -1,5 +1,6 @@
 source flow/top/config.tcl
 source flow/top/checks.tcl
+source flow/common/scan.tcl
 set_thread_count $thread_count
 
 # LIBRARIES AND PLACEMENT
@@ -16,115 +17,25 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 set db [ord::get_db]
 set chain_count 4
-
-proc port_net {name} {
-    set bterm [[ord::get_db_block] findBTerm $name]
-    if {$bterm eq "NULL"} {
-        error "scan: no port $name"
-    }
-    set net [$bterm getNet]
-    if {$net eq "NULL"} {
-        set net [odb::dbNet_create [ord::get_db_block] $name]
-        $bterm connect $net
-    }
-    return $net
-}
-
-proc output_net {flop} {
-    set iterm [$flop findITerm QN]
-    set net [$iterm getNet]
-    if {$net eq "NULL"} {
-        set net [odb::dbNet_create [ord::get_db_block] "[$flop getName]_scan_qn"]
-        $iterm connect $net
-    }
-    return $net
-}
-
-# FLIP-FLOPS BY PLACE
-set flops {}
-foreach inst [$block getInsts] {
-    if {[string match SDFH* [[$inst getMaster] getName]]} {
-        lassign [$inst getLocation] x y
-        lappend flops [list $inst $x $y]
-    }
-}
+set flops [scan_flops_by_place $chain_count]
 set flop_count [llength $flops]
-if {$flop_count < $chain_count} {
-    error "scan: only $flop_count scan flip-flops"
-}
 
 # CHAIN ORDER
 # The spine is cut by y into four strips of equal count, one a chain. Each chain runs from the
 # scan inputs on the west edge to the scan outputs on the east edge, up and down columns of
 # 5.4 um, so that no stage is longer than a column.
 set column [ord::microns_to_dbu 5.4]
-
-proc serpentine {members} {
-    set keyed {}
-    foreach member $members {
-        lassign $member inst x y
-        set index [expr {$x / $::column}]
-        set sweep [expr {($index % 2) == 0 ? $y : -$y}]
-        lappend keyed [list $index $sweep $member]
-    }
-    set ordered {}
-    foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
-        lappend ordered [lindex $entry 2]
-    }
-    return $ordered
-}
-
 set by_y [lsort -integer -index 2 $flops]
 set chains {}
 set start 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
     set length [expr {$flop_count / $chain_count + ($chain < $flop_count % $chain_count)}]
-    lappend chains [serpentine [lrange $by_y $start [expr {$start + $length - 1}]]]
+    lappend chains [serpentine [lrange $by_y $start [expr {$start + $length - 1}]] x $column]
     incr start $length
 }
 
 # STITCHING
-# SDFH has only QN, so every stage inverts. The shift test counts the inversions.
-set tie_nets {}
-for {set chain 0} {$chain < $chain_count} {incr chain} {
-    set previous [port_net "scan_in\[$chain\]"]
-    foreach member [lindex $chains $chain] {
-        set flop [lindex $member 0]
-        set si [$flop findITerm SI]
-        $si disconnect
-        $si connect $previous
-        set previous [output_net $flop]
-    }
-
-    # The RTL ties each of the top's scan outputs low through a buffer, which now takes the
-    # chain's end.
-    set out_net [port_net "scan_out\[$chain\]"]
-    set driver NULL
-    foreach iterm [$out_net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set driver $iterm
-        }
-    }
-    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-        error "scan: scan_out\[$chain\] is not driven by a buffer"
-    }
-    set input [[$driver getInst] findITerm A]
-    lappend tie_nets [$input getNet]
-    $input disconnect
-    $input connect $previous
-    puts "scan: chain $chain has [llength [lindex $chains $chain]] flip-flops"
-}
-
-# TIE CELLS LEFT WITHOUT LOADS
-foreach net [lsort -unique $tie_nets] {
-    if {$net eq "NULL" || [llength [$net getITerms]] != 1 || [llength [$net getBTerms]]} {
-        continue
-    }
-    set tie [[lindex [$net getITerms] 0] getInst]
-    puts "scan: removed [$tie getName], which drove nothing"
-    odb::dbNet_destroy $net
-    odb::dbInst_destroy $tie
-}
+remove_idle_ties [stitch_scan_chains $chains]
 
 # SCAN ENABLE TREE
 # The placement's repair buffered scan_en like any other net. Those buffers are taken out and
@@ -198,17 +109,6 @@ global_connect
 
 estimate_parasitics -placement
 repair_design
-
-proc widest_fanout {net} {
-    set widest [expr {[llength [$net getITerms]] - 1}]
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
-            set widest [tcl::mathfunc::max $widest [widest_fanout [[$inst findITerm Y] getNet]]]
-        }
-    }
-    return $widest
-}
 puts "scan: scan_en tree, widest fanout [widest_fanout $scan_enable]"
 
 # LEGALIZATION

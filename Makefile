@@ -97,7 +97,7 @@ stitch_inputs := flow/slice/scan_stitch.tcl flow/common/scan.tcl $(SLICE_SDC) $(
 cts_inputs := flow/slice/cts.tcl flow/common/scan_order.tcl $(SLICE_SDC) $(SLICE_CONFIG)
 route_inputs := flow/slice/route.tcl $(SLICE_SDC) $(SLICE_CONFIG)
 final_inputs := flow/slice/eco.tcl $(SLICE_SDC) $(SLICE_CONFIG)
-gds_inputs := flow/slice/gds.py
+gds_inputs := flow/common/gds.py
 
 $(SLICE)/%.inputs: FORCE
 	@mkdir -p $(@D)
@@ -143,7 +143,7 @@ $(SLICE)/final.odb $(SLICE)/final.def $(SLICE)/final.v $(SLICE)/final.spef &: $(
 
 # The GDS merge runs in KLayout, with the platform's layer map and cell layouts where they lie.
 $(SLICE)/final.gds: $(SLICE)/final.def $(SLICE)/gds.inputs
-	klayout -zz -r flow/slice/gds.py > $(SLICE)/gds.log 2>&1 || (tail -20 $(SLICE)/gds.log; exit 1)
+	klayout -zz -rd level=aps_slice -r flow/common/gds.py > $(SLICE)/gds.log 2>&1 || (tail -20 $(SLICE)/gds.log; exit 1)
 
 # One session a corner, named by its role. The slow one also writes the LEF.
 $(SLICE)/aps_slice_slow.lib $(SLICE)/aps_slice.lef &: $(SLICE)/final.odb $(SLICE)/abstract.inputs

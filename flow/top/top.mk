@@ -45,7 +45,7 @@ top_scan_inputs := flow/top/scan.tcl flow/common/scan.tcl $(TOP_SDC) $(TOP_CONFI
 top_cts_inputs := flow/top/cts.tcl flow/common/scan_order.tcl $(TOP_SDC) $(TOP_CONFIG)
 top_route_inputs := flow/top/route.tcl $(TOP_SDC) $(TOP_CONFIG)
 top_final_inputs := flow/top/eco.tcl $(TOP_SDC) $(TOP_CONFIG)
-top_gds_inputs := flow/top/gds.py
+top_gds_inputs := flow/common/gds.py
 top_flat_inputs := flow/top/flat_timing.tcl $(TOP_SDC) $(TOP_CONFIG)
 top_power_inputs := flow/top/power.tcl $(TOP_SDC) $(TOP_CONFIG)
 
@@ -100,7 +100,7 @@ $(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef &: $(TOP)/rou
 
 # The GDS merge runs in KLayout and takes the slice's own GDS.
 $(TOP)/final.gds: $(TOP)/final.def $(TOP)/gds.inputs $(SLICE)/final.gds
-	klayout -zz -r flow/top/gds.py > $(TOP)/gds.log 2>&1 || (tail -20 $(TOP)/gds.log; exit 1)
+	klayout -zz -rd level=aps -r flow/common/gds.py > $(TOP)/gds.log 2>&1 || (tail -20 $(TOP)/gds.log; exit 1)
 
 $(TOP)/final.png: $(TOP)/final.def flow/top/picture.tcl
 	PICTURE_STAGE=final $(call read_layout,flow/top/picture.tcl,$(TOP)/final_picture.log)

@@ -4,27 +4,37 @@ import sys
 
 import pya
 
-# INPUTS
+# LEVEL
+# The level is named on the command line, as in klayout -zz -rd level=aps_slice -r gds.py.
+level = globals().get("level", "")
 platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
-design = "aps"
-def_file = "build/aps/final.def"
-gds_file = "build/aps/final.gds"
-slice_lef = "build/aps_abstract/aps_slice.lef"
-slice_gds = "build/aps_slice/final.gds"
 lef_files = [os.path.join(platform, "lef", "asap7_tech_1x_201209.lef")]
 lef_files += [os.path.join(platform, "lef", f"asap7sc7p5t_28_{vt}_1x_220121a.lef") for vt in ("L", "R", "SL")]
-lef_files.append(os.path.abspath(slice_lef))
 cell_gds = [os.path.join(platform, "gds", f"asap7sc7p5t_28_{vt}_220121a.gds") for vt in ("L", "R", "SL")]
+if level == "aps_slice":
+    build = "build/aps_slice"
+    memories = ("fakeram_256x64", "fakeram_256x128", "fakeregfile_32x46")
+    lef_files += [os.path.join(platform, "lef", f"{memory}.lef") for memory in memories]
+    part_gds = []
+elif level == "aps":
+    build = "build/aps"
+    lef_files.append(os.path.abspath("build/aps_abstract/aps_slice.lef"))
+    part_gds = ["build/aps_slice/final.gds"]
+else:
+    sys.exit(f"gds: no level {level!r}, give -rd level=aps_slice or -rd level=aps")
+def_file = os.path.join(build, "final.def")
+gds_file = os.path.join(build, "final.gds")
 
-if not os.path.exists(slice_gds):
-    sys.exit(f"gds: the slice's layout {slice_gds} is not there, so the merge waits for it")
+for path in part_gds:
+    if not os.path.exists(path):
+        sys.exit(f"gds: the layout {path} is not there, so the merge waits for it")
 
-# The memories inside the slice have no layout in the platform and stay empty cells, which
-# sign-off takes as black boxes with their LEF pins.
+# The platform has no layout for any of the memories, so they stay empty cells, which sign-off
+# takes as black boxes with their LEF pins.
 empty_allowed = re.compile(r"^fake.*")
 
 # DESIGN FROM DEF
-# Every cell, the slice too, comes in as a ghost, to be filled from the layouts below. The LEF
+# Every cell, a slice too, comes in as a ghost, to be filled from the layouts below. The LEF
 # paths are given in full, since relative ones count from the DEF's folder.
 technology = pya.Technology()
 technology.load(os.path.join(platform, "KLayout", "asap7.lyt"))
@@ -34,22 +44,17 @@ options.lefdef_config.read_lef_with_def = False
 options.lefdef_config.macro_resolution_mode = 2
 layout = pya.Layout()
 layout.read(def_file, options)
-top = layout.cell(design)
+top = layout.cell(level)
 if top is None:
-    sys.exit(f"gds: {def_file} holds no cell {design}")
+    sys.exit(f"gds: {def_file} holds no cell {level}")
 
-# SLICE AND CELL LAYOUTS
-# The slice's GDS brings its own copies of the standard cells. Those are the platform's, so a
-# cell that is already there is kept and the later copy skipped.
+# PART AND CELL LAYOUTS
+# A slice's GDS brings its own copies of the standard cells. Those are the platform's, so a cell
+# that is already there is kept and the later copy skipped.
 merge = pya.LoadLayoutOptions()
 merge.cell_conflict_resolution = pya.LoadLayoutOptions.SkipNewCell
-layout.read(slice_gds, merge)
-for path in cell_gds:
+for path in part_gds + cell_gds:
     layout.read(path, merge)
-
-slice_cell = layout.cell("aps_slice")
-if slice_cell is None or slice_cell.is_empty():
-    sys.exit(f"gds: {slice_gds} gave no layout for aps_slice")
 
 missing = []
 for cell in layout.each_cell():
@@ -63,6 +68,7 @@ if missing:
     sys.exit(f"gds: no layout for {', '.join(sorted(missing))}")
 
 # TOP CELL ONLY
+# Cells that the GDS files hold but the design does not use are dropped.
 used = set(top.called_cells()) | {top.cell_index()}
 for cell in list(layout.each_cell()):
     if cell.cell_index() not in used:
@@ -72,4 +78,4 @@ for cell in layout.top_cells():
         sys.exit(f"gds: a second top cell {cell.name}")
 
 layout.write(gds_file)
-print(f"gds: wrote {gds_file}, {len(used)} cells, top {design}, slice from {slice_gds}")
+print(f"gds: wrote {gds_file}, {len(used)} cells, top {level}")

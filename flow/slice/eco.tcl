@@ -1,20 +1,15 @@
 source flow/slice/config.tcl
+source flow/common/eco.tcl
 set ::clock_tree_built 1
 open_stage route corners
 set_propagated_clock [all_clocks]
-set block [ord::get_db_block]
 
 # TIMING ON EXTRACTED WIRES
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 report_corner_slacks
 
-# CELLS BEFORE THE REPAIR
-set before {}
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-}
-
 # REPAIR
+set before [cell_snapshot]
 global_route -start_incremental
 remove_fillers
 repair_design
@@ -26,28 +21,7 @@ global_connect
 check_placement
 
 # TOUCHED NETS
-# The wires of every net on a cell that is new, resized or moved are taken out, so that the
-# router lays them again from the new global routes.
-set touched {}
-foreach inst [$block getInsts] {
-    if {[string match FILLER_* [$inst getName]]} continue
-    set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-    set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-            dict set touched [$net getName] $net
-        }
-    }
-}
-foreach net [dict values $touched] {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-}
-puts "eco: [dict size $touched] nets rerouted"
+puts "eco: [clear_touched_wires $before] nets rerouted"
 global_route -end_incremental
 
 # DETAILED ROUTE

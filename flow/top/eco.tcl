@@ -1,5 +1,6 @@
 source flow/top/config.tcl
 source flow/top/checks.tcl
+source flow/common/eco.tcl
 set_thread_count $thread_count
 
 # LIBRARIES AND ROUTED DESIGN
@@ -12,7 +13,6 @@ source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set block [ord::get_db_block]
 
 # TIMING ON EXTRACTED WIRES
 foreach corner [dict keys $corners] {
@@ -29,11 +29,7 @@ set hold [tcl::mathfunc::min {*}[lmap corner [dict keys $corners] { worst_slack 
 # Only a layout that misses somewhere is touched, since each round costs a
 # detailed route of the whole top.
 if {$setup < 0 || $hold < 0} {
-    set before {}
-    foreach inst [$block getInsts] {
-        dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-    }
-
+    set before [cell_snapshot]
     global_route -start_incremental
     remove_fillers
     repair_design
@@ -46,32 +42,8 @@ if {$setup < 0 || $hold < 0} {
     global_connect
     check_placement
 
-    # The wires of every net on a cell that is new, resized or moved are
-    # taken out, so that the router lays them again from the new guides.
-    set touched {}
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {[string match FILLER_* $name]} {
-            continue
-        }
-        set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-        if {[dict exists $before $name] && [dict get $before $name] eq $now} {
-            continue
-        }
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial]} {
-                dict set touched [$net getName] $net
-            }
-        }
-    }
-    foreach net [dict values $touched] {
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-        }
-    }
-    puts "eco: [dict size $touched] nets rerouted"
+    # TOUCHED NETS
+    puts "eco: [clear_touched_wires $before] nets rerouted"
     global_route -end_incremental
 
     detailed_route -output_drc $build/eco_drc.rpt -verbose 1

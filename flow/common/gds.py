@@ -4,6 +4,13 @@ import sys
 
 import pya
 
+# KLayout ends with status 0 on sys.exit with a message, and prints nothing, so a failed check
+# prints its message and exits with a number.
+def fail(message):
+    print(message, file=sys.stderr)
+    sys.exit(1)
+
+
 # LEVEL
 # The level is named on the command line, as in klayout -zz -rd level=aps_slice -r gds.py.
 level = globals().get("level", "")
@@ -21,13 +28,13 @@ elif level == "aps":
     lef_files.append(os.path.abspath("build/aps_abstract/aps_slice.lef"))
     part_gds = ["build/aps_slice/final.gds"]
 else:
-    sys.exit(f"gds: no level {level!r}, give -rd level=aps_slice or -rd level=aps")
+    fail(f"gds: no level {level!r}, give -rd level=aps_slice or -rd level=aps")
 def_file = os.path.join(build, "final.def")
 gds_file = os.path.join(build, "final.gds")
 
 for path in part_gds:
     if not os.path.exists(path):
-        sys.exit(f"gds: the layout {path} is not there, so the merge waits for it")
+        fail(f"gds: no layout {path}, which the merge reads")
 
 # The platform has no layout for any of the memories, so they stay empty cells, which sign-off
 # takes as black boxes with their LEF pins.
@@ -46,7 +53,7 @@ layout = pya.Layout()
 layout.read(def_file, options)
 top = layout.cell(level)
 if top is None:
-    sys.exit(f"gds: {def_file} holds no cell {level}")
+    fail(f"gds: {def_file} holds no cell {level}")
 
 # PART AND CELL LAYOUTS
 # A slice's GDS brings its own copies of the standard cells. Those are the platform's, so a cell
@@ -65,7 +72,7 @@ for cell in layout.each_cell():
             missing.append(cell.name)
         cell.ghost_cell = False
 if missing:
-    sys.exit(f"gds: no layout for {', '.join(sorted(missing))}")
+    fail(f"gds: no layout for {', '.join(sorted(missing))}")
 
 # TOP CELL ONLY
 # Cells that the GDS files hold but the design does not use are dropped.
@@ -75,7 +82,7 @@ for cell in list(layout.each_cell()):
         layout.delete_cell(cell.cell_index())
 for cell in layout.top_cells():
     if cell.cell_index() != top.cell_index():
-        sys.exit(f"gds: a second top cell {cell.name}")
+        fail(f"gds: a second top cell {cell.name}")
 
 layout.write(gds_file)
 print(f"gds: wrote {gds_file}, {len(used)} cells, top {level}")

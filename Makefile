@@ -38,6 +38,13 @@ function_run = log=build/function_$(1).log; mkdir -p build; \
   fi; \
   exit $$status
 
+# RECORD
+# runs/signoff.csv is written from the whole sign-off runs of both levels, and only from runs
+# that passed.
+.PHONY: record
+record:
+	python3 flow/common/record_figures.py build/signoff runs/signoff.csv
+
 function: SHELL := /bin/bash
 function:
 	@$(call function_run,aps_slice)

@@ -15,38 +15,16 @@ module aps_slice_phase (
     localparam signed [15:0] RESET_SINE = 16'sd4;
 
     // START
-    // Iterations 0 and 1 begin from x = 19895 and y = 0, so their x and y are four
-    // constants picked by the signs of z. The shared datapath does iterations 2 to 13.
+    // Iterations 0 and 1 begin from x = 19895 and y = 0. The residual lies in [-8192, 8191],
+    // so iteration 1 always turns opposite to iteration 0, and the first turn alone picks
+    // their x, y and z. The shared datapath does iterations 2 to 13.
     wire        [1:0]  start_quadrant = phase[15:14] + {1'b0, phase[13]};
     wire signed [17:0] start_angle = {{4{phase[13]}}, phase[13:0]};
-    wire               start_turn_0 = start_angle[17];
-    wire signed [17:0] angle_1 = start_turn_0 ? start_angle + 18'sd8192 : start_angle - 18'sd8192;
-    wire               start_turn_1 = angle_1[17];
-    wire signed [17:0] start_z = start_turn_1 ? angle_1 + 18'sd4836 : angle_1 - 18'sd4836;
-
-    reg signed [17:0] start_x;
-    reg signed [17:0] start_y;
-
-    always @(*) begin
-        case ({start_turn_0, start_turn_1})
-            2'b00: begin
-                start_x = 18'sd9948;
-                start_y = 18'sd29842;
-            end
-            2'b01: begin
-                start_x = 18'sd29842;
-                start_y = 18'sd9948;
-            end
-            2'b10: begin
-                start_x = 18'sd29843;
-                start_y = -18'sd9948;
-            end
-            default: begin
-                start_x = 18'sd9947;
-                start_y = -18'sd29842;
-            end
-        endcase
-    end
+    wire               start_turn = start_angle[17];
+    wire signed [17:0] angle_1 = start_turn ? start_angle + 18'sd8192 : start_angle - 18'sd8192;
+    wire signed [17:0] start_z = start_turn ? angle_1 - 18'sd4836 : angle_1 + 18'sd4836;
+    wire signed [17:0] start_x = start_turn ? 18'sd29843 : 18'sd29842;
+    wire signed [17:0] start_y = start_turn ? -18'sd9948 : 18'sd9948;
 
     // ITERATION CONTROL
     // step is one-hot, bit k - 1 for iterations 2k and 2k + 1 (k = 1 to 6), so the

@@ -20,4 +20,12 @@ module fakeram_256x128 (
         end
     end
 
+    // CLOCK CHECK
+    // Registers on the rising edge drive every input, so an input that moves while clk is low
+    // means that the macro's clock is inverted. The zero-delay reads would be the same, half a
+    // cycle later, so nothing else shows it.
+    always @(ce_in or we_in or addr_in or wd_in) begin
+        inputs_after_rising_edge : assert (clk === 1'b1);
+    end
+
 endmodule

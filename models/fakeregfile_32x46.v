@@ -25,4 +25,16 @@ module fakeregfile_32x46 (
         end
     end
 
+    // CLOCK CHECK
+    // Registers on the rising edge drive every input, so an input that moves while its clock is
+    // low means that the clock is inverted. The zero-delay reads would be the same, half a cycle
+    // later, so nothing else shows it.
+    always @(ren_in or raddr_in) begin
+        read_inputs_after_rising_edge : assert (rclk === 1'b1);
+    end
+
+    always @(wen_in or waddr_in or wdata_in or wmask_in) begin
+        write_inputs_after_rising_edge : assert (wclk === 1'b1);
+    end
+
 endmodule

@@ -11,6 +11,9 @@ module aps_tb;
   localparam int DRAIN_CYCLES = 400;
   localparam int STALL_LIMIT = 3000;
   localparam int PRINT_LIMIT = 20;
+  localparam int SCAN_IDLE_CYCLES = 2;     // between the first reset and the scan reset
+  localparam int SCAN_LEAD_CYCLES = 6;     // reset edges before scan_en rises
+  localparam int SCAN_CYCLES = 8;
   localparam logic [19:0] NONE = 20'hFFFFF;
 
   localparam logic [3:0] REC_END = 4'h0;
@@ -81,7 +84,7 @@ module aps_tb;
 
   // RUN SETTINGS
   typedef enum int {PACE_NONE, PACE_LIGHT, PACE_HEAVY} pace_t;
-  typedef enum int {S_RESET, S_RUN, S_PAUSE, S_DRAIN} phase_t;
+  typedef enum int {S_RESET, S_SCAN, S_RUN, S_PAUSE, S_DRAIN} phase_t;
 
   string test_name;
   string case_name;
@@ -92,6 +95,8 @@ module aps_tb;
   bit workload;
   bit falling_walk;
   bit mid_traffic;
+  bit scan_pending;
+  bit scan_reset;
   int unsigned rng;
   int watchdog_cycles;
 
@@ -109,6 +114,8 @@ module aps_tb;
   int pause_left;
   int drain_count;
   int last_progress;
+  int scan_step;
+  bit shifting;
 
   int in_ptr;
   int in_beat;
@@ -591,7 +598,11 @@ module aps_tb;
     // RESET
     if (phase == S_RESET) begin
       reset_edges = cycle - reset_start;
-      if (reset_edges >= 2) begin
+      scan_en = scan_reset && reset_edges >= SCAN_LEAD_CYCLES && reset_edges < SCAN_LEAD_CYCLES + SCAN_CYCLES;
+      // A netlist's ports follow its chains while they shift, and the reset needs two edges
+      // to act again once scan_en has fallen.
+      shifting = scan_reset && reset_edges >= SCAN_LEAD_CYCLES && reset_edges < SCAN_LEAD_CYCLES + SCAN_CYCLES + 2;
+      if (reset_edges >= 2 && !shifting) begin
         if (s_axis_tready !== 1'b0)
           fail("s_axis_tready high in reset");
         if (m_axis_tvalid !== 1'b0)
@@ -605,10 +616,27 @@ module aps_tb;
         rst_n = 1'b1;
         released = 1;
         $asserton;
-        phase = S_RUN;
+        phase = scan_pending ? S_SCAN : S_RUN;
+        scan_step = 0;
+        scan_reset = 0;
         last_progress = cycle;
       end
       m_axis_tready = reset_edges >= 2;
+    end
+    else if (phase == S_SCAN) begin
+      // SCAN ENABLE IN RESET
+      // A second reset holds scan_en high for a while once every level is in reset, which
+      // opens every clock gate whatever its enable, and the gates' own assertions check that.
+      // A netlist shifts its chains meanwhile, so the reset runs its full length after it and
+      // the first beat is offered only then.
+      scan_step++;
+      m_axis_tready = 1'b0;
+      last_progress = cycle;
+      if (scan_step > SCAN_IDLE_CYCLES) begin
+        scan_pending = 0;
+        scan_reset = 1;
+        start_reset(SCAN_LEAD_CYCLES + SCAN_CYCLES + INIT_RESET_CYCLES, 0);
+      end
     end
     else begin
       // Output stream
@@ -665,7 +693,8 @@ module aps_tb;
     end
 
     // Source
-    if (!offering && (phase == S_RUN || (phase == S_RESET && reset_edges >= 2))) begin
+    if (!offering && (phase == S_RUN || (phase == S_RESET && reset_edges >= 2 && !scan_pending &&
+                                         !(scan_reset && reset_edges < SCAN_LEAD_CYCLES + SCAN_CYCLES + 2)))) begin
       next_marker = marker(in_mem[in_ptr]);
       if (next_marker == REC_BEAT) begin
         if (phase == S_RUN && source_idle > 0)
@@ -784,6 +813,8 @@ module aps_tb;
     pause_left = 0;
     drain_count = 0;
     last_progress = 0;
+    scan_step = 0;
+    shifting = 0;
 
     if (!$value$plusargs("test=%s", test_name))
       test_name = "";
@@ -800,6 +831,8 @@ module aps_tb;
     workload = test_name == "workload";
     falling_walk = test_name == "falling_walk";
     mid_traffic = test_name == "reset";
+    scan_pending = test_name == "reset";
+    scan_reset = 0;
     source_pace = PACE_LIGHT;
     sink_pace = PACE_LIGHT;
     if (workload || falling_walk) begin

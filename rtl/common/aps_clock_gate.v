@@ -13,4 +13,9 @@ module aps_clock_gate (
         .GCLK (gated_clk)
     );
 
+    // GATE CHECK
+    // While clk is high the gated clock must be high exactly when the enable or the test
+    // enable was high at the rising edge, and it must be low while clk is low.
+    gate_follows_enables : assert property (@(clk) gated_clk === (clk && $past(enable || test_enable)));
+
 endmodule

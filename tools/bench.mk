@@ -72,3 +72,27 @@ bench-four-state: $(BENCH_POPPY)/files.f
 
 bench-clean:
 	rm -rf $(BENCH_VERILATOR) $(BENCH_POPPY)
+
+# PHASE CONVERSION
+# The conversion unit against the model's table over all 65,536 phases.
+PHASE_DIR ?= build/phase
+PHASE_RTL := rtl/slice/aps_slice_phase.v rtl/slice/aps_cordic_shift.v rtl/slice/aps_saturate.v \
+  rtl/common/aps_clock_gate.v models/ICGx1_ASAP7_75t_L.v
+
+.PHONY: bench-phase
+
+$(PHASE_DIR)/phase_table.hex: tests/phase_table.py model/aps_model.py
+	mkdir -p $(PHASE_DIR)
+	python3 tests/phase_table.py $@
+
+$(PHASE_DIR)/verilator/Vphase_tb: tests/phase_tb.sv $(PHASE_RTL)
+	mkdir -p $(PHASE_DIR)/verilator
+	verilator --binary --timing -j $(BENCH_THREADS) --timescale 1ns/1ps -Wno-fatal \
+	  --top-module phase_tb -Mdir $(PHASE_DIR)/verilator tests/phase_tb.sv $(PHASE_RTL) \
+	  > $(PHASE_DIR)/verilator/build.log 2>&1 || { tail -n 20 $(PHASE_DIR)/verilator/build.log; exit 1; }
+
+bench-phase: $(PHASE_DIR)/verilator/Vphase_tb $(PHASE_DIR)/phase_table.hex
+	@$(PHASE_DIR)/verilator/Vphase_tb +table=$(PHASE_DIR)/phase_table.hex > $(PHASE_DIR)/phase.log 2>&1; code=$$?; \
+	last=$$(grep -v '^- ' $(PHASE_DIR)/phase.log | grep -v '^ *$$' | tail -n 1); \
+	grep -m 5 'FAIL\|RUN' $(PHASE_DIR)/phase.log; \
+	if [ $$code -eq 0 ] && [ "$$last" = "BENCH PASS" ]; then echo "PASS  phase"; else echo "FAIL  phase"; exit 1; fi

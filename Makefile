@@ -14,8 +14,8 @@ SLICE_CONFIG := flow/slice/config.tcl
 
 # CONTINUOUS INTEGRATION
 # Sources and testbench with coverage and mutants at both levels, the testbench from random
-# start states, the phase conversion over every phase, the slice through global placement with its checks and proof, and the early
-# sign-off of both levels on their placed layouts.
+# start states, the phase conversion over every phase, the slice through global placement with
+# its checks and proof, and the early sign-off of both levels on their placed layouts.
 ci: function bench-random bench-phase slice-place slice-check slice-equiv slice-early top-early
 
 # SIGN-OFF

@@ -462,23 +462,37 @@ its own.
 Floorplan
 ---------
 
-The slice holds 3,613 um2 of memories and about 2,690 um2 of cells once the
-clock tree, the repair and the hold buffers are in (1,994 um2 at synthesis,
-172 um2 for the scan flip-flops and 15% for the rest). At 56% utilisation
-the core is 11,250 um2, which is 112.05 x 100.44 um (2,075 sites by 372
-rows), and the die is 114.21 x 102.60 um. The accumulator memories stand
-tall on the west edge (mirrored, MY) and the east edge (R0), the
-previous-pulse store (MY) and the register file (R0) on the north edge, all
-flush with the core edge and with their pins towards the logic. Every port
-is on M5 along the south edge: bank and phase inputs in the west part,
-clock, reset and scan in the middle, correlation and sample outputs in the
-east part. The slice routes on M1 to M6, with supply pins on its M6 straps.
+The slice holds 3,613 um2 of memories. Its routed cells and taps take
+2,442 um2, of which 31 um2 are the 341 hold buffers that remain once each
+memory is clocked from the trunk, the chains are ordered by clock leaf and
+hold is repaired to 6 ps (the first layout at this RTL carried 1,482 hold
+buffers in 2,532 um2). At 56% utilisation the core is then
+(3,613 + 2,442) / 0.56 = 10,813 um2. The core keeps 372 rows (100.44 um),
+which hold the accumulators' 84 um and the port band below them, and takes
+107.73 um (1,995 sites) of width, so it is 10,820 um2 and the die is
+109.89 x 102.60 um (11,275 um2). The slice is narrowed rather than lowered
+because the top is four slices wide and two slices and the spine tall. A
+slice of the same area at 356 rows (96.12 um) would be 114.16 um wide and make
+the top 120,344 um2.
+
+The accumulator memories stand tall on the west edge (mirrored, MY) and the
+east edge (R0), the previous-pulse store (MY) and the register file (R0) on
+the north edge, all flush with the core edge and with their pins towards the
+logic. The channels between each accumulator and the memory beside it on the
+north edge are 18.9 um, which leaves 14.58 um of rows inside the halos, and
+the correlator's channel between the previous-pulse store and the register
+file is 13.69 um. Every port is on M5 along the south edge: bank and phase
+inputs in the west part, clock, reset and scan in the middle, correlation and
+sample outputs in the east part. The slice routes on M1 to M6, with supply
+pins on its M6 straps.
 
 The top is two rows of four slices around a horizontal spine of 55.08 um
 (204 rows), which holds all of the top's logic. The upper row is placed R0
 and the lower row MX, so that every slice's ports face the spine. Channels
 between slices are 4.32 um, blocked for cells, and carry only the clock,
-reset and scan enable feed. The die is 469.80 x 260.28 um (1.80:1). Input
+reset and scan enable feed. The die is 452.52 x 260.28 um (117,782 um2,
+1.74:1). The narrower slice takes the ratio from 1.80:1 to 1.74:1, since the
+spine's height stays. Input
 ports are on the spine's west edge, output and status ports on its east
 edge, and ``clk``, ``rst_n`` and ``scan_en`` at the north end of the
 centre channel, nearest the middle of the spine, where the clock tree starts.
@@ -489,21 +503,22 @@ across the slices' M6 supply pins, under an M8 and M9 mesh.
 RTL freeze
 ----------
 
-The RTL is frozen at commit a781c23, the last commit that changed ``rtl/``.
-After it, an RTL change needs a reason from a sign-off report, a review or a
-failing test, named in its commit. The frozen outlines, from the routed
-layouts:
+The RTL is frozen at commit a781c23. After it, an RTL change needs a reason
+from a sign-off report, a review or a failing test, named in its commit. The
+phase conversion's start table has since been written on the first turn
+alone, since its two other arms could never be reached (every arm must serve
+the function), and the memory models and the clock gate wrapper carry
+simulation-only checks. The outlines, from the routed layouts at the 56% core:
 
 ===========  ========================  ========================  ============
 level        die (um)                  core (um)                 core (um2)
 ===========  ========================  ========================  ============
-aps_slice    114.21 x 102.60           112.05 x 100.44           11,254
-aps          469.80 x 260.28           469.80 x 52.92 (spine)    24,862
+aps_slice    109.89 x 102.60           107.73 x 100.44           10,820
+aps          452.52 x 260.28           452.52 x 52.92 (spine)    23,947
 ===========  ========================  ========================  ============
 
-The slice's core follows from 56% utilisation of its memories and the cells
-expected after the tree and repair, as derived under the floorplan. The
-routed slice sits at 54.6%. The top's outline is four slices and three 4.32 um
-channels wide and two slices and the 55.08 um spine tall. Its rows, the core
-that sign-off reports, fill the spine inside its power rails.
-
+The slice's core follows from 56% utilisation of its memories and its routed
+cells, as derived under the floorplan, and the routed slice sits at 56.0%. The
+top's outline is four slices and three 4.32 um channels wide and two slices
+and the 55.08 um spine tall. Its rows, the core that sign-off reports, fill the
+spine inside its power rails.

@@ -141,6 +141,7 @@ module aps_tb;
 
   int bank_latency_max;
   int bank_spread_max;
+  int lane_latency_max [8];   // from the completing beat, per output lane
   int bank_samples;
   int loop_latency_max;
   int loop_samples;
@@ -441,6 +442,8 @@ module aps_tb;
       for (int k = 0; k < 8; k++) begin
         if (m_axis_tdata[32*k +: 32] === expected[32*k +: 32]) begin
           latency = cycle - accept_edge[completing] - 5;
+          if (latency > lane_latency_max[k])
+            lane_latency_max[k] = latency;
           if (!lane_seen || latency < latency_low)
             latency_low = latency;
           if (!lane_seen || latency > latency_high)
@@ -527,6 +530,8 @@ module aps_tb;
       $display("FIGURE bank_latency_spread_cycles %0d", bank_spread_max);
       $display("FIGURE loop_latency_cycles %0d", loop_latency_max);
       $display("FIGURE cycles %0d", cycle);
+      for (int k = 0; k < 8; k++)
+        $display("NOTE lane %0d bank latency from the completing beat %0d", k, lane_latency_max[k]);
       if (offered_samples == 0 || accepted_samples < offered_samples)
         fail($sformatf("throughput %0d samples in %0d offered cycles", accepted_samples, offered_samples));
       if (bank_samples == 0)
@@ -807,6 +812,7 @@ module aps_tb;
     stall_cycles = 0;
     bank_latency_max = 0;
     bank_spread_max = 0;
+    foreach (lane_latency_max[k]) lane_latency_max[k] = 0;
     bank_samples = 0;
     loop_latency_max = 0;
     loop_samples = 0;

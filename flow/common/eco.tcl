@@ -37,3 +37,60 @@ proc clear_touched_wires {before} {
     }
     return [dict size $touched]
 }
+
+# CELLS THAT DRIVE NOTHING
+# Repair can move every load of a buffer onto another one and leave the first in place, and a
+# clock branch that loses its sinks keeps its buffers. Every cell whose outputs reach no pin or
+# port is removed, again and again until none is left, and the nets that it read lose their
+# wires, so that the router lays them again.
+proc remove_unloaded_cells {stage} {
+    set block [ord::get_db_block]
+    set removed 0
+    while 1 {
+        set found {}
+        foreach inst [$block getInsts] {
+            set master [$inst getMaster]
+            if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP|TIE)} [$master getName]]} {
+                continue
+            }
+            set outputs 0
+            set loads 0
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {![$iterm isOutputSignal] || $net eq "NULL"} continue
+                incr outputs
+                incr loads [llength [$net getBTerms]]
+                foreach other [$net getITerms] {
+                    if {[$other isInputSignal]} {
+                        incr loads
+                    }
+                }
+            }
+            if {$outputs > 0 && $loads == 0} {
+                lappend found $inst
+            }
+        }
+        if {[llength $found] == 0} {
+            break
+        }
+        foreach inst $found {
+            set outputs {}
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net isSpecial]} continue
+                if {[$iterm isOutputSignal]} {
+                    lappend outputs $net
+                } elseif {[$net getWire] ne "NULL"} {
+                    odb::dbWire_destroy [$net getWire]
+                }
+            }
+            puts "$stage: [$inst getName] ([[$inst getMaster] getName]) drives nothing and is removed"
+            odb::dbInst_destroy $inst
+            foreach net $outputs {
+                odb::dbNet_destroy $net
+            }
+            incr removed
+        }
+    }
+    return $removed
+}

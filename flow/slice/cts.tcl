@@ -1,5 +1,6 @@
 source flow/slice/config.tcl
 source flow/common/scan_order.tcl
+source flow/common/eco.tcl
 open_stage stitch corners
 check_macros
 
@@ -44,11 +45,8 @@ proc clock_from_trunk {inst pins} {
     $net setSigType CLOCK
     [$buffer findITerm A] connect $::trunk
     [$buffer findITerm Y] connect $net
-    set emptied {}
     foreach pin $pins {
         set iterm [$inst findITerm $pin]
-        set leaf [[$iterm getNet] getFirstOutput]
-        lappend emptied [$leaf getInst]
         $iterm disconnect
         $iterm connect $net
         lassign [$iterm getAvgXY] found x y
@@ -56,7 +54,6 @@ proc clock_from_trunk {inst pins} {
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     puts "cts: [$inst getName] clocked by [$buffer getName] from [$::trunk getName]"
-    return $emptied
 }
 
 set moved {}
@@ -68,21 +65,10 @@ foreach inst [$block getInsts] {
         }]
     }
 }
-set emptied {}
 foreach {inst pins} $moved {
-    foreach buffer [clock_from_trunk $inst $pins] {
-        dict set emptied [$buffer getName] $buffer
-    }
+    clock_from_trunk $inst $pins
 }
-dict for {name buffer} $emptied {
-    set net [[$buffer findITerm Y] getNet]
-    set loads [llength [lmap load [$net getITerms] { expr {[$load isInputSignal] ? $load : [continue]} }]]
-    if {$loads == 0} {
-        odb::dbInst_destroy $buffer
-        odb::dbNet_destroy $net
-        puts "cts: $name drives nothing and is removed"
-    }
-}
+remove_unloaded_cells cts
 global_connect
 detailed_placement
 

@@ -15,6 +15,7 @@ remove_fillers
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+remove_unloaded_cells eco
 detailed_placement
 filler_placement $fill_cells
 global_connect

@@ -1,4 +1,5 @@
 source flow/slice/config.tcl
+source flow/common/eco.tcl
 set ::clock_tree_built 1
 open_stage cts corners
 set_propagated_clock [all_clocks]
@@ -15,6 +16,7 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+remove_unloaded_cells route
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing

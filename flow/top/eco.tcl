@@ -37,6 +37,7 @@ if {$setup < 0 || $hold < 0} {
     repair_timing -setup -setup_margin 0
     unset_case_analysis [get_ports scan_en]
     repair_timing -hold -hold_margin 0
+    remove_unloaded_cells eco
     detailed_placement
     filler_placement $fill_cells
     global_connect

@@ -1,5 +1,6 @@
 source flow/top/config.tcl
 source flow/top/checks.tcl
+source flow/common/eco.tcl
 set_thread_count $thread_count
 
 # LIBRARIES AND CLOCK TREE
@@ -80,6 +81,7 @@ set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $setup_margin
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $hold_margin
+remove_unloaded_cells route
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing

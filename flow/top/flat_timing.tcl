@@ -65,6 +65,31 @@ report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -fields
 report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -fields {slew cap fanout} -digits 1
 report_clock_skew -digits 1
 
+# SLICE BOUNDARY
+# The worst slack of the paths through each interface's pins of all eight slices. Every
+# crossing runs from a register on one side to a register on the other.
+foreach {interface pins} {
+    lane {lane_valid lane_first lane_sample*} pulse {pulse_*} rot {rot_*} corr_rd {corr_rd_*}
+    corr_sum {corr_sum* corr_valid} out {out_*} scan_in {scan_in*} scan_out {scan_out*}
+} {
+    set through {}
+    foreach slice $slices {
+        foreach pin $pins {
+            lappend through {*}[get_pins -quiet $slice/$pin]
+        }
+    }
+    if {[llength $through] == 0} {
+        error "flat: no pins of the $interface interface"
+    }
+    set late [lindex [find_timing_paths -path_delay max -through $through -sort_by_slack] 0]
+    set early [lindex [find_timing_paths -path_delay min -through $through -sort_by_slack] 0]
+    if {$late eq "" || $early eq ""} {
+        error "flat: no timed path through the $interface interface"
+    }
+    puts [format "flat: %s: boundary %s: setup %.1f ps, hold %.1f ps" $run $interface \
+        [sta::time_sta_ui [$late slack]] [sta::time_sta_ui [$early slack]]]
+}
+
 set setup [worst_slack -max]
 set hold [worst_slack -min]
 set setup_total [total_negative_slack -max]

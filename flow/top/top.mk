@@ -127,3 +127,10 @@ $(TOP)/flat.log: $(TOP)/final.v $(TOP)/final.spef $(SLICE)/final.v $(SLICE)/fina
 	done; \
 	cat $@.new; \
 	if [ $$failed = 0 ]; then mv $@.new $@; else rm $@.new; exit 1; fi
+
+# UNIT PLACES
+# Where each unit of the top stands on the spine, for the floorplan note.
+.PHONY: top-places
+top-places: $(TOP)/final.odb
+	$(call layout_stage,flow/top/stage_places.tcl,$(TOP)/places.log)
+	@grep '^unit' $(TOP)/places.log

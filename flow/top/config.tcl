@@ -76,9 +76,11 @@ set clock_max_skew 30
 set clock_slew_limit 60
 
 # REPAIR
-# Hold is repaired to 4 ps beyond the 8 ps of uncertainty. Flat timing reads the top's own paths
-# as the top alone does, and a margin of 10 ps left sign-off at +8.6 ps for 3,203 hold buffers,
-# 1,498 of them to lift 119 endpoints from +2.7 to +10 ps on global routes.
+# Hold is repaired to 4 ps beyond the 8 ps of uncertainty, since flat timing reads the top's own
+# paths as the top alone does. On the same placement a margin of 10 ps gave 3,414 hold buffers
+# and 4 ps gave 3,349. Most of them serve the input registers, whose gated clock comes 31 ps
+# after the mean arrival from which the inputs' 0 ps count, and the FIFO's chain across the
+# entries' gated leaves.
 set setup_margin 5
 set hold_margin 4
 

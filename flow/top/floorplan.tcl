@@ -198,61 +198,29 @@ dict for {index inst} $slices {
 }
 
 # POWER GRID
-# Rails and M5/M6 straps feed the spine. M7 straps run over the whole die,
-# across the slices' M6 supply pins in both rows, under an M8 and M9 mesh.
+# Rails and M5/M6 straps feed the spine. M7 straps cross the spine and, in a
+# grid of each slice's own, the slices' M6 supply pins, under an M8 and M9
+# mesh that the bumps feed.
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
-
-# An M7 strap that ends over the end of a slice's M6 pin meets it on a
-# sliver too narrow for a via, so the straps take the first offset on the M7
-# tracks that keeps both nets 0.5 um clear of the ends of every M6 pin.
-set strap_width 0.544
-set strap_spacing 0.48
-set strap_pitch 10.8
-set pin_ends {}
-foreach pin [[$slice_master findMTerm VDD] getMPins] {
-    foreach box [$pin getGeometry] {
-        lappend pin_ends [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box xMax]]
-    }
-}
-set pin_ends [lsort -real -unique $pin_ends]
-set pin_ends [list [lindex $pin_ends 0] [lindex $pin_ends end]]
-set pair_width [expr {2 * $strap_width + $strap_spacing}]
-set strap_offset ""
-for {set offset 0.0} {$offset < $strap_pitch && $strap_offset eq ""} {set offset [expr {$offset + 0.064}]} {
-    set clear 1
-    dict for {index inst} $slices {
-        set slice_x [ord::dbu_to_microns [[$inst getBBox] xMin]]
-        foreach end $pin_ends {
-            set phase [expr {fmod($slice_x + $end - $offset + 100 * $strap_pitch, $strap_pitch)}]
-            if {$phase < $pair_width + 0.5 || $phase > $strap_pitch - 0.5} {
-                set clear 0
-            }
-        }
-    }
-    if {$clear} {
-        set strap_offset $offset
-    }
-}
-if {$strap_offset eq ""} {
-    error "floorplan: no M7 strap offset clears the slices' pin ends"
-}
-puts [format "floorplan: M7 straps from x = %.3f um" $strap_offset]
 
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 2.7
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 1.35
-add_pdn_stripe -grid top -layer M7 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch -offset $strap_offset
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.48 -pitch 10.8 -offset 1.6
 
 # The slices draw nearly all of the power through their M6 pins, and at a
 # pitch of 21.6 um on M8 and M9 their supply sagged by 4% of VDD at sign-off.
 # Half the pitch takes the drop at the slices' pins down by about two fifths.
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 5.4
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 5.4
+# The straps are 2.0 um wide, the widest that M8 allows, which takes another
+# eighth off. A gap of 1.2 um keeps the wide-metal spacing of 1.0 um and
+# leaves every strap's centre, and so every bump, where it was at 1.6 um.
+add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 1.2 -pitch 10.8 -offset 5.4
+add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing 1.2 -pitch 10.8 -offset 5.4
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
@@ -264,8 +232,54 @@ add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
+# SLICE STRAPS
+# The drop is judged with each slice's current entering at the middle of
+# each of its M6 pins. With straps at one pitch over the whole die, the
+# nearest strap of a net stood anywhere up to 5 um from that point, since
+# the slices do not repeat at the strap pitch, and the run along M6 made a
+# fifth of the drop. So each slice gets M7 straps of its own, placed from
+# the slice's corner, with a pair centred on the middle of its pins. They
+# repeat at the widest pitch up to 5.4 um that keeps every strap 0.5 um
+# clear of the pins' ends, where a strap would meet a pin on a sliver too
+# narrow for a via. The top's M7 straps are cut back to the spine and the
+# channels.
+set strap_width 0.544
+set strap_spacing 0.48
+set pair_width [expr {2 * $strap_width + $strap_spacing}]
+set pin_ends {}
+foreach pin [[$slice_master findMTerm VDD] getMPins] {
+    foreach box [$pin getGeometry] {
+        lappend pin_ends [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box xMax]]
+    }
+}
+set pin_ends [lsort -real -unique $pin_ends]
+set pin_ends [list [lindex $pin_ends 0] [lindex $pin_ends end]]
+set pin_middle [expr {([lindex $pin_ends 0] + [lindex $pin_ends 1]) / 2.0}]
+
+set strap_pitch ""
+for {set pitch 5.4} {$pitch > 2 * $pair_width && $strap_pitch eq ""} {set pitch [expr {$pitch - 0.064}]} {
+    set clear 1
+    foreach end $pin_ends {
+        set phase [expr {fmod(abs($end - $pin_middle) + $pitch / 2, $pitch) - $pitch / 2}]
+        if {abs($phase) < $pair_width / 2 + 0.5} {
+            set clear 0
+        }
+    }
+    if {$clear} {
+        set strap_pitch $pitch
+    }
+}
+if {$strap_pitch eq ""} {
+    error "floorplan: no M7 strap pitch keeps clear of the slices' pin ends"
+}
+set strap_offset [expr {fmod($pin_middle - ($strap_width + $strap_spacing) / 2, $strap_pitch)}]
+puts [format "floorplan: slice M7 straps at a pitch of %.3f um from x = %.3f um" $strap_pitch $strap_offset]
+
 define_pdn_grid -name slices -macro -cells aps_slice -voltage_domains CORE
+add_pdn_stripe -grid slices -layer M7 -width $strap_width -spacing $strap_spacing \
+    -pitch $strap_pitch -offset $strap_offset
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid slices -layers {M7 M8}
 pdngen
 
 # CHECKS

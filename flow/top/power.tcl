@@ -1,61 +1,162 @@
 source flow/top/config.tcl
 set_thread_count $thread_count
-
-# LIBRARIES, LAYOUT AND ACTIVITY
-# The drop is judged at the typical corner, in the func mode, with the
-# timer's default activity, so the figure is an estimate of the sign-off one.
-foreach lib [corner_libs TT] {
-    read_liberty $lib
+if {[info exists ::env(TOP_ABSTRACT)]} {
+    set abstract $::env(TOP_ABSTRACT)
 }
-read_liberty $abstract/aps_slice_typical.lib
-read_db $build/final.odb
-set ::env(SIGNOFF_MODE) func
-set ::clock_tree_built 1
-read_sdc $sdc_file
-set_propagated_clock [all_clocks]
-read_spef $build/final.spef
+set supply 0.7
 
-# UPPER LAYERS
-# The platform gives M8 and M9 no resistance, which stops the analysis. They
-# take the values of the extraction rules.
-set_layer_rc -layer M8 -resistance 8.4e-3
-set_layer_rc -layer M9 -resistance 8.9e-3
+# STEPS
+# The drop is solved in a session of its own that reads no Liberty and takes
+# the cell powers of the first (POWER_STEP=drop), as the drop is judged. The
+# layout tool's own solver read about 40% less than sign-off's on the same
+# grid, powers and feed points, most of it in the slices' M6 pins, so both
+# steps run in OpenROAD from the DEF. On a floorplan (POWER_STAGE=floorplan)
+# only the slices draw power.
+set step powers
+if {[info exists ::env(POWER_STEP)]} {
+    set step $::env(POWER_STEP)
+}
+set stage final
+if {[info exists ::env(POWER_STAGE)]} {
+    set stage $::env(POWER_STAGE)
+}
+if {$step ni {powers drop} || $stage ni {final floorplan}} {
+    error "power: POWER_STEP $step and POWER_STAGE $stage, not powers or drop and final or floorplan"
+}
+set power_table $build/power_instances.tcl
+set slice_power_file build/aps_slice/power.txt
+if {[info exists ::env(SLICE_POWER_FILE)]} {
+    set slice_power_file $::env(SLICE_POWER_FILE)
+}
+set feeds_file signoff/aps_feeds.toml
+if {[info exists ::env(FEEDS_FILE)]} {
+    set feeds_file $::env(FEEDS_FILE)
+}
 
-# SLICES
-# Each slice draws the power of its own sign-off run.
-set slice_power 30.62e-3
-foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-        set_pdnsim_inst_power -inst [$inst getName] -power $slice_power
+# FEED POINTS
+# Each point of the generated feed table is a source of the pad's 1.6 um on
+# its M9 strap.
+if {$step eq "drop"} {
+    set file [open $feeds_file]
+    set feeds [read $file]
+    close $file
+    foreach net {VDD VSS} {
+        if {![regexp "sources.$net = \\\[(\[^=\]*)\n\\\]" $feeds -> points]} {
+            error "power: no sources.$net in $feeds_file"
+        }
+        set volts [expr {$net eq "VDD" ? $supply : 0.0}]
+        set file [open $build/feeds_$net.txt w]
+        set count 0
+        foreach {-> layer x y} [regexp -all -inline {\["(M9)", ([0-9.]+), ([0-9.]+)\]} $points] {
+            puts $file "$x, $y, 1.6, $volts"
+            incr count
+        }
+        close $file
+        if {!$count} {
+            error "power: no M9 points for $net in $feeds_file"
+        }
+        puts "power: $net fed at $count points"
     }
 }
 
-# BUMPS
-# The feed points of the sign-off configuration: each net's bumps on every
-# fourth M9 strap of that net (43.2 um), in twelve rows 21.6 um apart, VSS on
-# three rows over each row of slices and VDD on the others, five points a
-# bump along its strap.
-proc bump_file {net path} {
-    set file [open $path w]
-    set first_x [expr {$net eq "VDD" ? 8.6 : 27.0}]
-    set volts [expr {$net eq "VDD" ? 0.7 : 0.0}]
-    for {set column 0} {$column < 11} {incr column} {
-        set x [expr {$first_x + 43.2 * $column}]
-        for {set row 0} {$row < 12} {incr row} {
-            set ground_row [expr {$row < 6 ? $row % 2 == 0 : $row % 2 == 1}]
-            if {$ground_row != ($net eq "VSS")} {
-                continue
-            }
-            set y [expr {11.34 + 21.6 * $row}]
-            foreach offset {-8 -4 0 4 8} {
-                puts $file [format "%.2f, %.2f, 1.6, %s" $x [expr {$y + $offset}] $volts]
-            }
+read_lef $tech_lef
+foreach lef $cell_lefs {
+    read_lef $lef
+}
+read_lef $abstract/aps_slice.lef
+read_def $build/$stage.def
+set block [ord::get_db_block]
+
+if {$step eq "powers"} {
+    # LIBRARIES AND PARASITICS
+    # Typical corner, func mode.
+    foreach lib [corner_libs TT] {
+        read_liberty $lib
+    }
+    read_liberty $abstract/aps_slice_typical.lib
+    set ::env(SIGNOFF_MODE) func
+    set ::clock_tree_built 1
+    read_sdc $sdc_file
+    set_propagated_clock [all_clocks]
+    read_spef $build/final.spef
+
+    # WORKLOAD ACTIVITY
+    # The workload run of the routed netlist, with the slices as RTL.
+    read_saif -scope aps_tb/dut $build/workload.saif
+
+    # CELL POWERS
+    set scene [sta::cmd_scene]
+    set table [open $power_table w]
+    set total 0.0
+    foreach cell [get_cells *] {
+        set inst [sta::sta_to_db_inst $cell]
+        if {[[$inst getMaster] isBlock]} {
+            continue
+        }
+        set watts [lindex [sta::instance_power $cell $scene] 3]
+        if {$watts > 0.0} {
+            puts $table [list set_pdnsim_inst_power -inst [$inst getName] -power $watts]
+        }
+        set total [expr {$total + $watts}]
+    }
+    close $table
+    puts [format "power: top cells %.2f mW" [expr {$total * 1e3}]]
+}
+
+if {$step eq "drop"} {
+    # RESISTANCE
+    # The wire values of the platform at each layer's minimum width, per
+    # square, and per cut for the vias. The platform has none for M8, M9 and
+    # V9, which take the values of M7 and V8, as at sign-off.
+    set tech [ord::get_db_tech]
+    foreach {layer ohms} {
+        M1 1.268 M2 0.832 M3 0.654 M4 0.487 M5 0.463 M6 0.380 M7 0.401 M8 0.401 M9 0.401
+        V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3
+    } {
+        [$tech findLayer $layer] setResistance $ohms
+    }
+
+    # POWERS
+    # Each slice draws the power of the slice's own estimate, with its memories.
+    set file [open $slice_power_file]
+    set slice_mw [string trim [read $file]]
+    close $file
+    set slices {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            set_pdnsim_inst_power -inst [$inst getName] -power [expr {$slice_mw * 1e-3}]
+            lappend slices [$inst getName]
         }
     }
-    close $file
-}
+    puts [format "power: %d slices at %.2f mW" [llength $slices] $slice_mw]
+    if {$stage eq "final"} {
+        source $power_table
+    }
+    set_pdnsim_net_voltage -net VDD -voltage $supply
+    set_pdnsim_net_voltage -net VSS -voltage 0
 
-foreach net {VDD VSS} {
-    bump_file $net $build/bumps_$net.txt
-    analyze_power_grid -net $net -vsrc $build/bumps_$net.txt -voltage_file $build/drop_$net.csv
+    # STATIC DROP
+    foreach net {VDD VSS} {
+        analyze_power_grid -net $net -vsrc $build/feeds_$net.txt -voltage_file $build/drop_$net.csv
+        set worst {0.0 {}}
+        set worst_slice {0.0 {}}
+        set file [open $build/drop_$net.csv]
+        gets $file
+        while {[gets $file line] >= 0} {
+            lassign [split $line ,] inst terminal layer x y volts
+            set drop [expr {$net eq "VDD" ? $supply - $volts : $volts}]
+            if {$drop > [lindex $worst 0]} {
+                set worst [list $drop "$inst ($x, $y)"]
+            }
+            if {$inst in $slices && $drop > [lindex $worst_slice 0]} {
+                set worst_slice [list $drop "$inst ($x, $y)"]
+            }
+        }
+        close $file
+        foreach {label result} [list drop $worst "drop at the slices" $worst_slice] {
+            lassign $result drop place
+            puts [format "power: %s %s %.3f%% (%.2f mV) at %s" \
+                $net $label [expr {$drop / $supply * 100}] [expr {$drop * 1e3}] $place]
+        }
+    }
 }

@@ -33,7 +33,7 @@ top-early: $(TOP)/place.def $(TOP_VIEWS)
 	signoff run signoff/aps.toml --early $(TOP)/place.def
 
 # The whole run needs the slice's own whole run, for the check of the levels.
-top-signoff: $(TOP)/final.def $(TOP)/final.gds
+top-signoff: $(TOP)/final.def $(TOP)/final.gds signoff/aps_feeds.toml
 	signoff run signoff/aps.toml
 
 # CONTENT OF THE INPUTS
@@ -109,9 +109,44 @@ runs/aps_final.png: $(TOP)/final.png
 	magick $< -resize 900x -colors 64 $@
 
 # STATIC DROP
-# The flow's own estimate at the bumps of the sign-off configuration, with the timer's activity.
-$(TOP)/power.log: $(TOP)/final.odb $(TOP)/final.spef $(TOP_VIEWS) $(TOP)/power.inputs
-	$(call layout_stage,flow/top/power.tcl,$@)
+# The feed points of the sign-off configuration come from the floorplan's M9 straps.
+.PHONY: top-feeds slice-power
+top-feeds: signoff/aps_feeds.toml
+slice-power: $(SLICE)/power.log
+
+signoff/aps_feeds.toml: $(TOP)/floorplan.odb flow/top/feeds.tcl $(TOP_CONFIG)
+	$(call layout_stage,flow/top/feeds.tcl,$(TOP)/feeds.log)
+
+# The workload's activity comes from the testbench run on the routed netlists: the top's with
+# the slices as RTL, and the slice's in every lane under the top's RTL.
+WORKLOAD_MODELS := $(SCAN_DIR)/cells.v $(wildcard models/*.v)
+
+$(TOP)/workload.saif: $(TOP)/final.v $(BENCH_TB) $(SLICE_RTL) $(WORKLOAD_MODELS) tests/scan_cells.py
+	$(if $(workload_activity),,$(error workload_activity is not defined in tools/))
+	python3 tests/scan_cells.py $(TOP)/workload_cells.v $(TOP)/final.v
+	printf '%s\n' $(BENCH_TB) $(TOP)/final.v $(SLICE_RTL) $(WORKLOAD_MODELS) $(TOP)/workload_cells.v > $(TOP)/workload.f
+	$(call workload_activity,$(TOP)/workload.f,$@,$(TOP)/workload.log)
+
+$(SLICE)/workload.saif: $(SLICE)/final.v $(BENCH_TB) $(TOP_RTL) $(WORKLOAD_MODELS) tests/scan_cells.py
+	$(if $(workload_activity),,$(error workload_activity is not defined in tools/))
+	python3 tests/scan_cells.py $(SLICE)/workload_cells.v $(SLICE)/final.v
+	printf '%s\n' $(BENCH_TB) $(SLICE)/final.v $(TOP_RTL) $(WORKLOAD_MODELS) $(SLICE)/workload_cells.v > $(SLICE)/workload.f
+	$(call workload_activity,$(SLICE)/workload.f,$@,$(SLICE)/workload.log)
+
+# Each level's estimate takes two sessions: the cell powers at the workload's activity, and
+# then the drop. The slice's figure, memories included, is the power of each slice at the top.
+$(SLICE)/power.log: $(SLICE)/final.def $(SLICE)/final.spef $(SLICE)/workload.saif flow/slice/power.tcl $(SLICE_CONFIG)
+	$(call read_layout,flow/slice/power.tcl,$(SLICE)/power_cells.log)
+	POWER_STEP=drop $(call read_layout,flow/slice/power.tcl,$@)
+	@grep '^power:' $@
+
+$(TOP)/power.log: $(TOP)/final.def $(TOP)/final.spef $(TOP)/workload.saif $(TOP_VIEWS) $(SLICE)/power.log \
+  signoff/aps_feeds.toml $(TOP)/power.inputs
+	$(call read_layout,flow/top/power.tcl,$(TOP)/power_cells.log)
+	POWER_STEP=drop $(call read_layout,flow/top/power.tcl,$@)
+	@grep '^power:' $@
+
+$(TOP)/workload.saif $(SLICE)/workload.saif $(SLICE)/power.log: private THREADS := 4
 
 # FLAT TIMING
 # Both levels' netlists and parasitics, one session for each corner and mode. Every run is

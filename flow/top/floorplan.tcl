@@ -282,6 +282,49 @@ add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid slices -layers {M7 M8}
 pdngen
 
+# DIE EDGE
+# pdngen runs the M9 straps, and the supply pins drawn on them, 9 nm past the die at both ends,
+# which would put the top's pins outside its own outline in the LEF and the GDS. Every such
+# shape is cut back to the die.
+set die [$block getDieArea]
+proc inside_die {box} {
+    list [expr {max([$box xMin], [$::die xMin])}] [expr {max([$box yMin], [$::die yMin])}] \
+        [expr {min([$box xMax], [$::die xMax])}] [expr {min([$box yMax], [$::die yMax])}]
+}
+proc outside_die {box} {
+    expr {[inside_die $box] ne [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]}
+}
+set trimmed 0
+foreach net_name {VDD VSS} {
+    set net [$block findNet $net_name]
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia] || ![outside_die $box]} continue
+            set layer [$box getTechLayer]
+            set shape [$box getWireShapeType]
+            set clipped [inside_die $box]
+            odb::dbSBox_destroy $box
+            odb::dbSBox_create $swire $layer {*}$clipped $shape
+            incr trimmed
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        foreach pin [$bterm getBPins] {
+            set boxes [$pin getBoxes]
+            if {[llength [lmap box $boxes { expr {[outside_die $box] ? $box : [continue]} }]] == 0} continue
+            set shapes [lmap box $boxes { list [$box getTechLayer] [inside_die $box] }]
+            odb::dbBPin_destroy $pin
+            set pin [odb::dbBPin_create $bterm]
+            foreach shape $shapes {
+                odb::dbBox_create $pin [lindex $shape 0] {*}[lindex $shape 1]
+            }
+            $pin setPlacementStatus FIRM
+            incr trimmed
+        }
+    }
+}
+puts "floorplan: $trimmed supply shapes and pins cut back to the die"
+
 # CHECKS
 global_connect
 check_supplies -floorplanning

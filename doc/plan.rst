@@ -470,7 +470,9 @@ buffers in 2,532 um2). At 56% utilisation the core is then
 (3,613 + 2,442) / 0.56 = 10,813 um2. The core keeps 372 rows (100.44 um),
 which hold the accumulators' 84 um and the port band below them, and takes
 107.73 um (1,995 sites) of width, so it is 10,820 um2 and the die is
-109.89 x 102.60 um (11,275 um2). The slice is narrowed rather than lowered
+109.89 x 102.60 um (11,275 um2). The final layout, from which the cells that
+drove nothing were removed, holds 2,438 um2 of cells and taps (329 hold
+buffers) and fills 55.9% of the core. The slice is narrowed rather than lowered
 because the top is four slices wide and two slices and the spine tall. A
 slice of the same area at 356 rows (96.12 um) would be 114.16 um wide and make
 the top 120,344 um2.

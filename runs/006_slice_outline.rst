@@ -63,7 +63,7 @@ Tries that were dropped
 
 The core width went from 2,075 sites to 2,023, 2,008 and 1,995 as the routed
 area fell with each change. At 1,995 sites (107.73 um) the routed cells, taps
-and memories fill 56.0% of the core.
+and memories filled 56.0% of the core.
 
 Results
 -------
@@ -73,13 +73,13 @@ figure                     first pass          this run
 =========================  ==================  ==================
 die                        114.21 x 102.60 um  109.89 x 102.60 um
 die area                   11,718 um2          11,275 um2
-core utilisation           54.6%               56.0%
-cells (placed)             17,202              16,161
-cell area with taps        2,532 um2           2,442 um2
-hold buffers, functional   792                 242
+core utilisation           54.6%               55.9%
+cells (placed)             17,202              16,094
+cell area with taps        2,532 um2           2,438 um2
+hold buffers, functional   792                 227
 hold buffers, memory       270                 51
-hold buffers, scan SI      420                 48
-WNS, sign-off SS           +32.7 ps            +35.2 ps
+hold buffers, scan SI      420                 51
+WNS, sign-off SS           +32.7 ps            +29.8 ps
 TNS                        0                   0
 hold, sign-off FF          +12.1 ps            +10.8 ps
 global route overflow      0                   0
@@ -88,6 +88,12 @@ router markers             0                   0
 drop (sign-off, worst)     0.63%               0.69%
 =========================  ==================  ==================
 
+The core was derived at 1,995 sites from a layout that still held two clock
+buffers without a load, left where the memories' old branch had been. Every
+repair and the memories' clock move now end by removing such cells
+(``remove_unloaded_cells`` in ``flow/common/eco.tcl``), and the final layout
+above is the one after that change, at 55.9%.
+
 The tightest spot of global routing is the channel at the register file's pin
 edge on the north side (117% of what detailed routing can fill, 0.1% of the
 die above 100%), whose width the narrower core took from 18.01 to 13.69 um
@@ -95,19 +101,25 @@ between the previous-pulse store and the register file. Detailed routing
 ended with no marker there. The project's floorplan check on the routed DEF
 reads::
 
-    utilisation 56.0%
+    utilisation 55.9%
     chains of 564, 564, 564, 563 flip-flops
-    SLVT 10.3% of 16161 cells
+    SLVT 10.4% of 16094 cells
     FLOORPLAN CHECK PASSED: build/aps_slice/final.def
 
-``signoff run signoff/aps_slice.toml`` passed every check on this layout but
-``record``, which compares with the first pass's figures in
+The first whole ``signoff run signoff/aps_slice.toml`` on this outline passed
+every check but ``record``, which compares with the first pass's figures in
 ``runs/signoff.csv``::
 
-    PASS  ir           2 of 2 items passed, 292 s
-    PASS  goals        1 of 1 items passed, 0 s
     FAIL  record       16 of 20 items passed, 0 s
             fail die_area_um2: 11275, recorded as 11718 (within 234)
+
+``make record`` then wrote the file from that run, and the whole run on the
+final layout passed (``runs/aps_slice_signoff.txt``)::
+
+    PASS  ir           2 of 2 items passed, 276 s
+    PASS  goals        1 of 1 items passed, 0 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS aps_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 Not checked here: the memories' timing rests on their typical view, so every
 slack is an estimate.

@@ -19,13 +19,15 @@ SLICE_CONFIG := flow/slice/config.tcl
 ci: function bench-random bench-phase slice-place slice-check slice-equiv slice-early top-early
 
 # SIGN-OFF
-# Every level from its sources to GDS, the whole sign-off of each, and the project's own checks
-# on the final layouts. The slice goes first, since the top reads the routed slice's views.
+# Every level from its sources to GDS, the whole sign-off of each, the project's own checks on
+# the final layouts, and the hand-off views with their read-back. The slice goes first, since
+# the top reads the routed slice's views.
 .PHONY: signoff
 signoff:
 	$(MAKE) slice-signoff slice-check-final slice-shift
 	$(MAKE) TOP_SLICE_DB=$(SLICE)/final.odb top-signoff top-flat top-shift
 	$(MAKE) bench-four-state bench-random
+	$(MAKE) handoff
 
 # A mutant's bench can fail to start with ETXTBSY when the sign-off command writes and starts its
 # run script in one moment; that run is repeated once, and any other failure stands.

@@ -68,9 +68,9 @@ clock, reset and scan enable feed and the supply straps.
 The spine's height is set by the nets that cross it lengthwise. Global routing
 of the routed top counts them at three cuts (``build/aps/route.log``)::
 
-    route: spine cut west (x = 113.1 um): M2 208 of 1530 (14%) M4 310 of 1147 (27%) M6 147 of 860 (17%), 665 nets
-    route: spine cut centre (x = 226.3 um): M2 384 of 1530 (25%) M4 396 of 1147 (35%) M6 214 of 860 (25%), 994 nets
-    route: spine cut east (x = 339.4 um): M2 332 of 1530 (22%) M4 464 of 1147 (40%) M6 259 of 860 (30%), 1055 nets
+    route: spine cut west (x = 113.1 um): M2 212 of 1530 (14%) M4 304 of 1147 (27%) M6 149 of 860 (17%), 665 nets
+    route: spine cut centre (x = 226.3 um): M2 401 of 1530 (26%) M4 417 of 1147 (36%) M6 221 of 860 (26%), 1039 nets
+    route: spine cut east (x = 339.4 um): M2 332 of 1530 (22%) M4 457 of 1147 (40%) M6 261 of 860 (30%), 1050 nets
 
 The fullest layer at any cut is M4 at 40%, and global routing ended with no
 overflow, so the spine is not widened.
@@ -85,7 +85,7 @@ runs from y = 102.60 to 157.68 um.
 ==================  ======  ====================  ====================
 unit                cells   x (um)                centre (um)
 ==================  ======  ====================  ====================
-ingress             523     0.9 to 39.7           18.4, 127.5
+ingress             523     1.0 to 39.7           18.4, 127.5
 configuration       334     42.0 to 86.5          63.4, 121.9
 schedule            286     44.0 to 77.2          61.8, 120.4
 crossbar            1,335   23.6 to 108.5         70.9, 130.3

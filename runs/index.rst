@@ -71,3 +71,23 @@ view and so are estimates.
      - 0 (router and deck)
      - 50,540
      - 8,621
+   * - :doc:`006_slice_outline`
+     - ``aps_slice``
+     - GDS, sign-off passed
+     - 0 (worst +29.8, sign-off, extracted)
+     - 0
+     - +10.8 (FF, sign-off)
+     - none
+     - 0 (router and deck)
+     - 16,094
+     - 2,397
+   * - :doc:`007_top_outline`
+     - ``aps``
+     - GDS, sign-off passed
+     - 0 (worst +24.4 ps, sign-off, extracted)
+     - 0
+     - +7.5 ps (FF, sign-off)
+     - none
+     - 0 (router and deck)
+     - 51,125
+     - 8,640

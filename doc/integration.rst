@@ -9,10 +9,9 @@ views are handed off as well, for flat timing across both levels.
 and ``build/handoff/aps_slice/``, reads every one of them back and compares
 the top's timing view with flat timing.
 
-Unless a table names another source, the figures come from the routed
-layouts of the run records *Slice first pass to GDS* and *Top first pass to
-GDS*, taken through ``make handoff``. They will change when the layouts are
-rebuilt.
+The layouts are final. Unless a table names another source, the figures come
+from the routed layouts of the run records *Slice at the frozen outline* and
+*Top at the frozen outline*, taken through ``make handoff``.
 
 Outline and pins
 ----------------
@@ -23,107 +22,114 @@ so the chip routes over neither level and connects only at the pins.
 ===========  ==================  ==============================  =====================  ===================
 level        outline (um)        layers used                     signal pins            supply pins
 ===========  ==================  ==============================  =====================  ===================
-aps          469.80 x 260.28     M1 to M7, supply mesh M8, M9    607 on M4 and M5       VDD, VSS on M9
-aps_slice    114.21 x 102.60     M1 to M6                        184 on M5              VDD, VSS on M6
+aps          452.52 x 260.28     M1 to M7, supply mesh M8, M9    607 on M4 and M5       VDD, VSS on M9
+aps_slice    109.89 x 102.60     M1 to M6                        184 on M5              VDD, VSS on M6
 ===========  ==================  ==============================  =====================  ===================
 
 The top's input stream enters on the west edge and its output stream leaves
 on the east edge, beside the spine that holds the top's logic (y = 102.60 to
 157.68 um). Each slice's scan chains have their ports on the edge nearer the
-slice, and the top's own chains run from west to east.
+slice, and the top's own chains run from west to east. The positions are the
+pins' centres.
 
 =====  =====  ==================================================================  ====================
 edge   layer  ports                                                               position (um)
 =====  =====  ==================================================================  ====================
-west   M4     ``s_axis_tdata``, ``tvalid``, ``tlast``, ``tuser``, ``tready``      y 121.25 to 146.30
-west   M4     ``status_error``                                                    y 120.86 to 121.15
-west   M4     ``scan_in`` of chains 0 to 11 and 20 to 27, ``scan_out`` of         y 102.72 to 157.54
+west   M4     ``s_axis_tdata``, ``tvalid``, ``tlast``, ``tuser``, ``tready``      y 113.68 to 139.79
+west   M4     ``status_error``                                                    y 138.35 to 140.08
+west   M4     ``scan_in`` of chains 0 to 11 and 20 to 27, ``scan_out`` of         y 102.73 to 157.55
               chains 4 to 11 and 20 to 27
-east   M4     ``m_axis_tdata``, ``tvalid``, ``tlast``, ``tuser``, ``tready``      y 104.64 to 155.14
-east   M4     ``status_corr_valid``, ``status_corr_block``                        y 122.69 to 123.36
-east   M4     ``scan_in`` of chains 12 to 19 and 28 to 35, ``scan_out`` of        y 102.72 to 157.54
+east   M4     ``m_axis_tdata``, ``tvalid``, ``tlast``, ``tuser``, ``tready``      y 104.65 to 155.53
+east   M4     ``status_corr_valid``, ``status_corr_block``                        y 128.84 to 129.71
+east   M4     ``scan_in`` of chains 12 to 19 and 28 to 35, ``scan_out`` of        y 102.73 to 157.55
               chains 0 to 3, 12 to 19 and 28 to 35
-north  M5     ``rst_n``, ``clk``, ``scan_en``                                     x 233.90, 234.91,
-                                                                                  235.87
+north  M5     ``rst_n``, ``clk``, ``scan_en``                                     x 225.28, 226.28,
+                                                                                  227.24
 =====  =====  ==================================================================  ====================
 
 The slice has every port on its south edge, which faces the spine: the
-``lane_``, ``pulse_`` and ``rot_`` inputs at x = 31.20 to 51.36 um, ``clk``,
-``rst_n`` and the scan ports at x = 56.06 to 62.78 um, and the ``corr_`` and
-``out_`` ports at x = 67.39 to 75.55 um. The upper row of slices is placed R0
-and the lower row MX.
-
-The top's M9 supply straps reach 9 nm past its south and north edges (y =
--0.009 to 260.289 um), in the LEF and in the GDS alike. The read-back fails
-on this, and the top's grid must end on the die edge before the views are
-released.
+``lane_``, ``pulse_`` and ``rot_`` inputs at x = 28.72 to 49.36 um,
+``rst_n``, ``scan_en``, ``clk`` and the scan outputs at x = 53.39 to
+56.75 um, the scan inputs in two pairs at x = 49.55 and 49.64 um and at
+60.30 and 60.40 um, and the ``corr_`` and ``out_`` ports at x = 62.51 to
+70.67 um. The upper row of slices is placed R0 and the lower row MX.
 
 Supply and bumps
 ----------------
 
-The top's supply pins are its M9 straps, 43 of VDD and 43 of VSS, each 1.6 um
+The top's supply pins are its M9 straps, 42 of VDD and 42 of VSS, each 2.0 um
 wide and the full height of the die. Each net has a pitch of 10.8 um, with
-VDD centred at x = 8.6 + 10.8k um and VSS at x = 5.4 + 10.8k um. The supply
-pins also hold short stubs on M1, M2, M6 and M8 where rails and straps end on
-the die edge, and these need no connection. Inside, the top's M7 straps cross
-the slices' supply pins, which are 20 VDD and 20 VSS straps on M6 (0.288 um
-wide, 5.4 um pitch).
+VDD centred at x = 8.6 + 10.8k um and VSS at x = 5.4 + 10.8k um (k = 0 to
+41). The supply pins also hold short stubs where rails and straps end on the
+die edge, on M1, M2, M6 and M8 at the west and east edges and on M7 at the
+south and north edges, and these need no connection.
+
+Inside, each slice has M7 straps of its own in the top's grid, 21 of VDD and
+21 of VSS, 0.544 um wide at a pitch of 5.208 um, with a pair centred on the
+middle of the slice's supply pins. They cross those pins, which are 19 VDD
+and 19 VSS straps on M6 across the slice's core (0.288 um wide, 5.4 um
+pitch). The top's own M7 straps cover only the spine and the channels.
 
 Sign-off's drop analysis of the top feeds the M9 mesh at bumps in this
-pattern, from the power sources of the top's sign-off configuration:
+pattern. ``make top-feeds`` generates it from the floorplan's M9 straps into
+the power sources of the top's sign-off configuration:
 
 =====  ==========================  ==============================================  =====
 net    bump columns, x (um)        bump rows, y (um)                               bumps
 =====  ==========================  ==============================================  =====
 VDD    8.6 + 43.2k, k = 0 to 10    32.94, 76.14, 119.34, 140.94, 184.14, 227.34    66
-VSS    27.0 + 43.2k, k = 0 to 10   11.34, 54.54, 97.74, 162.54, 205.74, 248.94     66
+VSS    27.0 + 43.2k, k = 0 to 9    11.34, 54.54, 97.74, 162.54, 205.74, 248.94     60
 =====  ==========================  ==============================================  =====
 
 Each bump sits on every fourth strap of its net, on a pad that covers 16 um
-of the strap, and the analysis feeds it at five points 4 um apart. The twelve
-rows are 21.6 um apart. Over each row of slices VSS takes three rows and VDD
-two, and the two VDD rows over the spine stand side by side, because the
-slices' VSS drops more than their VDD at the same feed. Neighbouring VDD and
-VSS bumps are about 28 um apart. A chip that places its bumps otherwise must
-run the drop analysis again.
+of the strap, and the analysis feeds it at five points 4 um apart (330 points
+on VDD, 300 on VSS). The VSS columns lie halfway between the VDD columns, and
+an eleventh would fall past the east edge of the die. The twelve rows are
+21.6 um apart. Over each row of slices VSS takes three rows and VDD two, and
+the two VDD rows over the spine stand side by side, because VSS drops more
+than VDD at the same feed. Neighbouring VDD and VSS bumps are about 28 um
+apart. A chip that places its bumps otherwise must run the drop analysis
+again.
 
-The power comes from the sign-off runs recorded in the two run records, at
-the typical corner with the testbench's workload as activity.
+The power and drop come from the whole sign-off runs of both levels on these
+layouts, at the typical corner with the testbench's workload as activity.
 
 ==============================  ===========================================
 figure                          value
 ==============================  ===========================================
-top at the workload             261.0 mW
-of which in the eight slices    245.0 mW
+top at the workload             260.8 mW
+of which in the eight slices    245.1 mW
 one slice                       30.6 mW, of which 21.4 mW in its memories
-static drop at the top          1.72% on VDD, 2.00% on VSS
-static drop in a slice          0.63%
+static drop at the top          1.42% on VDD, 1.52% on VSS
+static drop in a slice          0.69% on VDD, 0.58% on VSS
 ==============================  ===========================================
 
-At 0.7 V the top draws about 0.37 A on each net, 5.6 mA a bump on average.
-The limit is 3% a rail, shared as 1% in a slice and 2% at the top, so the
-top's VSS has no margin at this feed.
+At 0.7 V the top draws about 0.37 A on each net, 5.6 mA a VDD bump and
+6.2 mA a VSS bump on average. The limit is 3% a rail, shared as 1% in a slice
+and 2% at the top. The drops of the two levels add to 2.11% on VDD and 2.10%
+on VSS.
 
 Clock
 -----
 
 ``clk`` is the only clock, 888 ps in function and 5 ns in shift. It enters at
 the north edge in the middle of the spine, where the top's tree starts. The
-views give the insertion delay from the pin to the registers as their clock
-tree paths, for a rising edge that is sharp at the pin and without derates.
-An edge of 20 ps adds about 6 ps.
+views give the insertion delay from the pin to the sinks of the tree as
+their clock tree paths, for a rising edge that is sharp at the pin and
+without derates. An edge of 20 ps adds 3 to 6 ps, the most at SS.
 
 =======  ====================  ====================
 corner   aps (ps)              aps_slice (ps)
 =======  ====================  ====================
-SS       293.4 to 342.5        114.7 to 145.3
-TT       219.8 to 253.8        86.1 to 107.8
-FF       178.2 to 206.7        69.6 to 87.4
+SS       297.9 to 384.0        96.4 to 172.6
+TT       226.4 to 291.3        73.7 to 131.1
+FF       186.2 to 238.5        61.5 to 108.0
 =======  ====================  ====================
 
-The top's tree reaches each slice's ``clk`` pin early by the slice's own
-insertion delay, so the slices' flip-flops are clocked within about 5 ps of
-the top's registers (run record *Top first pass to GDS*).
+The top's tree reaches each slice's ``clk`` pin early by about the slice's
+own insertion delay. In flat timing of the routed layouts the mean clock
+arrival at the slices' registers is 393.1 ps at SS and 232.3 ps at FF,
+against 396.4 ps and 229.7 ps at the top's registers.
 
 Reset
 -----
@@ -133,92 +139,127 @@ Reset
 ``m_axis_tvalid`` and ``status_corr_valid`` are low from the second edge at
 which it is low until the logic behind them is out of reset. The memories are
 not reset. ``rst_n`` enters at the north edge beside ``clk`` and is timed as a
-data input with the budget of the other inputs. At the pin it needs a setup
-of -122.6 ps at SS and a hold of 139.0 ps at FF.
+data input with the budget of the other inputs. Its setup and hold at the pin
+are given under Port timing.
 
 Port timing
 -----------
 
-The port budgets count from the mean clock arrival at the level's own
-registers, with a setup uncertainty of 27 ps and a hold uncertainty of 8 ps.
-
-===========  ====================  ====================
-level        input delay           output delay
-===========  ====================  ====================
-aps          0 to 355 ps           0 to 445 ps
-aps_slice    0 to 300 ps           0 to 300 ps
-===========  ====================  ====================
+The top's ports have budgets of 0 to 355 ps of input delay and 0 to 445 ps
+of output delay. Like the slice's (Slice budgets), they count from the mean
+clock arrival at the level's own registers, with a setup uncertainty of
+27 ps and a hold uncertainty of 8 ps.
 
 The handed-off SDC gives every port delay with ``-reference_pin`` to the
 register whose clock arrival is nearest the mean at all three corners
-(``u_crossbar.window[331]$_SDFF_PP0_/CLK`` at the top and
-``u_filter.u_product_a_q.product[10]$_DFF_P_/CLK`` in the slice), so the
-budgets follow the tree in a timer that reads the routed netlist and its
-SPEF. Timed so, with the slices' views, the top's ports keep these margins in
-the func mode:
+(``u_out_fifo.g_entry[15].beat[226]$_DFF_P_/CLK`` at the top and
+``u_phase.cosine_converted[9]$_SDFF_PP1_/CLK`` in the slice), so the budgets
+follow the tree in a timer that reads the routed netlist and its SPEF. Timed
+so, with the slices' views, the top's ports keep these margins in the func
+mode (the read-back of ``make handoff``):
 
 =========================  =====================================  =====================================
 ports                      setup slack at SS                      hold slack at FF
 =========================  =====================================  =====================================
-``s_axis_`` inputs         215.2 ps (``s_axis_tdata[94]``)        23.8 ps (``s_axis_tdata[191]``)
-``m_axis_tready``          149.5 ps                               25.9 ps
-``rst_n``                  262.2 ps                               36.1 ps
-``scan_in``                125.8 ps (``scan_in[26]``)             39.1 ps (``scan_in[19]``)
-``s_axis_tready``          216.2 ps                               53.5 ps
-``m_axis_`` outputs        44.7 ps (``m_axis_tdata[149]``)        31.6 ps (``m_axis_tdata[123]``)
-``status_`` outputs        80.9 ps (``status_corr_block[1]``)     61.9 ps (``status_error[3]``)
-``scan_out``               18.6 ps (``scan_out[13]``)             43.8 ps (``scan_out[0]``)
+``s_axis_`` inputs         224.4 ps (``s_axis_tdata[177]``)       21.5 ps (``s_axis_tdata[31]``)
+``m_axis_tready``          61.4 ps                                25.8 ps
+``rst_n``                  276.4 ps                               31.7 ps
+``scan_in``                126.6 ps (``scan_in[13]``)             26.1 ps (``scan_in[2]``)
+``s_axis_tready``          112.8 ps                               85.5 ps
+``m_axis_`` outputs        49.9 ps (``m_axis_tdata[187]``)        39.5 ps (``m_axis_tdata[107]``)
+``status_`` outputs        75.4 ps (``status_corr_valid``)        83.2 ps (``status_error[1]``)
+``scan_out``               51.3 ps (``scan_out[13]``)             57.6 ps (``scan_out[0]``)
 =========================  =====================================  =====================================
 
 The slice's ports, timed the same way on its own netlist, keep at least
-277.5 ps of setup slack at SS (``scan_out[1]``) and 16.5 ps of hold slack at
-FF (``lane_sample[26]``).
+273.4 ps of setup slack at SS (``corr_sum[0]``) and 14.6 ps of hold slack at
+FF (``corr_rd_en``).
 
 In the top's view each port is timed against the edge at the ``clk`` pin. A
 negative setup means that the input may change after that edge, because the
 insertion delay is longer than the path from the pin to its register. The
 figures below are the view timed with the project's 5% derates, next to flat
 timing of both levels' routed netlists with their SPEF under the same
-constraints (``flow/handoff/compare_views.tcl``).
+constraints (``flow/handoff/compare_views.tcl``, in ``make handoff``).
 
-=====================  =============  ===========  ==========
-input                  corner, check  view (ps)    flat (ps)
-=====================  =============  ===========  ==========
-``s_axis_tdata[0]``    SS, setup      -81.5        -81.5
-``s_axis_tdata[255]``  SS, setup      -78.6        -78.6
-``s_axis_tvalid``      SS, setup      -78.2        -78.2
-``s_axis_tlast``       SS, setup      -89.7        -89.7
-``m_axis_tready``      SS, setup      -7.0         -7.0
-``scan_in[4]``         SS, setup      -55.0        -54.3
-``s_axis_tdata[0]``    FF, hold       130.2        130.2
-``s_axis_tvalid``      FF, hold       138.9        138.9
-``m_axis_tready``      FF, hold       149.3        149.3
-``scan_in[4]``         FF, hold       111.3        110.6
-=====================  =============  ===========  ==========
+=====================  ==============  ==============  ==============  ==============
+input                  setup at SS,    setup at SS,    hold at FF,     hold at FF,
+                       view (ps)       flat (ps)       view (ps)       flat (ps)
+=====================  ==============  ==============  ==============  ==============
+``s_axis_tdata[0]``    -131.5          -131.5          161.7           161.7
+``s_axis_tdata[255]``  -122.9          -122.9          159.7           159.7
+``s_axis_tvalid``      -128.8          -128.8          167.2           167.2
+``s_axis_tlast``       -153.7          -153.7          168.3           168.3
+``s_axis_tuser[1]``    -163.2          -163.2          172.4           172.4
+``m_axis_tready``      26.5            26.5            178.2           178.2
+``rst_n``              -185.3          -185.3          171.1           171.1
+``scan_en``            507.8           508.5           133.1           133.1
+``scan_in[0]``         -129.4          -129.4          160.5           160.5
+``scan_in[4]``         -113.2          -112.6          149.3           149.0
+=====================  ==============  ==============  ==============  ==============
 
-=====================  ==========================  ===========  ==========
-output                 clock to output             view (ps)    flat (ps)
-=====================  ==========================  ===========  ==========
-``s_axis_tready``      SS, latest                  519.8        519.5
-``m_axis_tdata[0]``    SS, latest                  630.4        629.3
-``m_axis_tdata[255]``  SS, latest                  498.1        497.8
-``m_axis_tvalid``      SS, latest                  582.3        581.5
-``m_axis_tlast``       SS, latest                  627.9        627.0
-``status_corr_valid``  SS, latest                  630.1        629.2
-``scan_out[4]``        SS, latest                  585.8        583.4
-``s_axis_tready``      FF, earliest                252.2        252.2
-``m_axis_tdata[0]``    FF, earliest                302.7        302.8
-``m_axis_tvalid``      FF, earliest                287.8        287.9
-``scan_out[4]``        FF, earliest                284.1        283.5
-=====================  ==========================  ===========  ==========
+=====================  ==============  ==============  ==============  ==============
+output                 latest at SS,   latest at SS,   earliest at     earliest at
+                       view (ps)       flat (ps)       FF, view (ps)   FF, flat (ps)
+=====================  ==============  ==============  ==============  ==============
+``s_axis_tready``      654.2           653.6           320.7           320.8
+``m_axis_tdata[0]``    694.1           693.4           340.4           340.5
+``m_axis_tdata[255]``  538.7           538.1           265.7           265.8
+``m_axis_tvalid``      615.1           614.4           304.5           304.5
+``m_axis_tlast``       639.1           638.4           312.3           312.4
+``m_axis_tuser[0]``    671.9           671.2           327.7           327.8
+``status_corr_valid``  699.1           698.4           344.9           345.0
+``status_error[0]``    691.2           690.5           331.3           331.4
+``scan_out[0]``        574.8           574.3           283.4           283.6
+``scan_out[4]``        658.1           656.0           321.6           321.3
+=====================  ==============  ==============  ==============  ==============
 
-The view and flat timing agree within 2.4 ps at every port compared
-(``scan_out[4]`` at SS, through slice 0's view), and within 1.1 ps on the
-stream ports. Note that the views' setup and hold checks already hold the
-derates, while their clock-to-output and clock tree arcs do not. A timer must
-therefore apply the 5% derates to the views' arcs as to its own cells.
-Without them the top's clock to output is up to 30.1 ps early at SS
-(``m_axis_tdata[0]``).
+The output figures are clock to output. The view and flat timing agree
+within 2.1 ps at every port compared (``scan_out[4]`` at SS, through slice
+0's view), and within 0.7 ps at every other port. Note that the views' setup
+and hold checks already hold the derates, while their clock-to-output and
+clock tree arcs do not. A timer must therefore apply the 5% derates to the
+views' arcs as to its own cells. Without them the top's clock to output is up
+to 33.3 ps early at SS and 18.2 ps late at FF (``status_corr_valid``).
+
+Slice budgets
+-------------
+
+Every slice is built to the same port budgets in both modes (the
+specification, Slice port budgets). An input may arrive up to 300 ps after
+the mean clock arrival at the slice's port registers, and an output must be
+ready 300 ps before the next edge, each with a minimum of 0 so that each
+level meets hold at its pins on its own. Of the 888 ps period, 27 ps go to
+setup uncertainty and 300 ps to the top, and the slice keeps 561 ps between
+its pin and its register. The slice is timed with a ``BUFx4_ASAP7_75t_L``
+driving each input and 10 fF on each output.
+
+The slack is the worst over the paths through the interface's pins of all
+eight slices, in flat timing of both levels' routed netlists with their SPEF
+in the func mode (``make top-flat``, run record *Top at the frozen outline*).
+Over all paths flat timing leaves 16.8 ps of setup slack at SS and 7.7 ps of
+hold slack at FF.
+
+================================  ======  =====  ======================  =================  =================
+interface                         pins    dir.   budget (ps)             setup slack at SS  hold slack at FF
+================================  ======  =====  ======================  =================  =================
+``lane_``                         34      in     input delay 0 to 300    503.8 ps           56.4 ps
+``pulse_``                        36      in     input delay 0 to 300    550.8 ps           51.1 ps
+``rot_``                          17      in     input delay 0 to 300    570.8 ps           44.7 ps
+``corr_rd_addr``, ``corr_rd_en``  6       in     input delay 0 to 300    565.1 ps           44.9 ps
+``corr_sum``, ``corr_valid``      47      out    output delay 0 to 300   495.3 ps           22.6 ps
+``out_``                          33      out    output delay 0 to 300   580.3 ps           22.3 ps
+``scan_in``                       4       in     input delay 0 to 300    132.7 ps           37.2 ps
+``scan_out``                      4       out    output delay 0 to 300   46.3 ps            88.6 ps
+================================  ======  =====  ======================  =================  =================
+
+Every functional crossing is a single register-to-register path, from the
+top's launch register in the band beside the slice's port edge to the
+slice's register beside its pin, or from the slice's output register to the
+top's return register, so the budgets only split that one path between the
+levels. The slices' scan chains are the exception. They run straight to the
+top's scan ports, and their paths also carry the top's own port budget, which
+leaves ``scan_out`` the least setup slack.
 
 Scan
 ----
@@ -236,14 +277,13 @@ chains             held by      flip-flops                        port edges
 =================  ===========  ================================  ==========================================
 
 Each flip-flop inverts, so the chains of odd length (3 and 7 + 4s) return
-the complement of what is shifted in. ``make top-shift`` on these netlists
-flushed all 36 chains, 31,319 flip-flops, and passed.
+the complement of what is shifted in. ``make top-shift`` on the routed
+netlists flushed all 36 chains, 31,319 flip-flops, and passed.
 
 ``scan_en`` enters at the north edge beside ``clk``. Both modes of the SDC
 hold it constant (0 in func, 1 in shift), so only the views time its
-changes. They were written with it free and ask for a setup of 578.0 ps at
-SS and a hold of 117.4 ps at FF at the pin, which the shift period leaves
-ample room for.
+changes. They were written with it free and ask for the setup and hold given
+under Port timing, for which the shift period leaves ample room.
 
 Views
 -----
@@ -302,25 +342,27 @@ and corner it checks these points:
   must hold its mode's period and ``scan_en`` value and depend on nothing
   around it.
 
-It was seen to fail on an SDC with a misspelt port, on a Liberty without one
-pin and on an SDC that sources a script.
+All 18 sessions pass on these layouts. The read-back was seen to fail on an
+SDC with a misspelt port, on a Liberty without one pin, on an SDC that
+sources a script, and on a top whose M9 straps ran 9 nm past the die.
 
 Not checked
 -----------
 
 - The memories have a typical view only, so every slack through them, the
   power and the drop are estimates. Their views give the slice's memories
-  about four times the specification's power, so the drop is overstated.
+  21.4 mW, about four times the specification's 5.6 mW, so the drop is
+  overstated.
 - The memories are empty cells in the GDS, since the platform holds no
   layout for them.
-- Sign-off's DRC ran on sampled windows, 254 of the top's 1,269 and 36 of
-  the slice's 132.
+- Sign-off's DRC ran on sampled windows, 249 of the top's 1,242 and 36 of the
+  slice's 121.
 - Each SPEF holds the one RC corner of the kit's rules, so no RC spread
   between corners is in the views.
 - The SDC names one reference register for all corners, where sign-off
   chooses one at each corner. The budgets then move by the spread of the
-  port registers about the mean arrival, which the top's sign-off run puts
-  at 5.5 ps.
-- The GDS was not read back by the read-back. Its bounding box was read in
-  KLayout once and shows the 9 nm overhang of the M9 straps.
+  port registers about the mean arrival, which the sign-off runs put at
+  12.5 ps at the top and 6.4 ps in the slice.
+- The read-back reads no GDS. The bounding box of each level's GDS, read once
+  in KLayout, is its outline.
 - The views of the top hold no on-chip variation beyond the 5% derates.

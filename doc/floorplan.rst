@@ -54,15 +54,17 @@ item                            value
 ==============================  ===============================================
 die                             452.52 x 260.28 um (117,782 um2, 1.74:1)
 slices                          upper row R0 at y = 157.68 um, lower row MX at
-                                y = 0, at x = 0, 114.21, 228.42, 342.63 um
-channels between slices         4.32 um, blocked for cells
+                                y = 0, at x = 0, 114.24, 228.432, 342.624 um
+channels between slices         4.35, 4.302 and 4.302 um, blocked for cells
 spine                           55.08 um (204 rows), y = 102.60 to 157.68 um
 routing                         M1 to M7, grid on M7 over the slices and an M8
                                 and M9 mesh
 ==============================  ===============================================
 
-A channel of 4.32 um is a whole number of sites (0.054 um) and of M5 tracks
-(0.048 um), so each slice lands on both grids. The channels carry only the
+The floorplan asks for channels of 4.32 um, a whole number of sites
+(0.054 um) and of M5 tracks (0.048 um). Placing a slice puts its corner on the
+M5 track grid, so the slices stand at the positions above and the channels
+come out 4.35, 4.302 and 4.302 um, all under the 10 um limit. The channels carry only the
 clock, reset and scan enable feed and the supply straps.
 
 The spine's height is set by the nets that cross it lengthwise. Global routing

@@ -157,6 +157,10 @@ Known weaknesses
   and ``make top-shift`` flush a random stream through every chain of the
   routed netlists: 564, 564, 564 and 563 flip-flops in each slice and 3,320,
   3,320, 3,320 and 3,319 at the top, 31,319 in all. Capture with
-  ``scan_en`` low after a shift is not simulated.
+  ``scan_en`` low after a shift is not simulated. The register file's
+  model reports its clock check as failed at time 0 in the scan shift test
+  (eight times at the top, once in the slice), where the inputs settle while
+  the clocks are still low. The test judges only its own SCAN PASS and SCAN
+  FAIL lines, so these reports are not counted.
 - The testbench can check ``status_error`` only where a case records an
   expected value, which is at each reset and at the end of a case.

@@ -137,7 +137,16 @@ check but ``record``, which still held the first pass's outline::
     FAIL  record       18 of 20 items passed, 0 s
             fail die_area_um2: 1.1778e+05, recorded as 1.2228e+05 (within 2.45e+03)
 
-``make record`` then wrote ``runs/signoff.csv`` from the two levels' runs.
+``make record`` then wrote ``runs/signoff.csv`` from the two levels' runs,
+and ``make signoff`` in a clean checkout of commit f90cd9d rebuilt both levels
+from their sources in 29 minutes and passed both whole runs
+(``runs/aps_signoff.txt``, ``runs/aps_slice_signoff.txt``)::
+
+    PASS  ir           2 of 2 items passed, 698 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS aps: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 Flat timing on the routed netlists of both levels with their extracted
 parasitics (``make top-flat``) reads::
 

@@ -114,9 +114,10 @@ every check but ``record``, which compares with the first pass's figures in
             fail die_area_um2: 11275, recorded as 11718 (within 234)
 
 ``make record`` then wrote the file from that run, and the whole run on the
-final layout passed (``runs/aps_slice_signoff.txt``)::
+final layout passed. The excerpt in ``runs/aps_slice_signoff.txt`` is from the
+same layout rebuilt by ``make signoff`` in a clean checkout::
 
-    PASS  ir           2 of 2 items passed, 276 s
+    PASS  ir           2 of 2 items passed, 368 s
     PASS  goals        1 of 1 items passed, 0 s
     PASS  record       20 of 20 items passed, 0 s
     SIGNOFF PASS aps_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults

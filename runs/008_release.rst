@@ -51,7 +51,17 @@ random-start testbenches passed every run.
 
 The release runs on the same layouts::
 
-RELEASE_LINES
+    signoff run signoff/aps_slice.toml --release
+    SIGNOFF PASS aps_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    signoff run signoff/aps.toml --release
+    PASS  drc          3 of 3 items passed, 1050 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS aps: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Both reports mark the runs as release runs, and no item is open, since the
+project keeps no ``signoff/pending`` file.
 
 =============================  =====================  =====================
 figure                         ``aps_slice``          ``aps``

@@ -91,3 +91,13 @@ view and so are estimates.
      - 0 (router and deck)
      - 51,125
      - 8,640
+   * - :doc:`008_release`
+     - both
+     - release 1.0, sign-off passed with the release bars
+     - 0 (worst +24.4 top, +29.8 slice)
+     - 0
+     - +7.5 top, +10.8 slice (FF)
+     - none
+     - 0 (router and deck)
+     - 51,125 top, 16,094 a slice
+     - 8,640 top, 2,397 a slice

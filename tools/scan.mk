@@ -11,16 +11,24 @@ $(SCAN_DIR)/cells.v:
 	mkdir -p $(SCAN_DIR)
 	$(SYNTH) models $(addprefix --lib ,$(SCAN_LIBS)) -o $@ > $(SCAN_DIR)/cells.log 2>&1 || (tail -5 $(SCAN_DIR)/cells.log; exit 1)
 
-# $(call scan_shift,NAME,DEFINE,NETLISTS,FLOPS): builds and runs the test, which passes on SCAN PASS.
-# FLOPS is a shell expression for the scan flip-flops that the chains must hold.
+# $(call scan_shift,NAME,DEFINE,NETLISTS,FLOPS): builds and runs the test. FLOPS is a shell
+# expression for the scan flip-flops that the chains must hold. The test passes on SCAN PASS
+# only if poppy exits 0 and reports no error, since the memory models' clock checks report as
+# failed assertions (ERROR lines) that the testbench itself does not see.
+SCAN_TB ?= tests/scan_shift_tb.sv
+SCAN_THREADS ?= 4
 scan_flops = $$(grep -c '^ *SDFH' $(1))
 scan_shift = mkdir -p $(SCAN_DIR)/$(1) && \
   python3 tests/scan_cells.py $(SCAN_DIR)/$(1)/extra_cells.v $(3) && \
-  $(SIMULATOR) sim --top scan_shift_tb -D$(2) tests/scan_shift_tb.sv $(3) $(SCAN_DIR)/cells.v \
-    $(SCAN_DIR)/$(1)/extra_cells.v $(SCAN_MODELS) \
-    +flops=$(4) > $(SCAN_DIR)/$(1)/run.log 2>&1; \
-  grep -v '^ *$$' $(SCAN_DIR)/$(1)/run.log | tail -n 12; \
-  grep -q '^SCAN PASS' $(SCAN_DIR)/$(1)/run.log && ! grep -q 'SCAN FAIL' $(SCAN_DIR)/$(1)/run.log
+  log=$(SCAN_DIR)/$(1)/run.log; \
+  $(SIMULATOR) sim --top scan_shift_tb --threads $(SCAN_THREADS) --build-threads $(SCAN_THREADS) \
+    -D$(2) $(SCAN_TB) $(3) $(SCAN_DIR)/cells.v $(SCAN_DIR)/$(1)/extra_cells.v $(SCAN_MODELS) \
+    +flops=$(4) > $$log 2>&1; code=$$?; \
+  grep -v '^ *$$' $$log | grep -v '^ERROR\|^ *Time:' | tail -n 12; \
+  errors=$$(grep -c '^ERROR' $$log); \
+  grep -m 4 -A 1 '^ERROR' $$log; \
+  echo "$$errors errors reported, simulator exit $$code"; \
+  [ $$code -eq 0 ] && [ $$errors -eq 0 ] && grep -q '^SCAN PASS' $$log && ! grep -q 'SCAN FAIL' $$log
 
 SCAN_SLICE_NETLIST ?= build/aps_slice/final.v
 SCAN_TOP_NETLIST ?= build/aps/final.v

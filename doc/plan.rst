@@ -136,6 +136,17 @@ The block sum of lane ``k`` is the sum of the 16 contributions of its words
 ``16m`` to ``16m + 15`` (23 bits each part, which cannot overflow). It is
 written into the slice's correlation store at address ``m``.
 
+The store is written once for every block of every corrected pulse and, with
+``scan_en`` low, at no other time. Block ``m``'s sum (Q in [45:23], I in
+[22:0], with every mask bit set) is written at address ``m`` at edge 13 of
+the loop path below, and every lane writes the same block in the same cycle.
+A pulse of ``B`` blocks therefore writes addresses 0 to ``B - 1`` once each
+and in order, whether its sums are valid or not, and addresses ``B`` to 31
+keep what they held. Words that do not end a block and idle cycles write
+nothing, and a slice writes nothing from the second edge at which its
+registered ``rst_n`` is low. One write per block rather than one per word
+keeps the store's power low.
+
 The previous-pulse store holds the walk-corrected, rotated samples of the
 pulse before. The sums of the first pulse after reset, and of the first pulse
 after a swath change, are invalid, and the tracker ignores them.

@@ -1,4 +1,6 @@
 // Behavioural model of the kit's integrated clock gate.
+`include "models/model_probes.svh"
+
 module ICGx1_ASAP7_75t_L (
     input  wire CLK,
     input  wire ENA,
@@ -15,5 +17,16 @@ module ICGx1_ASAP7_75t_L (
     end
 
     assign GCLK = CLK & enable_latch;
+
+    // PROBE
+    int probe = -1;
+
+    initial probe = model_probes::enrol_gate($sformatf("%m"));
+
+    always @(posedge GCLK) begin
+        if (probe >= 0) begin
+            model_probes::gate_rises[probe]++;
+        end
+    end
 
 endmodule

@@ -1,4 +1,6 @@
 // Behavioural model of the 32x46 two-port register file macro.
+`include "models/model_probes.svh"
+
 module fakeregfile_32x46 (
     input  wire        rclk,
     input  wire        wclk,
@@ -35,6 +37,19 @@ module fakeregfile_32x46 (
 
     always @(wen_in or waddr_in or wdata_in or wmask_in) begin
         write_inputs_after_rising_edge : assert (wclk === 1'b1);
+    end
+
+    // PROBE
+    // An unknown write enable counts as a write, so that the testbench sees it.
+    int probe = -1;
+
+    initial probe = model_probes::enrol_regfile($sformatf("%m"));
+
+    always @(posedge wclk) begin
+        if (probe >= 0 && wen_in !== 1'b0) begin
+            model_probes::regfile_writes[probe]++;
+            model_probes::regfile_address[probe] = waddr_in;
+        end
     end
 
 endmodule

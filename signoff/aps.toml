@@ -38,3 +38,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the top's scan chains are stitched after placement, so the RTL leaves its own four chains unconnected"
+
+# SIMULATION MODELS
+# Every size of the kit's clock gate is simulated by the project's model, which enrols each
+# instance with the testbench, so that the testbench can check every gate in scan shift.
+[sim]
+models = ["models/ICGx1_ASAP7_75t_L.v", "models/ICG_ASAP7_75t.sv"]

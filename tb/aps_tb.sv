@@ -15,6 +15,10 @@ module aps_tb;
   localparam int SCAN_LEAD_CYCLES = 6;     // reset edges before scan_en rises
   localparam int SCAN_CYCLES = 8;
   localparam logic [19:0] NONE = 20'hFFFFF;
+  localparam int LANES = 8;
+  localparam int TOP_CLOCK_GATES = 227;    // clock gate wrappers in the top's own logic
+  localparam int SLICE_CLOCK_GATES = 8;    // and in each slice
+  localparam int BLOCK_BEATS = 16;         // input beats of one 128-bin block
 
   localparam logic [3:0] REC_END = 4'h0;
   localparam logic [3:0] REC_BEAT = 4'h1;
@@ -96,6 +100,7 @@ module aps_tb;
   bit falling_walk;
   bit mid_traffic;
   bit scan_pending;
+  bit scan_planned;
   bit scan_reset;
   int unsigned rng;
   int watchdog_cycles;
@@ -146,6 +151,22 @@ module aps_tb;
   int loop_latency_max;
   int loop_samples;
 
+  // MODEL PROBES
+  int unsigned gate_seen [$];              // rising edges of each gated clock so far
+  int regfile_lane [$];
+  int unsigned regfile_seen [$];
+  bit regfiles_counted;
+  bit gates_counted;
+  int store_writes;
+
+  // PULSE FRAMING
+  int shadow_blocks;
+  bit pulse_open;
+  bit pulse_dropping;
+  int pulse_beats;
+  int pulse_blocks;
+  int store_expected [$];                  // blocks still to be written, in order
+
   // HELPERS
   let marker(record) = record[263:260];
 
@@ -175,6 +196,17 @@ module aps_tb;
       return 0;
     $fclose(fd);
     return 1;
+  endfunction
+
+  // The slice whose instance path holds u_slice_K, or -1.
+  function automatic int slice_of(string path);
+    int digit;
+    for (int i = 0; i + 8 < path.len(); i++) begin
+      digit = int'(path.getc(i + 8)) - 48;
+      if (path.substr(i, i + 7) == "u_slice_" && digit >= 0 && digit < LANES)
+        return digit;
+    end
+    return -1;
   endfunction
 
   // LOADING
@@ -485,6 +517,149 @@ module aps_tb;
     loop_samples++;
   endtask
 
+  // CENSUS
+  // Every clock gate and register file enrols with its instance path, so one that is simulated
+  // by another model shows here as a count that is short. The clock gates are counted when
+  // scan_en first rises, since only the reset run judges them, and the netlist runs that give
+  // the power activity simulate their gates by other models.
+  task automatic count_regfiles();
+    int regfiles [LANES];
+    int lane;
+
+    foreach (regfiles[k]) regfiles[k] = 0;
+    foreach (model_probes::regfile_name[i]) begin
+      lane = slice_of(model_probes::regfile_name[i]);
+      regfile_lane.push_back(lane);
+      regfile_seen.push_back(model_probes::regfile_writes[i]);
+      if (lane < 0)
+        fail({"register file outside the slices: ", model_probes::regfile_name[i]});
+      else
+        regfiles[lane]++;
+    end
+    for (int k = 0; k < LANES; k++)
+      if (regfiles[k] != 1)
+        fail($sformatf("%0d correlation stores enrolled in slice %0d", regfiles[k], k));
+    regfiles_counted = 1;
+  endtask
+
+  task automatic count_clock_gates();
+    int top_gates;
+    int slice_gates [LANES];
+    int slice;
+
+    top_gates = 0;
+    foreach (slice_gates[k]) slice_gates[k] = 0;
+    foreach (model_probes::gate_name[i]) begin
+      slice = slice_of(model_probes::gate_name[i]);
+      gate_seen.push_back(model_probes::gate_rises[i]);
+      if (slice < 0)
+        top_gates++;
+      else
+        slice_gates[slice]++;
+    end
+    if (top_gates != TOP_CLOCK_GATES)
+      fail($sformatf("%0d clock gates enrolled at the top, the design has %0d", top_gates, TOP_CLOCK_GATES));
+    for (int k = 0; k < LANES; k++)
+      if (slice_gates[k] != SLICE_CLOCK_GATES)
+        fail($sformatf("%0d clock gates enrolled in slice %0d, the design has %0d", slice_gates[k], k, SLICE_CLOCK_GATES));
+    gates_counted = 1;
+  endtask
+
+  // CLOCK GATES IN SCAN SHIFT
+  // With scan_en high during the low phase before an edge, every gated clock rises exactly
+  // once at that edge, whatever the gate's functional enable.
+  task automatic check_clock_gates();
+    int unsigned rises;
+
+    foreach (gate_seen[i]) begin
+      rises = model_probes::gate_rises[i] - gate_seen[i];
+      gate_seen[i] = model_probes::gate_rises[i];
+      if (scan_en === 1'b1 && rises != 1)
+        fail($sformatf("clock gate %s: %0d rising edges in a cycle with scan_en high",
+                       model_probes::gate_name[i], rises));
+    end
+  endtask
+
+  // CORRELATION STORE WRITES
+  // Every lane writes block m of a pulse once, at address m, in the same cycle as the others,
+  // and writes nothing else. Writes in reset are not judged, since a netlist shifts its chains
+  // in the scan_en window of the reset run and its store then takes whatever they hold.
+  task automatic check_store_writes();
+    int writers;
+    int other_lane;
+    logic [4:0] address;
+    logic [4:0] other_address;
+
+    writers = 0;
+    other_lane = -1;
+    address = '0;
+    other_address = '0;
+    foreach (regfile_seen[i]) begin
+      if (model_probes::regfile_writes[i] != regfile_seen[i]) begin
+        if (writers == 0)
+          address = model_probes::regfile_address[i];
+        else if (model_probes::regfile_address[i] !== address && other_lane < 0) begin
+          other_lane = regfile_lane[i];
+          other_address = model_probes::regfile_address[i];
+        end
+        writers++;
+      end
+      regfile_seen[i] = model_probes::regfile_writes[i];
+    end
+    if (writers == 0 || phase == S_RESET)
+      return;
+
+    if (writers != LANES)
+      fail($sformatf("correlation store written in %0d of %0d lanes, first at block %0d", writers, LANES, address));
+    else if (other_lane >= 0)
+      fail($sformatf("correlation stores written at block %0d and, in lane %0d, at block %0d", address, other_lane, other_address));
+    else if (store_expected.size() == 0)
+      fail($sformatf("extra correlation store write at block %0d", address));
+    else if (address !== 5'(store_expected[0]))
+      fail($sformatf("correlation store written at block %0d, expected block %0d", address, store_expected[0]));
+    else begin
+      void'(store_expected.pop_front());
+      store_writes++;
+    end
+  endtask
+
+  // The beat accepted at the edge just passed, framed as the specification frames pulses. A
+  // pulse of B blocks, however it ends, is processed as B blocks.
+  task automatic follow_pulse();
+    logic [31:0] word;
+
+    if (s_axis_tuser[1]) begin
+      if (pulse_open || pulse_dropping)
+        return;
+      for (int k = 0; k < LANES; k++) begin
+        word = s_axis_tdata[32*k +: 32];
+        if (word[31] && word[23:16] == 8'h00)
+          shadow_blocks = word[5:0] < 2 ? 2 : word[5:0] > 32 ? 32 : int'(word[5:0]);
+      end
+      return;
+    end
+    if (pulse_dropping) begin
+      pulse_dropping = !s_axis_tlast;
+      return;
+    end
+    if (!pulse_open) begin
+      if (!s_axis_tuser[0])
+        return;
+      pulse_open = 1;
+      pulse_beats = 0;
+      pulse_blocks = shadow_blocks;
+      for (int m = 0; m < pulse_blocks; m++)
+        store_expected.push_back(m);
+    end
+    pulse_beats++;
+    if (pulse_beats == BLOCK_BEATS * pulse_blocks) begin
+      pulse_open = 0;
+      pulse_dropping = !s_axis_tlast;
+    end
+    else if (s_axis_tlast)
+      pulse_open = 0;
+  endtask
+
   // RESET ENTRY
   task automatic start_reset(int length, bit request);
     rst_n = 1'b0;
@@ -499,6 +674,10 @@ module aps_tb;
     throttle_left = 0;
     throttle_period = 1;
     out_hold = 0;
+    shadow_blocks = 2;
+    pulse_open = 0;
+    pulse_dropping = 0;
+    store_expected.delete();
     if (!request)
       return;
     if (reset_index < reset_count) begin
@@ -522,6 +701,11 @@ module aps_tb;
       check_status(out_ptr, "at the end");
     if (use_loop && marker(loop_mem[loop_ptr]) == REC_BEAT)
       fail($sformatf("strobe %0d and later never arrived", strobes));
+    if (scan_planned && !gates_counted)
+      fail("the clock gates were never checked in scan shift");
+    if (store_expected.size() > 0)
+      fail($sformatf("correlation store writes missing from block %0d on (%0d in all)",
+                     store_expected[0], store_expected.size()));
 
     if (workload) begin
       $display("FIGURE lane_samples_per_cycle %0.4f",
@@ -554,6 +738,8 @@ module aps_tb;
         fail($sformatf("idle cycles expected %0d seen %0d", stall_expected, stall_cycles));
     end
 
+    $display("NOTE %0d clock gates checked in scan shift, %0d correlation store writes in each lane",
+             gate_seen.size(), store_writes);
     $display("RUN %s: %0d input beats, %0d output beats, %0d strobes, %0d cycles",
              test_name, in_beat, out_taken, strobes, cycle);
     if (failures == 0)
@@ -573,7 +759,12 @@ module aps_tb;
     bit new_beat;
 
     // Edge just passed
+    if (!regfiles_counted)
+      count_regfiles();
+    check_clock_gates();
+    check_store_writes();
     if (in_xfer) begin
+      follow_pulse();
       accept_edge[in_beat] = cycle;
       if (!s_axis_tuser[1])
         accepted_samples++;
@@ -604,6 +795,8 @@ module aps_tb;
     if (phase == S_RESET) begin
       reset_edges = cycle - reset_start;
       scan_en = scan_reset && reset_edges >= SCAN_LEAD_CYCLES && reset_edges < SCAN_LEAD_CYCLES + SCAN_CYCLES;
+      if (scan_en && !gates_counted)
+        count_clock_gates();
       // A netlist's ports follow its chains while they shift, and the reset needs two edges
       // to act again once scan_en has fallen.
       shifting = scan_reset && reset_edges >= SCAN_LEAD_CYCLES && reset_edges < SCAN_LEAD_CYCLES + SCAN_CYCLES + 2;
@@ -821,6 +1014,9 @@ module aps_tb;
     last_progress = 0;
     scan_step = 0;
     shifting = 0;
+    regfiles_counted = 0;
+    gates_counted = 0;
+    store_writes = 0;
 
     if (!$value$plusargs("test=%s", test_name))
       test_name = "";
@@ -838,6 +1034,7 @@ module aps_tb;
     falling_walk = test_name == "falling_walk";
     mid_traffic = test_name == "reset";
     scan_pending = test_name == "reset";
+    scan_planned = scan_pending;
     scan_reset = 0;
     source_pace = PACE_LIGHT;
     sink_pace = PACE_LIGHT;

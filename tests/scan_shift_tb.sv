@@ -14,7 +14,7 @@ module scan_shift_tb;
     localparam int LONGEST = 4096;
     localparam int CYCLES = LONGEST + 512;
 
-    logic              clk = 1'b0;
+    logic              clk = 1'b1;
     logic              scan_en;
     logic [CHAINS-1:0] scan_in;
     wire  [CHAINS-1:0] scan_out;
@@ -73,6 +73,10 @@ module scan_shift_tb;
     );
 `endif
 
+    // START-UP
+    // The clock starts high, so that the netlist's tie cells settle at time 0 while every memory
+    // clock is high. The memory models' clock check would otherwise report the register file's
+    // write mask, which tie cells drive, as an input that moved while its clock was low.
     always #2.5 clk = ~clk;
 
     // SHIFT

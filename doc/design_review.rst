@@ -4,7 +4,8 @@ Design review
 The plan was reviewed against the requirements by working concrete cases
 through it. Each row gives the failing case, its severity, the fix and the
 test or run that covers it. Rows S1 and S2 come from a second reading of the
-plan.
+plan, and rows O1 to O4 from the review of the 2:1 floorplan of release 1.1,
+before its first layout.
 
 .. list-table::
    :header-rows: 1
@@ -109,3 +110,36 @@ plan.
      - A swath change makes its first pulse a schedule origin, and open
        windows are discarded without output.
      - bench run ``config`` (swath change with open windows)
+   * - O1
+     - Die 238.68 um tall: twelve bump rows 21.6 um apart, centred, put the
+       outer rows at y = 0.54 and 238.14 um, so 22 VSS pads (44 of 660 feed
+       points) lie off the die. Twelve rows need 253.6 um.
+     - medium
+     - As many rows as fit with their pads on the die, in an odd count (11),
+       alternating from VSS at both edges. Floorplan estimate with the slices
+       drawing: VDD 1.51%, VSS 1.52%.
+     - ``make top-feeds`` and sign-off's ``ir`` on the routed top
+       (*Top at the 2:1 outline*)
+   * - O2
+     - Spine cut: M2 given as 27.8 tracks per um from the pitch, where the
+       grid has 25.9 and the rails cover one a row (22.2 free). The east cut
+       is then at 32% on M2, not 26%, and M6 at 41% once the top's straps are
+       taken off, not 36%.
+     - low
+     - Figures corrected in the specification. The route stage counts free
+       tracks from the track grid, less those under supply wires.
+     - spine cuts in ``build/aps/route.log`` (*Top at the 2:1 outline*)
+   * - O3
+     - Core of 2,129 sites (10,802 um2) lies below the derived 10,813 um2,
+       and the wider rows carry 1,509 taps against 1,384, so the 1.0 cells
+       would fill 56.1%.
+     - low
+     - 2,132 sites (115.128 um, 10,817 um2). Slice die 117.288 x 96.12 um,
+       top 482.11 x 238.68 um.
+     - floorplan check on the routed slice (*Slice at the 2:1 outline*)
+   * - O4
+     - The aside "340 rows would give 2.10:1" is 2.104, which the new ratio
+       check rejects.
+     - low
+     - Stated as 2.104, outside the range.
+     - ratio check in ``flow/top/checks.tcl``, seen to fail on the 1.0 top

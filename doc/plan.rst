@@ -473,45 +473,85 @@ its own.
 Floorplan
 ---------
 
-The slice holds 3,613 um2 of memories. Its routed cells and taps take
-2,442 um2, of which 31 um2 are the 341 hold buffers that remain once each
-memory is clocked from the trunk, the chains are ordered by clock leaf and
-hold is repaired to 6 ps (the first layout at this RTL carried 1,482 hold
-buffers in 2,532 um2). At 56% utilisation the core is then
-(3,613 + 2,442) / 0.56 = 10,813 um2. The core keeps 372 rows (100.44 um),
-which hold the accumulators' 84 um and the port band below them, and takes
-107.73 um (1,995 sites) of width, so it is 10,820 um2 and the die is
-109.89 x 102.60 um (11,275 um2). The final layout, from which the cells that
-drove nothing were removed, holds 2,438 um2 of cells and taps (329 hold
-buffers) and fills 55.9% of the core. The slice is narrowed rather than lowered
-because the top is four slices wide and two slices and the spine tall. A
-slice of the same area at 356 rows (96.12 um) would be 114.16 um wide and make
-the top 120,344 um2.
+The top is two rows of four slices around a horizontal spine that holds all of
+the top's logic, so its outline is
 
-The accumulator memories stand tall on the west edge (mirrored, MY) and the
-east edge (R0), the previous-pulse store (MY) and the register file (R0) on
-the north edge, all flush with the core edge and with their pins towards the
-logic. The channels between each accumulator and the memory beside it on the
+    W = 4w + 3c,  H = 2h + s
+
+where w and h are the slice's die, c is the channel between slices (4.32 um)
+and s is the spine's height. The slice's core area is fixed by 56%
+utilisation, so the ratio W/H, which must be about 2:1 (1.90 to 2.10), is set
+by the slice's height and the spine's height. Widening the channels would
+also raise it, but they carry no logic and would only cost die.
+
+The slice holds 3,613 um2 of memories. Its routed cells and taps took
+2,442 um2 at release 1.0, of which 31 um2 were the 341 hold buffers that
+remain once each memory is clocked from the trunk, the chains are ordered by
+clock leaf and hold is repaired to 6 ps. At 56% utilisation the core is then
+(3,613 + 2,442) / 0.56 = 10,813 um2. The die adds a ring of 1.08 um on every
+side.
+
+The spine's height comes from the nets that run along it and from the top's
+cell area. On the routed top of release 1.0 (spine 55.08 um) global routing
+counted 1,050 nets across the fullest cut, east of the centre, on M2 (332),
+M4 (457) and M6 (261). Free of the rails and the top's own straps, these
+layers give 22.3, 20.8 and 13.8 tracks per um of height. We keep the fullest
+layer at about half of its free tracks at the fullest cut, which needs
+457 / (0.5 x 20.8) = 43.9 um for M4. The spine is 172 rows (46.44 um). M4 is
+then at 47%, M2 at 32% and M6 at 41% of their free tracks, and the rows inside
+the spine's rails (482.11 x 44.28 um) hold the top's 8,703 um2 of cells and
+taps at 41%, where release 1.0 had 36%. The row count is
+4 modulo 8, as is the slice die's, so that the upper row stands on the
+0.048 um pitch of the M4 tracks.
+
+With s = 46.44 um a 2:1 outline needs a slice about 96 um tall. The core is
+348 rows (93.96 um) and 2,132 sites (115.128 um) wide, 10,817 um2, and the
+die is 117.288 x 96.12 um (11,274 um2, goal 11,450). The top is then
+
+    W = 4 x 117.288 + 3 x 4.32 = 482.11 um
+    H = 2 x 96.12 + 46.44 = 238.68 um
+
+or 115,071 um2 (goal 120,000) at 2.02:1. The slice's height moves in steps of
+eight rows (2.16 um), each of which moves the ratio by about 0.08, so 340 rows
+would give 2.10:1 (2.104, outside the range) and 356 rows 1.94:1. Release 1.0 kept
+the slice 100.44 um tall and the spine at 55.08 um, and narrowed the slice to
+107.73 um, which gave 1.74:1. A slice of the same area at 356 rows
+(core 114.16 x 96.12 um, die 116.32 x 98.28 um) would have made that top
+478.24 x 251.64 um, 120,344 um2 and over the goal, because the spine was held
+at 55.08 um. The spine, not the slice, was the term to lower.
+
+The accumulator memories (16.72 x 84 um) stand tall on the west edge
+(mirrored, MY) and the east edge (R0), the previous-pulse store (16.72 x 42 um,
+MY) and the register file (6.08 x 16.8 um, R0) on the north edge, all flush
+with the core edge and with their pins towards the logic. Below the
+accumulators 9.96 um of core remains, 7.8 um of rows outside their 2.16 um
+halos. The channels between each accumulator and the memory beside it on the
 north edge are 18.9 um, which leaves 14.58 um of rows inside the halos, and
 the correlator's channel between the previous-pulse store and the register
-file is 13.69 um. Every port is on M5 along the south edge: bank and phase
-inputs in the west part, clock, reset and scan in the middle, correlation and
-sample outputs in the east part. The slice routes on M1 to M6, with supply
-pins on its M6 straps.
+file is 21.09 um. Every port is on M5 along the south edge, now 117 um long:
+bank and phase inputs in the west part, clock, reset and scan in the middle,
+correlation and sample outputs in the east part. The slice routes on M1 to M6,
+with supply pins on its M6 straps.
 
-The top is two rows of four slices around a horizontal spine of 55.08 um
-(204 rows), which holds all of the top's logic. The upper row is placed R0
-and the lower row MX, so that every slice's ports face the spine. Channels
-between slices are 4.32 um, blocked for cells, and carry only the clock,
-reset and scan enable feed. The die is 452.52 x 260.28 um (117,782 um2,
-1.74:1). The narrower slice takes the ratio from 1.80:1 to 1.74:1, since the
-spine's height stays. Input
-ports are on the spine's west edge, output and status ports on its east
-edge, and ``clk``, ``rst_n`` and ``scan_en`` at the north end of the
-centre channel, nearest the middle of the spine, where the clock tree starts.
-Each slice's launch and return registers are held in a band of 16 rows
-beside its port edge. The top routes on M1 to M7. Its grid puts M7 straps
-across the slices' M6 supply pins, under an M8 and M9 mesh.
+The upper row of slices is placed R0 and the lower row MX, so that every
+slice's ports face the spine. Channels between slices are 4.32 um, blocked
+for cells, and carry only the clock, reset and scan enable feed. Input ports
+are on the spine's west edge, output and status ports on its east edge, and
+``clk``, ``rst_n`` and ``scan_en`` at the north end of the centre channel,
+nearest the middle of the spine, where the clock tree starts. Each slice's
+launch and return registers are held in a band of 16 rows beside its port
+edge. The top routes on M1 to M7. Its grid puts M7 straps across the slices'
+M6 supply pins, under an M8 and M9 mesh.
+
+The mesh is fed at bumps on M9 straps of its own net, 43.2 um apart along a
+row, with the VSS bumps halfway between the VDD bumps. The rows are 21.6 um
+apart and centred on the die, as many as fit with their 16 um pads on the die
+in an odd count: 11 on the 238.68 um die. They alternate from VSS next to both
+edges, so VSS has six rows and VDD five, because the slices' VSS drops more
+than their VDD at the same feed. Each bump is read as five points 4 um apart
+along its strap. The static drop is shared as 1% inside the slice and 2% at
+the top (3% per rail), and we hold the slice to 0.95% and the top to 1.90%
+to keep a margin against the typical-only memory views.
 
 RTL freeze
 ----------

@@ -42,12 +42,12 @@ set slvt_share_limit 25
 # FLOORPLAN
 # The row count is 4 modulo 8, which puts the core's top edge on the 0.048 um pitch of the M4
 # tracks, so that the memories stand flush with it and their pins fall on tracks. The height
-# keeps the accumulators' 84 um and the port band below them. The width gives 56% utilisation
-# to the routed cells, taps and memories (6,059 um2), and a narrower slice also narrows the top
-# four times over, where a lower one would widen the spine's share of the height.
+# keeps the accumulators' 84 um and a port band below them, and with the spine's height sets
+# the top's ratio near 2:1. The width then gives 56% utilisation to the routed cells, taps and
+# memories.
 set site asap7sc7p5t
-set core_width 107.730               ;# 1995 sites
-set core_height 100.44               ;# 372 rows
+set core_width 115.128               ;# 2132 sites
+set core_height 93.96                ;# 348 rows
 set core_margin 1.08
 
 # MACROS

@@ -144,6 +144,15 @@ proc check_macros {} {
             }
         }
     }
+
+    # OUTLINE
+    set ratio [expr {double([$die dx]) / [$die dy]}]
+    puts [format "macros: die %.2f x %.2f um, %.3f:1" [ord::dbu_to_microns [$die dx]] \
+        [ord::dbu_to_microns [$die dy]] $ratio]
+    if {$ratio < [lindex $::outline_ratio 0] || $ratio > [lindex $::outline_ratio 1]} {
+        puts [format "macros: the die's width over its height is %.3f, outside %s to %s" $ratio {*}$::outline_ratio]
+        incr faults
+    }
     if {$faults} {
         error "macros: $faults faults"
     }

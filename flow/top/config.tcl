@@ -37,6 +37,7 @@ set dont_use_cells {
 }
 set slvt_share_limit 25
 set channel_limit_um 10.0
+set outline_ratio {1.90 2.10}
 
 # ROUTING
 set signal_layers M2-M7
@@ -81,7 +82,10 @@ set clock_slew_limit 60
 # and 4 ps gave 3,349. Most of them serve the input registers, whose gated clock comes 31 ps
 # after the mean arrival from which the inputs' 0 ps count, and the FIFO's chain across the
 # entries' gated leaves.
-set setup_margin 5
+# On the 2:1 outline the tracker stands in a lower, longer stretch of the spine, and its
+# product and angle paths came out 11 ps tighter. Setup is repaired to 20 ps, which gained
+# 3 ps there. On the same placement the hold buffers fell from 3,157 to 2,883.
+set setup_margin 20
 set hold_margin 4
 
 # FILL

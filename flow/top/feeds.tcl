@@ -15,16 +15,19 @@ set die [$block getDieArea]
 
 # BUMP PLAN
 # Bumps land on the M9 mesh. Each net's bumps stand 43.2 um apart in x on
-# straps of that net, with the VSS columns halfway between the VDD columns,
-# in twelve rows 21.6 um apart centred on the die, so that neighbouring VDD
-# and VSS bumps are about 28 um apart. Over each row of slices VSS takes
-# three rows and VDD two, starting with VSS at the die edge. Both rows over
-# the spine are VDD, since the slices' VSS drops more than their VDD at the
-# same feed. A 16 um pad lies along its strap, so each bump is five points
-# on the strap, 4 um apart.
+# straps of that net, with the VSS columns halfway between the VDD columns.
+# The rows are 21.6 um apart and centred on the die, as many as fit with
+# their pads on it, and an odd count, so that they alternate between VSS and
+# VDD with VSS next to both die edges. VSS gets the extra row because the
+# slices' VSS drops more than their VDD at the same feed. A 16 um pad lies
+# along its strap, so each bump is five points on the strap, 4 um apart.
 set bump_pitch [expr {round(43.2 * $units)}]
 set row_pitch [expr {round(21.6 * $units)}]
-set row_count 12
+set pad_length [expr {round(16.0 * $units)}]
+set row_count [expr {([$die dy] - $pad_length) / $row_pitch + 1}]
+if {$row_count % 2 == 0} {
+    incr row_count -1
+}
 set point_offsets [lmap offset {-8 -4 0 4 8} { expr {round($offset * $units)} }]
 
 # M9 STRAPS
@@ -77,44 +80,12 @@ dict set columns VDD [bump_columns $vdd_straps [lindex $vdd_straps 0]]
 dict set columns VSS [bump_columns $vss_straps [expr {[lindex $vdd_straps 0] + $bump_pitch / 2}]]
 
 # ROWS
-# A row over a row of slices is counted from the die edge outwards in.
-set slice_bands {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-        set box [$inst getBBox]
-        lappend slice_bands [list [$box yMin] [$box yMax]]
-    }
-}
-set slice_bands [lsort -unique $slice_bands]
-if {![llength $slice_bands]} {
-    error "feeds: no slices in $database"
-}
 set middle [expr {([$die yMin] + [$die yMax]) / 2}]
-set row_centres {}
-for {set row 0} {$row < $row_count} {incr row} {
-    lappend row_centres [expr {round($middle + $row_pitch * ($row - ($row_count - 1) / 2.0))}]
-}
-
 dict set rows VDD {}
 dict set rows VSS {}
-foreach y $row_centres {
-    set net VDD
-    foreach band $slice_bands {
-        lassign $band bottom top
-        if {$y < $bottom || $y > $top} {
-            continue
-        }
-        set outer 0
-        foreach other $row_centres {
-            if {$other >= $bottom && $other <= $top && abs($other - $middle) > abs($y - $middle)} {
-                incr outer
-            }
-        }
-        if {$outer % 2 == 0} {
-            set net VSS
-        }
-    }
-    dict lappend rows $net $y
+for {set row 0} {$row < $row_count} {incr row} {
+    set y [expr {round($middle + $row_pitch * ($row - ($row_count - 1) / 2.0))}]
+    dict lappend rows [expr {$row % 2 ? "VDD" : "VSS"}] $y
 }
 
 # TABLE

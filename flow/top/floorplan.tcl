@@ -44,9 +44,10 @@ set row_height 0.270
 # reset feed and the supply straps.
 set channel 4.320
 
-# The spine is 204 rows (55.08 um), which keeps the through traffic of the
-# centre cut near 60% of its usable M4 and M6 tracks.
-set spine_rows 204
+# The spine is 172 rows (46.44 um), which keeps the lengthwise nets at the
+# fullest cut near half of the M4 tracks. The row count is 4 modulo 8, as is
+# the slice's, so that the upper row stands on the M4 track pitch.
+set spine_rows 172
 set spine_bottom [expr {ceil($slice_height / $row_height) * $row_height}]
 set spine_top [expr {$spine_bottom + $spine_rows * $row_height}]
 set die_width [expr {ceil((4 * $slice_width + 3 * $channel) / $site_width) * $site_width}]

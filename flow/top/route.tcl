@@ -23,8 +23,8 @@ report_corner_slacks global_route
 
 # SPINE CUTS
 # Nets whose global route crosses the spine at the west quarter, the centre
-# and the east quarter, by layer, against the tracks of that layer across
-# the spine. Only the horizontal layers carry the through traffic.
+# and the east quarter, by layer, against the free tracks of that layer
+# across the spine. Only the horizontal layers carry the through traffic.
 set die [$block getDieArea]
 set upper_edges {}
 set lower_edges {}
@@ -59,14 +59,44 @@ while {[gets $guide_file line] >= 0} {
     }
 }
 close $guide_file
-set tech [ord::get_db_tech]
-set spine_height [expr {$spine_top - $spine_bottom}]
+# A track counts if it lies inside the spine and no supply wire of its layer covers it at the
+# cut, so M2 loses the track under each row's rail and M6 those under the top's straps.
+proc free_tracks {layer_name x bottom top} {
+    set layer [[ord::get_db_tech] findLayer $layer_name]
+    set grid [[ord::get_db_block] findTrackGrid $layer]
+    set reach [expr {[$layer getWidth] / 2}]
+    set supplies {}
+    foreach net_name {VDD VSS} {
+        foreach swire [[[ord::get_db_block] findNet $net_name] getSWires] {
+            foreach box [$swire getWires] {
+                if {![$box isVia] && [$box getTechLayer] eq $layer && [$box xMin] <= $x && [$box xMax] >= $x} {
+                    lappend supplies [list [expr {[$box yMin] - $reach}] [expr {[$box yMax] + $reach}]]
+                }
+            }
+        }
+    }
+    set count 0
+    foreach y [$grid getGridY] {
+        if {$y <= $bottom || $y >= $top} continue
+        set covered 0
+        foreach span $supplies {
+            if {$y > [lindex $span 0] && $y < [lindex $span 1]} {
+                set covered 1
+                break
+            }
+        }
+        if {!$covered} {
+            incr count
+        }
+    }
+    return $count
+}
+
 foreach {cut x} $cuts {
     set line [format "route: spine cut %s (x = %.1f um):" $cut [ord::dbu_to_microns $x]]
     set total 0
     foreach layer {M2 M4 M6} {
-        set pitch [[$tech findLayer $layer] getPitch]
-        set tracks [expr {$spine_height / $pitch}]
+        set tracks [free_tracks $layer $x $spine_bottom $spine_top]
         set used [expr {[dict exists $crossings $cut $layer] ? [dict size [dict get $crossings $cut $layer]] : 0}]
         incr total $used
         append line [format " %s %d of %d (%.0f%%)" $layer $used $tracks [expr {100.0 * $used / $tracks}]]

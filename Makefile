@@ -25,7 +25,7 @@ ci: function bench-random bench-phase slice-place slice-check slice-equiv slice-
 .PHONY: signoff
 signoff:
 	$(MAKE) slice-signoff slice-check-final slice-shift
-	$(MAKE) TOP_SLICE_DB=$(SLICE)/final.odb top-signoff top-flat top-shift
+	$(MAKE) TOP_SLICE_DB=$(SLICE)/final.odb top-signoff top-flat top-shift top-equiv
 	$(MAKE) bench-four-state bench-random
 	$(MAKE) handoff
 

@@ -5,33 +5,33 @@ aps,bench_cycles,3069
 aps,bench_falling_walk_idle_cycles,30
 aps,bench_lane_samples_per_cycle,1
 aps,bench_loop_latency_cycles,27
-aps,cell_area_um2,8639.6
-aps,core_area_um2,23947.4
-aps,die_area_um2,117782
+aps,cell_area_um2,8699.58
+aps,core_area_um2,21347.9
+aps,die_area_um2,115070
 aps,excepted_endpoints,0
 aps,exceptions,2
-aps,hold_slack_ns,0.007527
+aps,hold_slack_ns,0.005136
 aps,period_ns,0.888
-aps,power_mw,260.81
-aps,setup_slack_ns,0.024445
-aps,synth_cells,34454
+aps,power_mw,260.109
+aps,setup_slack_ns,0.024779
+aps,synth_cells,34220
 aps,timed_endpoints,55752
-aps,wire_length_um,467932
+aps,wire_length_um,479405
 aps_slice,bench_bank_latency_cycles,13
 aps_slice,bench_bank_latency_spread_cycles,0
 aps_slice,bench_cycles,3069
 aps_slice,bench_falling_walk_idle_cycles,30
 aps_slice,bench_lane_samples_per_cycle,1
 aps_slice,bench_loop_latency_cycles,27
-aps_slice,cell_area_um2,2397.19
-aps_slice,core_area_um2,10820.4
-aps_slice,die_area_um2,11274.7
+aps_slice,cell_area_um2,2377.3
+aps_slice,core_area_um2,10817.4
+aps_slice,die_area_um2,11273.7
 aps_slice,excepted_endpoints,0
 aps_slice,exceptions,2
-aps_slice,hold_slack_ns,0.010829
+aps_slice,hold_slack_ns,0.011435
 aps_slice,period_ns,0.888
-aps_slice,power_mw,30.6329
-aps_slice,setup_slack_ns,0.029768
+aps_slice,power_mw,30.5451
+aps_slice,setup_slack_ns,0.025421
 aps_slice,synth_cells,14640
 aps_slice,timed_endpoints,10020
-aps_slice,wire_length_um,98492.2
+aps_slice,wire_length_um,94755.9

@@ -16,13 +16,22 @@ FIGURES = (
 
 def main(report_dir, out_path):
     rows = []
+    reports = {}
+    for level in LEVELS:
+        with open(f"{report_dir}/{level}/report.json") as handle:
+            reports[level] = json.load(handle)
     for level in LEVELS:
         path = f"{report_dir}/{level}/report.json"
-        with open(path) as handle:
-            report = json.load(handle)
-        # The record check itself compares with the file written here, so it alone may fail.
+        report = reports[level]
+        # The record check itself compares with the file written here, so it alone may fail. The
+        # top's check of the levels fails with it when the slice's record is all that failed.
         failed = [name for name, check in report["checks"].items()
                   if name != "record" and check.get("status") not in ("pass", "n/a")]
+        if level == "aps" and failed == ["levels"]:
+            slice_failed = [name for name, check in reports["aps_slice"]["checks"].items()
+                            if check.get("status") not in ("pass", "n/a")]
+            if slice_failed == ["record"]:
+                failed = []
         if report.get("not_run") or failed:
             sys.exit(f"record: {path} is not a whole run that passed: {' '.join(failed)}")
         figures = report["figures"]

@@ -7,8 +7,8 @@ input stream enters at the spine's west end, fans out to the eight slices
 through launch registers beside each slice's port edge, comes back through
 return registers beside the same edge, and leaves at the spine's east end.
 The sizes below are derived in the specification (Floorplan) and measured on
-the routed layouts of the run records *Slice at the frozen outline* and *Top
-at the frozen outline*.
+the routed layouts of the run records *Slice at the 2:1 outline* and *Top at
+the 2:1 outline*.
 
 .. image:: ../runs/aps_final.png
    :width: 640
@@ -22,29 +22,30 @@ Slice
 ==============================  ===============================================
 item                            value
 ==============================  ===============================================
-die                             109.89 x 102.60 um (11,275 um2)
-core                            107.73 x 100.44 um (1,995 sites by 372 rows)
+die                             117.288 x 96.12 um (11,274 um2)
+core                            115.128 x 93.96 um (2,132 sites by 348 rows)
 ring between die and core       1.08 um
-utilisation (own check)         56.0% of the core: 3,613 um2 of memories and
-                                2,442 um2 of cells and taps
+utilisation (own check)         55.8% of the core: 3,613 um2 of memories and
+                                2,421 um2 of cells and taps
 memories                        accumulators on the west (MY) and east (R0)
                                 edges, previous-pulse store (MY) and register
                                 file (R0) on the north edge, all flush with the
                                 core and with their pins towards the logic
-channels between memories       18.9 um beside each accumulator, 13.69 um for
+channels between memories       18.9 um beside each accumulator, 21.09 um for
                                 the correlator between the two north memories
 ports                           184 signal ports on M5 along the south edge
 routing                         M1 to M6, supply pins on the M6 straps
 ==============================  ===============================================
 
-The core keeps the height that the accumulators (84 um) and the port band
-below them need, and its width follows from 56% utilisation of the routed
-cells and memories. The bank inputs (``lane_``, ``pulse_``) and the phase
-broadcast (``rot_``) enter in the west part of the port edge, the clock,
-reset and scan ports in the middle, and the correlation read and the
-presummed samples (``corr_``, ``out_``) leave in the east part. The mixer sits
-behind the inputs, and the correlator and the filter stand between the
-memories that they use.
+The core's height holds the accumulators (84 um) and a port band of 9.96 um
+below them, and sets the top's ratio together with the spine. Its width
+follows from 56% utilisation of the routed cells and memories. The pin placer
+puts every port between x = 29.6 and 78.7 um, between the accumulators. The
+bank inputs (``lane_``, ``pulse_``) and the phase broadcast (``rot_``) enter
+in the west part of the port edge, the clock, reset and scan ports in the
+middle, and the correlation read and the presummed samples (``corr_``,
+``out_``) leave in the east part. The mixer sits behind the inputs, and the
+correlator and the filter stand between the memories that they use.
 
 Top
 ---
@@ -52,11 +53,11 @@ Top
 ==============================  ===============================================
 item                            value
 ==============================  ===============================================
-die                             452.52 x 260.28 um (117,782 um2, 1.74:1)
-slices                          upper row R0 at y = 157.68 um, lower row MX at
-                                y = 0, at x = 0, 114.24, 228.432, 342.624 um
-channels between slices         4.35, 4.302 and 4.302 um, blocked for cells
-spine                           55.08 um (204 rows), y = 102.60 to 157.68 um
+die                             482.112 x 238.68 um (115,070 um2, 2.02:1)
+slices                          upper row R0 at y = 142.56 um, lower row MX at
+                                y = 0, at x = 0, 121.632, 243.216, 364.8 um
+channels between slices         4.344, 4.296 and 4.296 um, blocked for cells
+spine                           46.44 um (172 rows), y = 96.12 to 142.56 um
 routing                         M1 to M7, grid on M7 over the slices and an M8
                                 and M9 mesh
 ==============================  ===============================================
@@ -64,42 +65,52 @@ routing                         M1 to M7, grid on M7 over the slices and an M8
 The floorplan asks for channels of 4.32 um, a whole number of sites
 (0.054 um) and of M5 tracks (0.048 um). Placing a slice puts its corner on the
 M5 track grid, so the slices stand at the positions above and the channels
-come out 4.35, 4.302 and 4.302 um, all under the 10 um limit. The channels carry only the
-clock, reset and scan enable feed and the supply straps.
+come out 4.344, 4.296 and 4.296 um, all under the 10 um limit. The channels
+carry only the clock, reset and scan enable feed and the supply straps.
 
-The spine's height is set by the nets that cross it lengthwise. Global routing
-of the routed top counts them at three cuts (``build/aps/route.log``)::
+The spine's height is set by the nets that cross it lengthwise and by the
+top's cell area. Global routing of the routed top counts the nets at three
+cuts, against the tracks of each layer that the rails and straps leave free
+(``build/aps/route.log``)::
 
-    route: spine cut west (x = 113.1 um): M2 212 of 1530 (14%) M4 304 of 1147 (27%) M6 149 of 860 (17%), 665 nets
-    route: spine cut centre (x = 226.3 um): M2 401 of 1530 (26%) M4 417 of 1147 (36%) M6 221 of 860 (26%), 1039 nets
-    route: spine cut east (x = 339.4 um): M2 332 of 1530 (22%) M4 457 of 1147 (40%) M6 261 of 860 (30%), 1050 nets
+    route: spine cut west (x = 120.5 um): M2 188 of 1038 (18%) M4 276 of 967 (29%) M6 148 of 636 (23%), 612 nets
+    route: spine cut centre (x = 241.1 um): M2 365 of 1038 (35%) M4 359 of 967 (37%) M6 216 of 636 (34%), 940 nets
+    route: spine cut east (x = 361.6 um): M2 254 of 1038 (24%) M4 405 of 967 (42%) M6 245 of 636 (39%), 904 nets
 
-The fullest layer at any cut is M4 at 40%, and global routing ended with no
-overflow, so the spine is not widened.
+The fullest layer at any cut is M4 at 42%, and global routing ended with no
+overflow. Spines of 164 and 180 rows were tried too (*Top at the 2:1
+outline*). The lower one kept a track of overflow and lost setup, and the
+higher one gained setup but needed more hold buffers than this release
+allows.
+
+The mesh is fed at bumps on M9, 43.2 um apart along a row, with the VSS bumps
+on the VSS straps nearest the middle between them. The eleven rows are 21.6 um
+apart and centred on the die, and alternate from VSS next to both edges, so
+VSS has six rows and VDD five. The integration note gives the positions.
 
 Units on the spine
 ------------------
 
 Each unit's registers and named cells span the area below, from 5% to 95% of
 them in each direction (``make top-places``, on the routed top). The spine
-runs from y = 102.60 to 157.68 um.
+runs from y = 96.12 to 142.56 um.
 
 ==================  ======  ====================  ====================
 unit                cells   x (um)                centre (um)
 ==================  ======  ====================  ====================
-ingress             523     1.0 to 39.7           18.4, 127.5
-configuration       334     42.0 to 86.5          63.4, 121.9
-schedule            286     44.0 to 77.2          61.8, 120.4
-crossbar            1,335   23.6 to 108.5         70.9, 130.3
-sequencer           236     65.2 to 140.0         104.7, 134.3
-tracker             3,077   131.1 to 238.1        175.1, 129.6
-gather              1,057   186.7 to 411.6        305.0, 129.9
-output FIFO         5,217   280.0 to 424.4        350.6, 130.1
+ingress             523     1.0 to 48.4           25.9, 119.9
+configuration       334     51.4 to 95.8          70.9, 114.7
+schedule            286     53.2 to 87.0          69.3, 115.2
+crossbar            1,335   25.2 to 117.2         77.1, 120.6
+sequencer           236     74.2 to 127.8         107.5, 120.9
+tracker             3,077   138.7 to 260.6        189.0, 119.5
+gather              1,057   139.0 to 443.9        321.7, 117.8
+output FIFO         5,217   298.5 to 459.4        380.1, 119.5
 ==================  ======  ====================  ====================
 
 Each lane's launch and return registers (178, in ``g_lane[k].u_port``) are held
-in a band of 16 rows beside the slice's port edge, at y = 153.4 to 156.1 um for
-the upper row and 104.0 to 106.7 um for the lower row, within the slice's
+in a band of 16 rows beside the slice's port edge, at y = 138.2 to 140.9 um for
+the upper row and 97.5 to 100.2 um for the lower row, within the slice's
 width. The pipeline therefore runs from the west end (input register,
 sequencer and crossbar) through the lane launch registers beside each slice,
 and back from the return registers to the tracker in the centre and the gather

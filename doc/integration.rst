@@ -9,9 +9,9 @@ views are handed off as well, for flat timing across both levels.
 and ``build/handoff/aps_slice/``, reads every one of them back and compares
 the top's timing view with flat timing.
 
-The layouts are final. Unless a table names another source, the figures come
-from the routed layouts of the run records *Slice at the frozen outline* and
-*Top at the frozen outline*, taken through ``make handoff``.
+The layouts are those of release 1.1. Unless a table names another source,
+the figures come from the routed layouts of the run records *Slice at the 2:1
+outline* and *Top at the 2:1 outline*, taken through ``make handoff``.
 
 Outline and pins
 ----------------
@@ -22,52 +22,52 @@ so the chip routes over neither level and connects only at the pins.
 ===========  ==================  ==============================  =====================  ===================
 level        outline (um)        layers used                     signal pins            supply pins
 ===========  ==================  ==============================  =====================  ===================
-aps          452.52 x 260.28     M1 to M7, supply mesh M8, M9    607 on M4 and M5       VDD, VSS on M9
-aps_slice    109.89 x 102.60     M1 to M6                        184 on M5              VDD, VSS on M6
+aps          482.112 x 238.68    M1 to M7, supply mesh M8, M9    607 on M4 and M5       VDD, VSS on M9
+aps_slice    117.288 x 96.12     M1 to M6                        184 on M5              VDD, VSS on M6
 ===========  ==================  ==============================  =====================  ===================
 
 The top's input stream enters on the west edge and its output stream leaves
-on the east edge, beside the spine that holds the top's logic (y = 102.60 to
-157.68 um). Each slice's scan chains have their ports on the edge nearer the
+on the east edge, beside the spine that holds the top's logic (y = 96.12 to
+142.56 um). Each slice's scan chains have their ports on the edge nearer the
 slice, and the top's own chains run from west to east. The positions are the
 pins' centres.
 
 =====  =====  ==================================================================  ====================
 edge   layer  ports                                                               position (um)
 =====  =====  ==================================================================  ====================
-west   M4     ``s_axis_tdata``, ``tvalid``, ``tlast``, ``tuser``, ``tready``      y 113.68 to 139.79
-west   M4     ``status_error``                                                    y 138.35 to 140.08
-west   M4     ``scan_in`` of chains 0 to 11 and 20 to 27, ``scan_out`` of         y 102.73 to 157.55
+west   M4     ``s_axis_tdata``, ``tvalid``, ``tlast``, ``tuser``, ``tready``      y 107.34 to 132.59
+west   M4     ``status_error``                                                    y 131.72 to 133.55
+west   M4     ``scan_in`` of chains 0 to 11 and 20 to 27, ``scan_out`` of         y 96.20 to 142.48
               chains 4 to 11 and 20 to 27
-east   M4     ``m_axis_tdata``, ``tvalid``, ``tlast``, ``tuser``, ``tready``      y 104.65 to 155.53
-east   M4     ``status_corr_valid``, ``status_corr_block``                        y 128.84 to 129.71
-east   M4     ``scan_in`` of chains 12 to 19 and 28 to 35, ``scan_out`` of        y 102.73 to 157.55
+east   M4     ``m_axis_tdata``, ``tvalid``, ``tlast``, ``tuser``, ``tready``      y 98.60 to 140.08
+east   M4     ``status_corr_valid``, ``status_corr_block``                        y 127.69 to 128.46
+east   M4     ``scan_in`` of chains 12 to 19 and 28 to 35, ``scan_out`` of        y 96.20 to 142.48
               chains 0 to 3, 12 to 19 and 28 to 35
-north  M5     ``rst_n``, ``clk``, ``scan_en``                                     x 225.28, 226.28,
-                                                                                  227.24
+north  M5     ``rst_n``, ``clk``, ``scan_en``                                     x 240.06, 241.07,
+                                                                                  242.08
 =====  =====  ==================================================================  ====================
 
 The slice has every port on its south edge, which faces the spine: the
-``lane_``, ``pulse_`` and ``rot_`` inputs at x = 28.72 to 49.36 um,
-``rst_n``, ``scan_en``, ``clk`` and the scan outputs at x = 53.39 to
-56.75 um, the scan inputs in two pairs at x = 49.55 and 49.64 um and at
-60.30 and 60.40 um, and the ``corr_`` and ``out_`` ports at x = 62.51 to
-70.67 um. The upper row of slices is placed R0 and the lower row MX.
+``lane_``, ``pulse_`` and ``rot_`` inputs at x = 29.58 to 52.72 um, the
+scan inputs beside them at x = 52.81 to 53.10 um, ``rst_n``, ``scan_en``,
+the scan outputs and ``clk`` at x = 55.50 to 59.53 um, and the ``corr_``
+and ``out_`` ports at x = 70.57 to 78.73 um. The upper row of slices is
+placed R0 and the lower row MX.
 
 Supply and bumps
 ----------------
 
-The top's supply pins are its M9 straps, 42 of VDD and 42 of VSS, each 2.0 um
+The top's supply pins are its M9 straps, 44 of VDD and 45 of VSS, each 2.0 um
 wide and the full height of the die. Each net has a pitch of 10.8 um, with
-VDD centred at x = 8.6 + 10.8k um and VSS at x = 5.4 + 10.8k um (k = 0 to
-41). The supply pins also hold short stubs where rails and straps end on the
-die edge, on M1, M2, M6 and M8 at the west and east edges and on M7 at the
-south and north edges, and these need no connection.
+VDD centred at x = 8.6 + 10.8k um (k = 0 to 43) and VSS at x = 5.4 + 10.8k um
+(k = 0 to 44). The supply pins also hold short stubs where rails and straps
+end on the die edge, on M1, M2, M6 and M8 at the west and east edges and on
+M7 at the south and north edges, and these need no connection.
 
 Inside, each slice has M7 straps of its own in the top's grid, 21 of VDD and
-21 of VSS, 0.544 um wide at a pitch of 5.208 um, with a pair centred on the
-middle of the slice's supply pins. They cross those pins, which are 19 VDD
-and 19 VSS straps on M6 across the slice's core (0.288 um wide, 5.4 um
+21 of VSS, 0.544 um wide at a pitch of 5.4 um, with a pair centred on the
+middle of the slice's supply pins. They cross those pins, which are 18 VDD
+and 18 VSS straps on M6 across the slice's core (0.288 um wide, 5.4 um
 pitch). The top's own M7 straps cover only the spine and the channels.
 
 Sign-off's drop analysis of the top feeds the M9 mesh at bumps in this
@@ -77,19 +77,21 @@ the power sources of the top's sign-off configuration:
 =====  ==========================  ==============================================  =====
 net    bump columns, x (um)        bump rows, y (um)                               bumps
 =====  ==========================  ==============================================  =====
-VDD    8.6 + 43.2k, k = 0 to 10    32.94, 76.14, 119.34, 140.94, 184.14, 227.34    66
-VSS    27.0 + 43.2k, k = 0 to 9    11.34, 54.54, 97.74, 162.54, 205.74, 248.94     60
+VDD    8.6 + 43.2k, k = 0 to 10    32.94, 76.14, 119.34, 162.54, 205.74            55
+VSS    27.0 + 43.2k, k = 0 to 10   11.34, 54.54, 97.74, 140.94, 184.14, 227.34     66
 =====  ==========================  ==============================================  =====
 
 Each bump sits on every fourth strap of its net, on a pad that covers 16 um
-of the strap, and the analysis feeds it at five points 4 um apart (330 points
-on VDD, 300 on VSS). The VSS columns lie halfway between the VDD columns, and
-an eleventh would fall past the east edge of the die. The twelve rows are
-21.6 um apart. Over each row of slices VSS takes three rows and VDD two, and
-the two VDD rows over the spine stand side by side, because VSS drops more
-than VDD at the same feed. Neighbouring VDD and VSS bumps are about 28 um
-apart. A chip that places its bumps otherwise must run the drop analysis
-again.
+of the strap, and the analysis feeds it at five points 4 um apart (275 points
+on VDD, 330 on VSS). Each VSS column takes the VSS strap nearest the middle
+between two VDD columns (18.4 um from one and 24.8 um from the other), and
+each net has eleven, since a twelfth would fall past the east edge of the
+die. The rows are 21.6 um apart and centred on the die, as many as fit with
+their 16 um pads on the die in an odd count, which gives eleven. They
+alternate from VSS next to both edges, so VSS has six rows and VDD five,
+because VSS drops more than VDD at the same feed. Neighbouring VDD and VSS
+bumps are about 28 um apart. A chip that places its bumps otherwise must run
+the drop analysis again.
 
 The power and drop come from the whole sign-off runs of both levels on these
 layouts, at the typical corner with the testbench's workload as activity.
@@ -97,16 +99,16 @@ layouts, at the typical corner with the testbench's workload as activity.
 ==============================  ===========================================
 figure                          value
 ==============================  ===========================================
-top at the workload             260.8 mW
-of which in the eight slices    245.1 mW
-one slice                       30.6 mW, of which 21.4 mW in its memories
-static drop at the top          1.42% on VDD, 1.52% on VSS
-static drop in a slice          0.69% on VDD, 0.58% on VSS
+top at the workload             260.1 mW
+of which in the eight slices    244.4 mW
+one slice                       30.5 mW, of which 21.4 mW in its memories
+static drop at the top          1.53% on VDD, 1.57% on VSS
+static drop in a slice          0.71% on VDD, 0.72% on VSS
 ==============================  ===========================================
 
-At 0.7 V the top draws about 0.37 A on each net, 5.6 mA a VDD bump and
-6.2 mA a VSS bump on average. The limit is 3% a rail, shared as 1% in a slice
-and 2% at the top. The drops of the two levels add to 2.11% on VDD and 2.10%
+At 0.7 V the top draws about 0.37 A on each net, 6.8 mA a VDD bump and
+5.6 mA a VSS bump on average. The limit is 3% a rail, shared as 1% in a slice
+and 2% at the top. The drops of the two levels add to 2.24% on VDD and 2.29%
 on VSS.
 
 Clock
@@ -121,15 +123,15 @@ without derates. An edge of 20 ps adds 3 to 6 ps, the most at SS.
 =======  ====================  ====================
 corner   aps (ps)              aps_slice (ps)
 =======  ====================  ====================
-SS       297.9 to 384.0        96.4 to 172.6
-TT       226.4 to 291.3        73.7 to 131.1
-FF       186.2 to 238.5        61.5 to 108.0
+SS       240.7 to 331.7        93.5 to 167.2
+TT       182.8 to 251.1        71.1 to 123.3
+FF       149.2 to 204.8        58.2 to 98.9
 =======  ====================  ====================
 
 The top's tree reaches each slice's ``clk`` pin early by about the slice's
 own insertion delay. In flat timing of the routed layouts the mean clock
-arrival at the slices' registers is 393.1 ps at SS and 232.3 ps at FF,
-against 396.4 ps and 229.7 ps at the top's registers.
+arrival at the slices' registers is 333.5 ps at SS and 197.9 ps at FF,
+against 334.9 ps and 197.1 ps at the top's registers.
 
 Reset
 -----
@@ -152,8 +154,8 @@ clock arrival at the level's own registers, with a setup uncertainty of
 
 The handed-off SDC gives every port delay with ``-reference_pin`` to the
 register whose clock arrival is nearest the mean at all three corners
-(``u_out_fifo.g_entry[15].beat[226]$_DFF_P_/CLK`` at the top and
-``u_phase.cosine_converted[9]$_SDFF_PP1_/CLK`` in the slice), so the budgets
+(``u_out_fifo.g_entry[11].beat[67]$_DFF_P_/CLK`` at the top and
+``coefficient_a_7[11]$_DFF_P_/CLK`` in the slice), so the budgets
 follow the tree in a timer that reads the routed netlist and its SPEF. Timed
 so, with the slices' views, the top's ports keep these margins in the func
 mode (the read-back of ``make handoff``):
@@ -161,19 +163,19 @@ mode (the read-back of ``make handoff``):
 =========================  =====================================  =====================================
 ports                      setup slack at SS                      hold slack at FF
 =========================  =====================================  =====================================
-``s_axis_`` inputs         224.4 ps (``s_axis_tdata[177]``)       21.5 ps (``s_axis_tdata[31]``)
-``m_axis_tready``          61.4 ps                                25.8 ps
-``rst_n``                  276.4 ps                               31.7 ps
-``scan_in``                126.6 ps (``scan_in[13]``)             26.1 ps (``scan_in[2]``)
-``s_axis_tready``          112.8 ps                               85.5 ps
-``m_axis_`` outputs        49.9 ps (``m_axis_tdata[187]``)        39.5 ps (``m_axis_tdata[107]``)
-``status_`` outputs        75.4 ps (``status_corr_valid``)        83.2 ps (``status_error[1]``)
-``scan_out``               51.3 ps (``scan_out[13]``)             57.6 ps (``scan_out[0]``)
+``s_axis_`` inputs         208.2 ps (``s_axis_tvalid``)           11.8 ps (``s_axis_tdata[163]``)
+``m_axis_tready``          55.2 ps                                33.7 ps
+``rst_n``                  309.6 ps                               17.8 ps
+``scan_in``                86.1 ps (``scan_in[15]``)              17.5 ps (``scan_in[1]``)
+``s_axis_tready``          150.0 ps                               61.8 ps
+``m_axis_`` outputs        53.5 ps (``m_axis_tdata[60]``)         42.8 ps (``m_axis_tdata[251]``)
+``status_`` outputs        64.0 ps (``status_corr_valid``)        69.7 ps (``status_error[3]``)
+``scan_out``               9.2 ps (``scan_out[31]``)              66.5 ps (``scan_out[3]``)
 =========================  =====================================  =====================================
 
 The slice's ports, timed the same way on its own netlist, keep at least
-273.4 ps of setup slack at SS (``corr_sum[0]``) and 14.6 ps of hold slack at
-FF (``corr_rd_en``).
+271.3 ps of setup slack at SS (``scan_out[3]``) and 14.1 ps of hold slack at
+FF (``pulse_coef_a[11]``).
 
 In the top's view each port is timed against the edge at the ``clk`` pin. A
 negative setup means that the input may change after that edge, because the
@@ -186,41 +188,41 @@ constraints (``flow/handoff/compare_views.tcl``, in ``make handoff``).
 input                  setup at SS,    setup at SS,    hold at FF,     hold at FF,
                        view (ps)       flat (ps)       view (ps)       flat (ps)
 =====================  ==============  ==============  ==============  ==============
-``s_axis_tdata[0]``    -131.5          -131.5          161.7           161.7
-``s_axis_tdata[255]``  -122.9          -122.9          159.7           159.7
-``s_axis_tvalid``      -128.8          -128.8          167.2           167.2
-``s_axis_tlast``       -153.7          -153.7          168.3           168.3
-``s_axis_tuser[1]``    -163.2          -163.2          172.4           172.4
-``m_axis_tready``      26.5            26.5            178.2           178.2
-``rst_n``              -185.3          -185.3          171.1           171.1
-``scan_en``            507.8           508.5           133.1           133.1
-``scan_in[0]``         -129.4          -129.4          160.5           160.5
-``scan_in[4]``         -113.2          -112.6          149.3           149.0
+``s_axis_tdata[0]``    -126.8          -126.8          143.2           143.2
+``s_axis_tdata[255]``  -85.9           -85.9           131.0           131.0
+``s_axis_tvalid``      -41.3           -41.3           140.6           140.6
+``s_axis_tlast``       -123.0          -123.0          144.3           144.3
+``s_axis_tuser[1]``    -130.4          -130.4          144.9           144.9
+``m_axis_tready``      100.9           100.9           137.4           137.4
+``rst_n``              -163.5          -163.5          157.2           157.2
+``scan_en``            529.3           530.5           115.6           115.6
+``scan_in[0]``         -119.1          -119.1          146.8           146.8
+``scan_in[4]``         -58.2           -57.1           118.6           117.9
 =====================  ==============  ==============  ==============  ==============
 
 =====================  ==============  ==============  ==============  ==============
 output                 latest at SS,   latest at SS,   earliest at     earliest at
                        view (ps)       flat (ps)       FF, view (ps)   FF, flat (ps)
 =====================  ==============  ==============  ==============  ==============
-``s_axis_tready``      654.2           653.6           320.7           320.8
-``m_axis_tdata[0]``    694.1           693.4           340.4           340.5
-``m_axis_tdata[255]``  538.7           538.1           265.7           265.8
-``m_axis_tvalid``      615.1           614.4           304.5           304.5
-``m_axis_tlast``       639.1           638.4           312.3           312.4
-``m_axis_tuser[0]``    671.9           671.2           327.7           327.8
-``status_corr_valid``  699.1           698.4           344.9           345.0
-``status_error[0]``    691.2           690.5           331.3           331.4
-``scan_out[0]``        574.8           574.3           283.4           283.6
-``scan_out[4]``        658.1           656.0           321.6           321.3
+``s_axis_tready``      556.7           556.1           266.7           266.9
+``m_axis_tdata[0]``    569.5           568.9           281.8           281.9
+``m_axis_tdata[255]``  527.0           526.4           257.7           257.8
+``m_axis_tvalid``      601.9           601.2           299.0           299.1
+``m_axis_tlast``       576.3           575.7           285.2           285.3
+``m_axis_tuser[0]``    581.2           580.6           289.2           289.3
+``status_corr_valid``  642.6           642.1           324.5           324.6
+``status_error[0]``    591.0           590.4           283.5           283.6
+``scan_out[0]``        558.6           558.0           271.3           271.4
+``scan_out[4]``        585.3           582.9           283.8           283.4
 =====================  ==============  ==============  ==============  ==============
 
 The output figures are clock to output. The view and flat timing agree
-within 2.1 ps at every port compared (``scan_out[4]`` at SS, through slice
-0's view), and within 0.7 ps at every other port. Note that the views' setup
+within 2.4 ps at every port compared (``scan_out[4]`` at SS, through slice
+0's view), and within 1.2 ps at every other port. Note that the views' setup
 and hold checks already hold the derates, while their clock-to-output and
 clock tree arcs do not. A timer must therefore apply the 5% derates to the
 views' arcs as to its own cells. Without them the top's clock to output is up
-to 33.3 ps early at SS and 18.2 ps late at FF (``status_corr_valid``).
+to 30.6 ps early at SS and 17.1 ps late at FF (``status_corr_valid``).
 
 Slice budgets
 -------------
@@ -236,21 +238,21 @@ driving each input and 10 fF on each output.
 
 The slack is the worst over the paths through the interface's pins of all
 eight slices, in flat timing of both levels' routed netlists with their SPEF
-in the func mode (``make top-flat``, run record *Top at the frozen outline*).
-Over all paths flat timing leaves 16.8 ps of setup slack at SS and 7.7 ps of
+in the func mode (``make top-flat``, run record *Top at the 2:1 outline*).
+Over all paths flat timing leaves 11.8 ps of setup slack at SS and 6.2 ps of
 hold slack at FF.
 
 ================================  ======  =====  ======================  =================  =================
 interface                         pins    dir.   budget (ps)             setup slack at SS  hold slack at FF
 ================================  ======  =====  ======================  =================  =================
-``lane_``                         34      in     input delay 0 to 300    503.8 ps           56.4 ps
-``pulse_``                        36      in     input delay 0 to 300    550.8 ps           51.1 ps
-``rot_``                          17      in     input delay 0 to 300    570.8 ps           44.7 ps
-``corr_rd_addr``, ``corr_rd_en``  6       in     input delay 0 to 300    565.1 ps           44.9 ps
-``corr_sum``, ``corr_valid``      47      out    output delay 0 to 300   495.3 ps           22.6 ps
-``out_``                          33      out    output delay 0 to 300   580.3 ps           22.3 ps
-``scan_in``                       4       in     input delay 0 to 300    132.7 ps           37.2 ps
-``scan_out``                      4       out    output delay 0 to 300   46.3 ps            88.6 ps
+``lane_``                         34      in     input delay 0 to 300    502.8 ps           50.5 ps
+``pulse_``                        36      in     input delay 0 to 300    557.7 ps           45.9 ps
+``rot_``                          17      in     input delay 0 to 300    565.5 ps           42.5 ps
+``corr_rd_addr``, ``corr_rd_en``  6       in     input delay 0 to 300    562.0 ps           40.3 ps
+``corr_sum``, ``corr_valid``      47      out    output delay 0 to 300   569.4 ps           19.9 ps
+``out_``                          33      out    output delay 0 to 300   563.0 ps           23.2 ps
+``scan_in``                       4       in     input delay 0 to 300    77.3 ps            40.6 ps
+``scan_out``                      4       out    output delay 0 to 300   11.8 ps            70.4 ps
 ================================  ======  =====  ======================  =================  =================
 
 Every functional crossing is a single register-to-register path, from the
@@ -355,14 +357,14 @@ Not checked
   overstated.
 - The memories are empty cells in the GDS, since the platform holds no
   layout for them.
-- Sign-off's DRC ran on sampled windows, 249 of the top's 1,242 and 36 of the
-  slice's 121.
+- Sign-off's DRC ran on sampled windows, 236 of the top's 1,176 and 36 of the
+  slice's 120.
 - Each SPEF holds the one RC corner of the kit's rules, so no RC spread
   between corners is in the views.
 - The SDC names one reference register for all corners, where sign-off
   chooses one at each corner. The budgets then move by the spread of the
   port registers about the mean arrival, which the sign-off runs put at
-  12.5 ps at the top and 6.4 ps in the slice.
+  10.3 ps at the top and 8.5 ps in the slice.
 - The read-back reads no GDS. The bounding box of each level's GDS, read once
   in KLayout, is its outline.
 - The views of the top hold no on-chip variation beyond the 5% derates.

@@ -544,14 +544,15 @@ edge. The top routes on M1 to M7. Its grid puts M7 straps across the slices'
 M6 supply pins, under an M8 and M9 mesh.
 
 The mesh is fed at bumps on M9 straps of its own net, 43.2 um apart along a
-row, with the VSS bumps halfway between the VDD bumps. The rows are 21.6 um
-apart and centred on the die, as many as fit with their 16 um pads on the die
-in an odd count: 11 on the 238.68 um die. They alternate from VSS next to both
-edges, so VSS has six rows and VDD five, because the slices' VSS drops more
-than their VDD at the same feed. Each bump is read as five points 4 um apart
-along its strap. The static drop is shared as 1% inside the slice and 2% at
-the top (3% per rail), and we hold the slice to 0.95% and the top to 1.90%
-to keep a margin against the typical-only memory views.
+row, with each VSS bump on the VSS strap nearest the middle between two VDD
+bumps. The rows are 21.6 um apart and centred on the die, as many as fit with
+their 16 um pads on the die in an odd count: 11 on the 238.68 um die. They
+alternate from VSS next to both edges, so VSS has six rows and VDD five,
+because the slices' VSS drops more than their VDD at the same feed. Each bump
+is read as five points 4 um apart along its strap. The static drop is shared
+as 1% inside the slice and 2% at the top (3% per rail), and we hold the slice
+to 0.95% and the top to 1.90% to keep a margin against the typical-only memory
+views.
 
 RTL freeze
 ----------
@@ -561,17 +562,18 @@ from a sign-off report, a review or a failing test, named in its commit. The
 phase conversion's start table has since been written on the first turn
 alone, since its two other arms could never be reached (every arm must serve
 the function), and the memory models and the clock gate wrapper carry
-simulation-only checks. The outlines, from the routed layouts at the 56% core:
+simulation-only checks. The outlines of release 1.1, from the routed layouts
+at the 56% core and the 2:1 ratio:
 
 ===========  ========================  ========================  ============
 level        die (um)                  core (um)                 core (um2)
 ===========  ========================  ========================  ============
-aps_slice    109.89 x 102.60           107.73 x 100.44           10,820
-aps          452.52 x 260.28           452.52 x 52.92 (spine)    23,947
+aps_slice    117.288 x 96.12           115.128 x 93.96           10,817
+aps          482.112 x 238.68          482.112 x 44.28 (spine)   21,348
 ===========  ========================  ========================  ============
 
 The slice's core follows from 56% utilisation of its memories and its routed
-cells, as derived under the floorplan, and the routed slice sits at 56.0%. The
+cells, as derived under the floorplan, and the routed slice sits at 55.8%. The
 top's outline is four slices and three 4.32 um channels wide and two slices
-and the 55.08 um spine tall. Its rows, the core that sign-off reports, fill the
+and the 46.44 um spine tall, 2.02:1. Its rows, the core that sign-off reports, fill the
 spine inside its power rails.

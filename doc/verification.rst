@@ -50,12 +50,43 @@ results a zero-delay simulation would not show:
   ``reset`` run shows one that is stuck low, since it comes once every
   level is in reset and every gate must then open.
 
+The testbench itself checks two behaviours whose faults leave every output
+unchanged:
+
+- Every gated clock rises exactly once in each cycle in which the
+  testbench's own ``scan_en`` was high before the edge, whatever the gate's
+  functional enable. The check is judged against the port, not against the
+  gate's test enable pin, so it also catches a test enable that is wired to
+  something other than ``scan_en``.
+- Each slice writes its correlation store as the specification gives it
+  (Correlator): the testbench frames the input pulses as the ingress does,
+  expects blocks 0 to ``B - 1`` of each pulse in order, and fails on a write
+  that not all eight lanes make in the same cycle, on a write at another
+  address or beyond the expected ones, and on a write still missing at the
+  end of the run. Writes during a reset are not judged, and the blocks that a
+  reset cuts off are no longer expected.
+
+The design can't be named from the testbench, and sign-off flattens it for
+its mutant runs, so the models of the kit's clock gate and of the register
+file report to a package (``models/model_probes.svh``) that the testbench
+reads. Each instance enrols there with its path. Every run fails unless it
+finds one register file in each slice. The ``reset`` run, the only one with
+a ``scan_en`` window, counts the clock gates when ``scan_en`` rises and fails
+unless it finds 227 at the top and 8 in each slice (291 in all), so a gate
+that another model simulates is not left out unseen. It also fails if the
+window never comes. Both sign-off configurations name the clock gate models
+in their ``[sim]`` table for that reason, for every size and threshold of
+the cell, since the routed netlists use several. The workload runs that give
+the layout's power activity simulate the routed gates by other models, which
+is why the other runs do not count them.
+
 The ``scan_en`` window lies inside a reset because a netlist shifts its
 chains while ``scan_en`` is high, and the reset runs its full 16 cycles after
 the window. With the test enable tied low in every gate, 130 of the 291 gates
-fail the check in that window. The other 161 take the reset into their
-enable (configuration, filter coefficients, tracker rows, header rates and
-the phase conversion's result registers), so they are open in reset anyway.
+fail both the wrapper's check and the testbench's in that window. The other
+161 take the reset into their enable (configuration, filter coefficients,
+tracker rows, header rates and the phase conversion's result registers), so
+they are open in reset anyway.
 
 ``make bench`` runs the twelve runs as sign-off does, ``make bench-four-state``
 runs them in four states, and ``make bench-random`` runs the reset and
@@ -97,51 +128,94 @@ The figures below come from these runs, on the RTL of this note:
 
 .. code-block:: sh
 
-   signoff run signoff/aps_slice.toml --only lock,design,bench,coverage,mutants --out build/signoff/aps_slice.tests3
-   signoff run signoff/aps.toml --only lock,design,bench,coverage,mutants --out build/signoff/aps.tests3
+   signoff run signoff/aps_slice.toml --only lock,design,bench,coverage,mutants --out build/verif/signoff/aps_slice.mutants
+   signoff run signoff/aps.toml --only lock,design,bench,coverage,mutants --out build/verif/signoff/aps.mutants
 
 =========  ===================  ===================  ===============  ===============
 level      lines                branches             mutants, all     mutants, control
 =========  ===================  ===================  ===============  ===============
-aps_slice  100% (247 of 247)    100% (94 of 94)      28 of 30         20 of 20
-aps        100% (817 of 817)    100% (361 of 361)    30 of 30         19 of 20
+aps_slice  100% (247 of 247)    100% (94 of 94)      29 of 30         20 of 20
+aps        100% (817 of 817)    100% (361 of 361)    30 of 30         20 of 20
 =========  ===================  ===================  ===============  ===============
 
-At the top, sign-off proved one further mutant of all logic and two of the
-control logic equivalent, and set one aside by its rule for clock gate test
-pins (``test_enable`` stuck at 0 in the gather's gate). At the slice it set
-aside one control mutant by its rule for idle memory pins. The three
-inverted memory clocks that were drawn (one at the slice, two at the top)
-fail the memory models' clock check. The start table of the phase conversion
-selects on the first turn alone, since the second turn is always the
-opposite one, so every arm of it is reached.
+At the top, sign-off proved two mutants of the control logic equivalent. At
+the slice it set aside one control mutant by its rule for idle memory pins.
+The three inverted memory clocks that were drawn (one at the slice, two at
+the top) fail the memory models' clock check. The start table of the phase
+conversion selects on the first turn alone, since the second turn is always
+the opposite one, so every arm of it is reached.
 
-Three mutants survive:
+Sign-off's mutant runs flatten the design and leave out its assertions, so
+the clock gate wrapper's own check is not there. The testbench's checks on
+the gated clocks and the correlation store are, and they catch the mutants
+that earlier runs could not:
+
+===========================================  ==========  =====================================
+mutant                                       level       caught by
+===========================================  ==========  =====================================
+``test_enable`` inverted at the hold gate    aps_slice   ``reset``: the gate stays closed in
+of the previous-pulse write buffer                       the ``scan_en`` window, in all eight
+                                                         slices
+``word_11[3:0] == 4'd15`` stuck at 1 in      aps         the first run tried
+``block_last`` of slice 0's correlator                   (``falling_walk``): slice 0 writes
+                                                         its store on every word
+``test_enable`` stuck at 0 at the gather's   aps         ``reset``: the gate stays closed in
+clock gate                                               the ``scan_en`` window
+===========================================  ==========  =====================================
+
+The first two survived the runs of the last release, where the first was
+argued to be equivalent under the memory schedule. That holds in function
+only: with ``scan_en`` high the mutated gate follows its enable, and the hold
+register misses shift cycles. Sign-off had set the third aside by its rule
+for clock gate test pins.
+
+One mutant survives, at the slice:
 
 ======================================  ==============================================
 survivor                                reason
 ======================================  ==============================================
-``test_enable`` inverted at the hold    the hold register of the previous-pulse
-gate of the previous-pulse write        store's write buffer then loads in every
-buffer (slice)                          cycle, but it is read only in the cycle
-                                        after a write waited, when both load the same
-                                        value, and the memory schedule never holds a
-                                        write for two cycles (see the specification,
-                                        Memory access)
-``block_last`` stuck at 1 in the        the block sum restarts on word 0 regardless,
-correlator (top)                        and the extra partial writes are overwritten
-                                        one cycle before the single read
 bit 7 of the shift-by-12 term in the    the term takes the sign bit of ``x``, and
-conversion's even shifter (slice)       ``x`` is never negative in any iteration
-                                        (``make bench-phase``)
+conversion's even shifter               ``x`` is never negative in any iteration
+                                        (``make bench-phase``, all 65,536 phases)
 ======================================  ==============================================
 
-The clock gate wrapper's assertion catches the first of these in our own
-testbench, from the first cycle after reset. Sign-off's mutant runs cannot
-see it, because the mutated design is flattened without assertions and the
-kit's clock gate is simulated from its Liberty view. With the assertion left
-out, every run passes with that mutant applied, which agrees with the reason
-above.
+Equivalence
+-----------
+
+Sign-off proves each level's netlists equal to its RTL. At the top its proof
+leaves the tracker's two gain products (``u_tracker.scaled_phase_term`` and
+``scaled_rate_term``, 29 of 40,908 compare points) to 20,000 random cycles,
+and says so in its report. ``make top-equiv``, which ``make signoff`` runs,
+therefore proves the routed top netlist against the RTL with the project's
+own equivalence checker:
+
+- The eight slices are cells of the slice's timing view in both designs, so
+  they are boxes compared at their 100 input pins each. The slice's netlist
+  has its own proof (``make slice-equiv`` in CI, and sign-off's at the
+  slice), and the top holds no memories.
+- ``scan_en`` is held low, since the scan multiplexers and the top's four
+  chains exist only in the netlist, and ``scan_out`` is left out of both.
+- The stages that synthesis writes guide the match of the registers.
+- The RTL reads past the output FIFO's 19 entries only in states that its
+  pointers never reach, and Verilog makes that read x. The proof takes that x,
+  and the default of the FIFO count's multiplexer, as any value, and stops if
+  the RTL holds an x anywhere else.
+- The run passes only if the checker exits 0 and its report shows every
+  compare point proved, none skipped or left open, and exactly eight boxes.
+
+On the routed top of release 1.1 (``make signoff`` in a clean checkout) the
+proof passed in 17 s and 1.3 GB on four threads::
+
+    equiv: EQUIVALENT: 1752 of 1752 compare points of the reference (54868 of the netlist), 271 outputs and 800 slice pins, stored bits 13548 against 13506; 17 s, 1346 MB
+
+The 42 stored bits that the netlist lacks are registers that synthesis
+removed because nothing reads them or they never change. The 87,500
+instances of the netlist that the checker set aside are exactly its fill,
+decap and tap cells. A copy of release 1.0's netlist with one NOR2 of the phase product
+changed to a NAND2 fails, with its first difference at
+``u_slice_0.rot_phase[4]`` in cycle 36, as does one with an XOR2 of the rate
+product changed to an XNOR2. Nothing of the function in mode ``func``
+remains unproved. Shift mode is covered by the scan shift test alone.
 
 Known weaknesses
 ----------------
@@ -157,10 +231,14 @@ Known weaknesses
   and ``make top-shift`` flush a random stream through every chain of the
   routed netlists: 564, 564, 564 and 563 flip-flops in each slice and 3,320,
   3,320, 3,320 and 3,319 at the top, 31,319 in all. Capture with
-  ``scan_en`` low after a shift is not simulated. The register file's
-  model reports its clock check as failed at time 0 in the scan shift test
-  (eight times at the top, once in the slice), where the inputs settle while
-  the clocks are still low. The test judges only its own SCAN PASS and SCAN
-  FAIL lines, so these reports are not counted.
+  ``scan_en`` low after a shift is not simulated. The test's clock starts
+  high, so that the register file's write mask, which tie cells drive,
+  settles at time 0 while the memory clocks are high. The test fails on any
+  error that a memory model or the simulator reports, and on the routed
+  netlists of release 1.0 it reports none at either level. With the clock
+  starting low, the register file's clock check fails once in the slice and
+  eight times at the top, and so does the test.
+- The correlation store check judges which blocks are written, in which
+  order and in which lanes, but not the edge of each write.
 - The testbench can check ``status_error`` only where a case records an
   expected value, which is at each reset and at the end of a case.

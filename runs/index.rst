@@ -101,3 +101,23 @@ view and so are estimates.
      - 0 (router and deck)
      - 51,125 top, 16,094 a slice
      - 8,640 top, 2,397 a slice
+   * - :doc:`009_slice_2to1`
+     - ``aps_slice``
+     - GDS, sign-off passed
+     - 0 (worst +25.4, sign-off, extracted)
+     - 0
+     - +11.4 (FF, sign-off)
+     - none
+     - 0 (router and deck)
+     - 15,906
+     - 2,377
+   * - :doc:`010_top_2to1`
+     - ``aps``
+     - GDS, sign-off passed; spines of 164 and 180 rows to the routed repair
+     - 0 (worst +24.8, sign-off, extracted)
+     - 0
+     - +5.1 (FF, sign-off)
+     - none (1 track at 164 rows)
+     - 0 (router and deck)
+     - 51,442
+     - 8,700

@@ -1,6 +1,7 @@
 lassign $argv job_dir netlist slice_lib
 set rtl_files [lrange $argv 3 end]
 source flow/top/config.tcl
+source tools/equiv_job.tcl
 
 # LIBRARIES
 # The slice is a cell of its own Liberty view, so it is a box in both designs
@@ -62,23 +63,6 @@ puts -nonewline $file $header$body
 close $file
 
 # JOB
-# The netlist is compared with scan_en held low, since its scan multiplexers
-# and chains are not in the RTL. The stages of synthesis guide the proof.
-set job [open $job_dir/job.yaml w]
-puts $job "input_paths:"
-puts $job {  - ['in/reference.v', 'in/reference.v.boxes']}
-puts $job {  - ['in/netlist.v', 'in/reference.v.boxes']}
-puts $job "verilog_design1_top: 'aps'"
-puts $job "verilog_design2_top: 'aps'"
-puts $job "liberty_files: \[[join [lmap file $liberty_files { format '%s' $file }] {, }]\]"
-puts $job "mode: replace"
-puts $job "golden_x: dont_care"
-puts $job "coarse_cells: true"
-puts $job {clock: ['clk']}
-puts $job "constants: {scan_en: 0}"
-puts $job {hints: ['in/stages']}
-puts $job "threads: $thread_count"
-puts $job "budget_wall_s: 300"
-puts $job "budget_rss_gb: 8"
-puts $job "report_json: equiv.json"
-close $job
+# The job takes an x of the reference as any value, as checked above.
+write_equiv_job $job_dir aps $liberty_files [dict create \
+    golden_x dont_care threads $thread_count budget_wall_s 300 budget_rss_gb 8]

@@ -493,29 +493,32 @@ side.
 
 The spine's height comes from the nets that run along it and from the top's
 cell area. On the routed top of release 1.0 (spine 55.08 um) global routing
-counted 1,050 nets across the fullest cut, east of the centre, on M2 (332),
-M4 (457) and M6 (261). Free of the rails and the top's own straps, these
-layers give 22.3, 20.8 and 13.8 tracks per um of height. We keep the fullest
-layer at about half of its free tracks at the fullest cut, which needs
-457 / (0.5 x 20.8) = 43.9 um for M4. The spine is 172 rows (46.44 um). M4 is
-then at 47%, M2 at 32% and M6 at 41% of their free tracks, and the rows inside
-the spine's rails (482.11 x 44.28 um) hold the top's 8,703 um2 of cells and
-taps at 41%, where release 1.0 had 36%. The row count is
-4 modulo 8, as is the slice die's, so that the upper row stands on the
-0.048 um pitch of the M4 tracks.
+counted 1,050 nets across the fullest cut, east of the centre, on M2 (332), M4
+(457) and M6 (261). Free of the rails and the top's own straps, these layers
+give 22.3, 20.8 and 13.8 tracks per um of height. We keep the fullest layer at
+about half of its free tracks at the fullest cut, which needs 457 / (0.5 x
+20.8) = 43.9 um for M4. The spine is 172 rows (46.44 um). M4 is then at 47%,
+M2 at 32% and M6 at 41% of their free tracks, and the rows inside the spine's
+rails (482.11 x 44.28 um) hold the top's 8,703 um2 of cells and taps at 41%,
+where release 1.0 had 36%. The row count is 4 modulo 8, as is the slice die's,
+so that the upper row stands on the 0.048 um pitch of the M4 tracks. Spines of
+164 and 180 rows were laid out as well (run record *Top at the 2:1 outline*).
+The lower one kept a track of overflow after global routing and lost setup,
+and the higher one needed more hold buffers than release 1.0. On the routed
+top M4 carries 405 of its 967 free tracks (42%) at the east cut.
 
 With s = 46.44 um a 2:1 outline needs a slice about 96 um tall. The core is
-348 rows (93.96 um) and 2,132 sites (115.128 um) wide, 10,817 um2, and the
-die is 117.288 x 96.12 um (11,274 um2, goal 11,450). The top is then
+348 rows (93.96 um) and 2,132 sites (115.128 um) wide, 10,817 um2, and the die
+is 117.288 x 96.12 um (11,274 um2, goal 11,450). The top is then
 
     W = 4 x 117.288 + 3 x 4.32 = 482.11 um
     H = 2 x 96.12 + 46.44 = 238.68 um
 
-or 115,071 um2 (goal 120,000) at 2.02:1. The slice's height moves in steps of
+or 115,070 um2 (goal 120,000) at 2.02:1. The slice's height moves in steps of
 eight rows (2.16 um), each of which moves the ratio by about 0.08, so 340 rows
-would give 2.10:1 (2.104, outside the range) and 356 rows 1.94:1. Release 1.0 kept
-the slice 100.44 um tall and the spine at 55.08 um, and narrowed the slice to
-107.73 um, which gave 1.74:1. A slice of the same area at 356 rows
+would give 2.10:1 (2.104, outside the range) and 356 rows 1.94:1. Release 1.0
+kept the slice 100.44 um tall and the spine at 55.08 um, and narrowed the
+slice to 107.73 um, which gave 1.74:1. A slice of the same area at 356 rows
 (core 114.16 x 96.12 um, die 116.32 x 98.28 um) would have made that top
 478.24 x 251.64 um, 120,344 um2 and over the goal, because the spine was held
 at 55.08 um. The spine, not the slice, was the term to lower.

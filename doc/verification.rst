@@ -235,7 +235,8 @@ Known weaknesses
   high, so that the register file's write mask, which tie cells drive,
   settles at time 0 while the memory clocks are high. The test fails on any
   error that a memory model or the simulator reports, and on the routed
-  netlists of release 1.0 it reports none at either level. With the clock
+  netlists of release 1.1 (``make signoff``) it reports none at either
+  level. With the clock
   starting low, the register file's clock check fails once in the slice and
   eight times at the top, and so does the test.
 - The correlation store check judges which blocks are written, in which

@@ -121,3 +121,13 @@ view and so are estimates.
      - 0 (router and deck)
      - 51,442
      - 8,700
+   * - :doc:`011_release`
+     - both
+     - release 1.1, sign-off passed with the release bars
+     - 0 (worst +24.8 top, +25.4 slice)
+     - 0
+     - +5.1 top, +11.4 slice (FF)
+     - none
+     - 0 (router and deck)
+     - 51,442 top, 15,906 a slice
+     - 8,700 top, 2,377 a slice

@@ -65,5 +65,13 @@ mutants, all and control       29 of 30, 20 of 20     30 of 30, 20 of 20
 Not checked: the memories' timing and power rest on their typical view and
 the specification's figures, so every slack, power and drop figure is an
 estimate. DRC ran on the windows that sign-off samples (36 of the slice's 120
-and 236 of the top's 1,176). The top's equivalence proof holds ``scan_en``
-low, and shift mode is covered by the scan shift test alone.
+and 236 of the top's 1,176). Two more draws at the top passed on the same
+layout, each of 236 windows that may overlap the others::
+
+    signoff run signoff/aps.toml --only drc --seed 1 --out build/signoff_drc/seed1
+    PASS  drc          3 of 3 items passed, 1720 s
+    signoff run signoff/aps.toml --only drc --seed 2 --out build/signoff_drc/seed2
+    PASS  drc          3 of 3 items passed, 1682 s
+
+The top's equivalence proof holds ``scan_en`` low, and shift mode is covered
+by the scan shift test alone.

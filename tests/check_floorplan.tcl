@@ -298,6 +298,12 @@ if {$stitched} {
     puts "chains not stitched yet, scan ports in place"
 }
 
+# SPARE CELLS
+source flow/common/spares.tcl
+foreach fault [report_spares aps_slice [expr {$spare_columns * $spare_rows}] $spare_mix $spare_reach] {
+    miss $fault
+}
+
 # THRESHOLD VOLTAGES
 set slvt 0
 foreach inst $cells {

@@ -50,7 +50,7 @@ proc remove_unloaded_cells {stage} {
         set found {}
         foreach inst [$block getInsts] {
             set master [$inst getMaster]
-            if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP|TIE)} [$master getName]]} {
+            if {[$master isBlock] || [$inst isDoNotTouch] || [regexp {^(TAPCELL|FILLER|DECAP|TIE)} [$master getName]]} {
                 continue
             }
             set outputs 0

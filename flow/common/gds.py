@@ -84,5 +84,9 @@ for cell in layout.top_cells():
     if cell.cell_index() != top.cell_index():
         fail(f"gds: a second top cell {cell.name}")
 
-layout.write(gds_file)
+# The file carries no time stamps, so that a rebuild of the same layout gives the same bytes
+# and a later change can show that it starts from exactly this layout.
+options = pya.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+layout.write(gds_file, options)
 print(f"gds: wrote {gds_file}, {len(used)} cells, top {level}")

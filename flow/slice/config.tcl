@@ -74,6 +74,18 @@ set clock_layers M4-M6
 # PLACEMENT
 set place_density 0.60
 
+# SPARE CELLS
+# Four by four clusters over the core, each with one tie cell for its 17 inputs.
+set spare_columns 4
+set spare_rows 4
+set spare_mix {
+    INVx1_ASAP7_75t_L 2 NAND2x1_ASAP7_75t_L 1 NOR2x1_ASAP7_75t_L 1 AO21x1_ASAP7_75t_L 1
+    OA21x2_ASAP7_75t_L 1 XOR2x1_ASAP7_75t_L 1 BUFx2_ASAP7_75t_L 1 SDFHx1_ASAP7_75t_L 2
+}
+set spare_tie TIELOx1_ASAP7_75t_L
+set spare_tie_fanout 24
+set spare_reach 20
+
 # CORNERS
 # From the clock tree on, repair sees the slow and the fast corner together. The kit has two
 # issues of the RVT FF simple cells, and the older one, as in the other groups, is taken.

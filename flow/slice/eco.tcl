@@ -32,6 +32,16 @@ detailed_route -output_drc $build/eco_drc.rpt -verbose 1
 check_wiring
 check_supplies
 
+# SPARE FLIP-FLOPS
+# Marked now that no repair follows. The count by master shows a spare that a repair resized.
+source flow/common/spares.tcl
+mark_spare_flops
+check_spares [expr {$spare_columns * $spare_rows}] $spare_mix
+set faults [report_spares aps_slice [expr {$spare_columns * $spare_rows}] $spare_mix $spare_reach]
+if {[llength $faults]} {
+    error "spares: [join $faults {; }]"
+}
+
 save_stage final
 
 # HAND-OFF PARASITICS

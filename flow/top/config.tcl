@@ -53,6 +53,20 @@ proc slice_index {inst} {
     return $index
 }
 
+# SPARE CELLS
+# Twenty by two clusters along the spine's rows, each with two tie cells for its 48 inputs.
+# AO21 leads the gates, since a masked clear of the configuration block's status needs an
+# AND-OR term for each lane and bit.
+set spare_columns 20
+set spare_rows 2
+set spare_mix {
+    INVx1_ASAP7_75t_L 4 NAND2x1_ASAP7_75t_L 4 NOR2x1_ASAP7_75t_L 3 AO21x1_ASAP7_75t_L 5
+    OA21x2_ASAP7_75t_L 2 XOR2x1_ASAP7_75t_L 2 BUFx2_ASAP7_75t_L 2 SDFHx1_ASAP7_75t_L 3
+}
+set spare_tie TIELOx1_ASAP7_75t_L
+set spare_tie_fanout 24
+set spare_reach 30
+
 # CORNERS
 # From the clock tree on, repair sees the slow and the fast corner together,
 # each with the slice's own view of that corner.

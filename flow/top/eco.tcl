@@ -60,6 +60,16 @@ check_macros
 check_slvt_share
 check_constrained
 
+# SPARE FLIP-FLOPS
+# Marked now that no repair follows. The count by master shows a spare that a repair resized.
+source flow/common/spares.tcl
+mark_spare_flops
+check_spares [expr {$spare_columns * $spare_rows}] $spare_mix
+set faults [report_spares aps [expr {$spare_columns * $spare_rows}] $spare_mix $spare_reach]
+if {[llength $faults]} {
+    error "spares: [join $faults {; }]"
+}
+
 write_db $build/final.odb
 write_def $build/final.def
 write_verilog $build/final.v

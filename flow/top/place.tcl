@@ -15,6 +15,14 @@ set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 check_constrained
 
+# SPARE CELL SITES
+# Each cluster's place is kept free during global placement and repair, so that the spares
+# displace no cell when they go in after them.
+source flow/common/spares.tcl
+set block [ord::get_db_block]
+set sites [spare_sites [row_box] $spare_columns $spare_rows {}]
+set reserved [reserve_spare_sites $sites $spare_mix $spare_tie $spare_tie_fanout]
+
 # GLOBAL PLACEMENT
 # The spine is sparse by area, since its width is set by the wires that
 # cross it, so the target density only spreads the logic along it.
@@ -32,6 +40,13 @@ repair_design
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup
 unset_case_analysis [get_ports scan_en]
+
+# SPARE CELLS
+foreach blockage $reserved {
+    odb::dbBlockage_destroy $blockage
+}
+insert_spares $sites $spare_mix $spare_tie $spare_tie_fanout [[$block findBTerm clk] getNet] \
+    [[$block findBTerm scan_en] getNet]
 
 # CHECKS
 global_connect

@@ -1,6 +1,7 @@
 source flow/top/config.tcl
 source flow/top/checks.tcl
 source flow/common/scan.tcl
+source flow/common/spares.tcl
 set_thread_count $thread_count
 
 # LIBRARIES AND PLACEMENT
@@ -120,6 +121,10 @@ global_connect
 check_supplies -floorplanning
 check_macros
 check_constrained
+set faults [report_spares aps [expr {$spare_columns * $spare_rows}] $spare_mix $spare_reach]
+if {[llength $faults]} {
+    error "spares: [join $faults {; }]"
+}
 
 estimate_parasitics -placement
 report_worst_slack -max -digits 1

@@ -40,11 +40,11 @@ top-signoff: $(TOP)/final.def $(TOP)/final.gds signoff/aps_feeds.toml
 top_abstract_inputs := flow/top/abstract.tcl $(SLICE_SDC) $(TOP_CONFIG)
 top_synth_inputs := $(TOP_RTL) $(TOP_SDC) $(TOP_CONFIG) $(TOP_SYNTH_SCRIPT) tools/top_tools.mk
 top_floorplan_inputs := flow/top/floorplan.tcl flow/common/scan.tcl $(TOP_SDC) $(TOP_CONFIG)
-top_place_inputs := flow/top/place.tcl $(TOP_SDC) $(TOP_CONFIG)
-top_scan_inputs := flow/top/scan.tcl flow/common/scan.tcl $(TOP_SDC) $(TOP_CONFIG)
+top_place_inputs := flow/top/place.tcl flow/common/spares.tcl $(TOP_SDC) $(TOP_CONFIG)
+top_scan_inputs := flow/top/scan.tcl flow/common/scan.tcl flow/common/spares.tcl $(TOP_SDC) $(TOP_CONFIG)
 top_cts_inputs := flow/top/cts.tcl flow/common/scan_order.tcl $(TOP_SDC) $(TOP_CONFIG)
 top_route_inputs := flow/top/route.tcl flow/common/eco.tcl $(TOP_SDC) $(TOP_CONFIG)
-top_final_inputs := flow/top/eco.tcl flow/common/eco.tcl $(TOP_SDC) $(TOP_CONFIG)
+top_final_inputs := flow/top/eco.tcl flow/common/eco.tcl flow/common/spares.tcl $(TOP_SDC) $(TOP_CONFIG)
 top_gds_inputs := flow/common/gds.py
 top_flat_inputs := flow/top/flat_timing.tcl $(TOP_SDC) $(TOP_CONFIG)
 top_power_inputs := flow/top/power.tcl $(TOP_SDC) $(TOP_CONFIG)

@@ -41,11 +41,12 @@ function_run = log=build/function_$(1).log; mkdir -p build; \
   exit $$status
 
 # RECORD
-# runs/signoff.csv is written from the whole sign-off runs of both levels, and only from runs
-# that passed.
+# The sign-off command writes each level's figures to runs/signoff.csv from a whole run of its
+# own, the slice first, since the top's run reads the slice's.
 .PHONY: record
-record:
-	python3 flow/common/record_figures.py build/signoff runs/signoff.csv
+record: $(SLICE)/final.def $(SLICE)/final.gds $(TOP)/final.def $(TOP)/final.gds signoff/aps_feeds.toml
+	signoff run signoff/aps_slice.toml --record
+	signoff run signoff/aps.toml --record
 
 function: SHELL := /bin/bash
 function:

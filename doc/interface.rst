@@ -9,28 +9,28 @@ specification.
 Top ports
 ---------
 
-=======================  =====  ======  ===================================================
-port                     width  dir     meaning
-=======================  =====  ======  ===================================================
-``clk``                  1      in      the clock, 1.125 GHz in function, 200 MHz in shift
-``rst_n``                1      in      synchronous reset, active low, at least 16 cycles
-``s_axis_tdata``         256    in      eight samples, lane k in [32k+31:32k]
-``s_axis_tvalid``        1      in      source has a beat
-``s_axis_tready``        1      out     beat accepted at the next edge if valid
-``s_axis_tlast``         1      in      last beat of a pulse
-``s_axis_tuser``         2      in      [0] first beat of a pulse, [1] configuration beat
-``m_axis_tdata``         256    out     header or presummed samples
-``m_axis_tvalid``        1      out     beat present
-``m_axis_tready``        1      in      sink takes the beat at the next edge
-``m_axis_tlast``         1      out     last data beat of an output pulse
-``m_axis_tuser``         2      out     [0] first header beat, [1] header beat
-``scan_en``              1      in      scan shift; low in function
-``scan_in``              36     in      chains 0 to 3 the top's, 4 + 4s to 7 + 4s slice s
-``scan_out``             36     out     as ``scan_in``
-``status_error``         4      out     sticky error bits (below)
-``status_corr_valid``    1      out     one-cycle strobe, a pending error was written
-``status_corr_block``    5      out     block of that error
-=======================  =====  ======  ===================================================
+=========================  =====  ======  ===================================================
+port                       width  dir     meaning
+=========================  =====  ======  ===================================================
+``clk``                    1      in      the clock, 1.125 GHz in function, 200 MHz in shift
+``rst_n``                  1      in      synchronous reset, active low, at least 16 cycles
+``s_axis_tdata``           256    in      eight samples, lane k in [32k+31:32k]
+``s_axis_tvalid``          1      in      source has a beat
+``s_axis_tready``          1      out     beat accepted at the next edge if valid
+``s_axis_tlast``           1      in      last beat of a pulse
+``s_axis_tuser``           2      in      [0] first beat of a pulse, [1] configuration beat
+``m_axis_tdata``           256    out     header or presummed samples
+``m_axis_tvalid``          1      out     beat present
+``m_axis_tready``          1      in      sink takes the beat at the next edge
+``m_axis_tlast``           1      out     last data beat of an output pulse
+``m_axis_tuser``           2      out     [0] first header beat, [1] header beat
+``scan_en``                1      in      scan shift; low in function
+``scan_in``                36     in      chains 0 to 3 the top's, 4 + 4s to 7 + 4s slice s
+``scan_out``               36     out     as ``scan_in``
+``status_error``           4      out     sticky error bits (below)
+``status_corr_valid``      1      out     one-cycle strobe, a pending error was written
+``status_corr_block``      5      out     block of that error
+=========================  =====  ======  ===================================================
 
 Every output is driven from a register. ``rst_n`` is registered at the
 input, so ``s_axis_tready``, ``m_axis_tvalid`` and ``status_corr_valid`` are
@@ -65,19 +65,19 @@ A configuration beat carries eight writes, one a lane, as
 ``{we, 7'b0, addr[7:0], data[15:0]}``. Writes of one beat apply in lane
 order. Addresses not listed are ignored.
 
-========  ==================  =====  ========  ===========  ======================================
-address   name                bits   reset     range        takes effect
-========  ==================  =====  ========  ===========  ======================================
-0x00      ``SWATH_BLOCKS``    [5:0]  2         2 to 32      next pulse start
-0x01      ``WALK``            [11:0] 0         0 to N - 1   next pulse start
-0x02      ``DECIMATION``      [3:0]  2         2 to 8       next window boundary
-0x03      ``TAPS``            [4:0]  2         1 to 2D      next window boundary
-0x04      ``LOOP_KP``         [7:0]  0         0 to 255     next pulse start
-0x05      ``LOOP_KI``         [7:0]  0         0 to 255     next pulse start
-0x06      ``CORR_THRESHOLD``  [15:0] 0         any          next pulse start
-0x07      ``ERROR_CLEAR``     none   none      any          at once
-0x10+t    ``COEF[t]``         [15:0] 0         signed       next window boundary
-========  ==================  =====  ========  ===========  ======================================
+========  ==================  ======  ========  ===========  ======================================
+address   name                bits    reset     range        takes effect
+========  ==================  ======  ========  ===========  ======================================
+0x00      ``SWATH_BLOCKS``    [5:0]   2         2 to 32      next pulse start
+0x01      ``WALK``            [11:0]  0         0 to N - 1   next pulse start
+0x02      ``DECIMATION``      [3:0]   2         2 to 8       next window boundary
+0x03      ``TAPS``            [4:0]   2         1 to 2D      next window boundary
+0x04      ``LOOP_KP``         [7:0]   0         0 to 255     next pulse start
+0x05      ``LOOP_KI``         [7:0]   0         0 to 255     next pulse start
+0x06      ``CORR_THRESHOLD``  [15:0]  0         any          next pulse start
+0x07      ``ERROR_CLEAR``     none    none      any          at once
+0x10+t    ``COEF[t]``         [15:0]  0         signed       next window boundary
+========  ==================  ======  ========  ===========  ======================================
 
 Values outside the range are clamped to its nearer end and set
 ``status_error[3]``. ``TAPS`` is held to ``2 * DECIMATION`` when the filter
@@ -90,28 +90,28 @@ Slice ports
 Every input and output of ``aps_slice`` is registered next to its pin, and
 all lie on one edge.
 
-=======================  =====  ======  ===================================================
-port                     width  dir     meaning
-=======================  =====  ======  ===================================================
-``clk``, ``rst_n``       1      in      clock and reset, pipelined from the top
-``lane_valid``           1      in      a corrected word for this lane
-``lane_first``           1      in      word 0 of a corrected pulse
-``lane_sample``          32     in      the walk-corrected sample
-``pulse_coef_a``         16     in      phase a coefficient for this pulse
-``pulse_coef_b``         16     in      phase b coefficient for this pulse
-``pulse_start_a``, ``_b``  1    in      tap 0 of the phase's window
-``pulse_dump_a``, ``_b``   1    in      last tap of the phase's window
-``rot_valid``            1      in      the phase of the next block
-``rot_phase``            16     in      that phase
-``corr_rd_en``           1      in      read the correlation store
-``corr_rd_addr``         5      in      block to read
-``corr_sum``             46     out     block sum, Q in [45:23], I in [22:0]
-``corr_valid``           1      out     ``corr_sum`` holds a read
-``out_valid``            1      out     a presummed sample
-``out_sample``           32     out     that sample
-``scan_en``              1      in      scan shift
-``scan_in``, ``scan_out``  4    in/out  the slice's four chains
-=======================  =====  ======  ===================================================
+=========================  =====  ======  ===================================================
+port                       width  dir     meaning
+=========================  =====  ======  ===================================================
+``clk``, ``rst_n``         1      in      clock and reset, pipelined from the top
+``lane_valid``             1      in      a corrected word for this lane
+``lane_first``             1      in      word 0 of a corrected pulse
+``lane_sample``            32     in      the walk-corrected sample
+``pulse_coef_a``           16     in      phase a coefficient for this pulse
+``pulse_coef_b``           16     in      phase b coefficient for this pulse
+``pulse_start_a``, ``_b``  1      in      tap 0 of the phase's window
+``pulse_dump_a``, ``_b``   1      in      last tap of the phase's window
+``rot_valid``              1      in      the phase of the next block
+``rot_phase``              16     in      that phase
+``corr_rd_en``             1      in      read the correlation store
+``corr_rd_addr``           5      in      block to read
+``corr_sum``               46     out     block sum, Q in [45:23], I in [22:0]
+``corr_valid``             1      out     ``corr_sum`` holds a read
+``out_valid``              1      out     a presummed sample
+``out_sample``             32     out     that sample
+``scan_en``                1      in      scan shift
+``scan_in``, ``scan_out``  4      in/out  the slice's four chains
+=========================  =====  ======  ===================================================
 
 The ``pulse_`` inputs are held for the whole corrected pulse and sampled with
 ``lane_valid``. The slice counts its words from ``lane_first``, which gives

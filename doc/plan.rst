@@ -557,6 +557,95 @@ as 1% inside the slice and 2% at the top (3% per rail), and we hold the slice
 to 0.95% and the top to 1.90% to keep a margin against the typical-only memory
 views.
 
+Spare cells
+-----------
+
+Both levels carry spare cells, so that a later change of function can be made
+in the metal and via layers alone. They serve the function in that way only,
+and their count follows from the change that they must be able to carry, not
+from a size. They are inserted after global placement and before the clock
+tree, in clusters on a regular grid over each level's logic area, and are
+legalised with the other cells.
+
+The budget is about 2% of the top's cells and about 1% of the slice's. The
+mix follows what the synthesised netlists use most. Inverters lead at both
+levels (2,592 in the slice and 5,673 at the top at release 1.1), then XOR and
+XNOR in the slice's multipliers (2,254), AND2 and NOR2 at the top (1,724 and
+1,051) and the AND-OR of two (AO21, 607 and 918). A change of function is
+built from two-input gates, so the wide compounds that synthesis picks (AO32,
+OA332) have no spares, and an AO21 with its third input low serves as an AND2.
+
+==================  ======  ======  ====================================
+cell                slice   top     use
+==================  ======  ======  ====================================
+``INVx1``           2       4       inversion, polarity of a pin
+``NAND2x1``         1       4       AND and OR trees
+``NOR2x1``          1       3       AND and OR trees
+``AO21x1``          1       5       AND-OR of two, AND2, a masked clear
+``OA21x2``          1       2       OR-AND of two
+``XOR2x1``          1       2       compare, parity
+``BUFx2``           1       2       a long new net
+``SDFHx1``          2       3       a new register
+``TIELOx1``         1       2       ties the cluster's inputs
+==================  ======  ======  ====================================
+
+The top's mix is sized on the smallest change that we expect there, a
+write-one-to-clear of the four status bits, which needs an AND-OR term for
+each lane and bit (24 AO21 and 16 NAND2 when built as pairs of lanes). Eight
+clusters lie within 30 um of the configuration block's registers, with
+40 AO21 and 32 NAND2 between them.
+
+Every spare is LVT, like the flip-flops and the clock tree, so it adds nothing
+to the SLVT share. The tie cell holds every input of the cluster low: 17 pins
+and about 13 fF in the slice, 48 pins on two tie cells at the top, about 18 fF
+each. The kit's Liberty gives the tie cell no load limit, so none is checked.
+Gate outputs are left open. Spare gates and tie cells are marked dont_touch
+when they are inserted, so that no repair resizes or removes them. The tie
+nets are not marked, since the stitch takes each spare flip-flop's ``SI`` off
+its tie, and an open output gives a repair nothing to buffer.
+
+A spare flip-flop takes its clock from the level's clock net before the tree
+is built, so the tree builder balances it as one more sink of the ungated
+clock. Its ``D`` is tied low and ``SE`` is on ``scan_en``, and the chains are
+stitched by place over every scan flip-flop, spares included, so that each
+spare flip-flop sits in a chain and the scan shift test shifts through it. It
+is marked dont_touch only after the last repair of the final stage, because
+the tree builder can't connect a marked cell and hold repair stops at the
+``SI`` of one. Until then nothing on its path needs a resize (its ``D`` is
+constant and its ``QN`` feeds only the next ``SI``), and the final stage
+fails if a spare of any kind is missing, unmarked or of another master. A
+change that uses a spare flip-flop rewires only its ``D`` and adds loads to
+its ``QN``. Its clock, ``SE`` and ``SI`` stay as they are, so the clock tree
+and the chains are unchanged. The script of such a change clears the mark on
+each spare that it uses.
+
+The slice's grid has four columns and four rows over the core, 28.78 um by
+23.49 um apart, so that no point of the core is more than 18.6 um from a grid
+point. A grid point inside a memory's halo is moved just outside one of the
+halo's edges, to the nearest place that is at least half a pitch (14.4 um)
+from the clusters placed before it. Three clusters then stand on the west
+edge of the logic beside the even accumulators, three on its east edge, two
+in the band below the accumulators, two on the east side of the
+previous-pulse store and one west of the register file. The top's grid has twenty columns and two rows along
+the spine's rows, 24.1 um by 22.1 um apart (no point more than 16.4 um from
+a grid point). The floorplan checks measure the greatest distance from a
+logic cell to the middle of the nearest cluster on the placed and the final
+layout, and hold it to 20 um in the slice and 30 um at the top.
+
+=========  ========  =====  =====  ===============================
+level      clusters  cells  ties   share of release 1.1's cells
+=========  ========  =====  =====  ===============================
+aps_slice  16        160    16     1.0% of 15,906 (1.1% with ties)
+aps        40        1,000  80     1.9% of 51,442 (2.1% with ties)
+=========  ========  =====  =====  ===============================
+
+The spares and their ties add 23.6 um2 to the slice's cells (0.22% of its
+core, so the utilisation rises by about 0.2 points) and 125 um2 to the top's.
+At release 1.1's rate of hold buffers on scan inputs (905 of the top's 2,883
+serve 13,279 flip-flops), the spare flip-flops would add about 8 hold buffers
+at the top and fewer than one in the slice, which the bars of release 1.1
+(2,883 and 273) leave no room for, so the count is read on each layout.
+
 RTL freeze
 ----------
 

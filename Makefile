@@ -44,8 +44,10 @@ function_run = log=build/function_$(1).log; mkdir -p build; \
 # The sign-off command writes each level's figures to runs/signoff.csv from a whole run of its
 # own, the slice first, since the top's run reads the slice's.
 .PHONY: record
-record: $(SLICE)/final.def $(SLICE)/final.gds $(TOP)/final.def $(TOP)/final.gds signoff/aps_feeds.toml
+record:
+	$(MAKE) $(SLICE)/final.def $(SLICE)/final.gds
 	signoff run signoff/aps_slice.toml --record
+	$(MAKE) TOP_SLICE_DB=$(SLICE)/final.odb $(TOP)/final.def $(TOP)/final.gds signoff/aps_feeds.toml
 	signoff run signoff/aps.toml --record
 
 function: SHELL := /bin/bash

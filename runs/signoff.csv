@@ -5,33 +5,33 @@ aps,bench_cycles,3069
 aps,bench_falling_walk_idle_cycles,30
 aps,bench_lane_samples_per_cycle,1
 aps,bench_loop_latency_cycles,27
-aps,cell_area_um2,8699.58
+aps,cell_area_um2,8896.25
 aps,core_area_um2,21347.9
 aps,die_area_um2,115070
 aps,excepted_endpoints,0
 aps,exceptions,2
-aps,hold_slack_ns,0.005136
+aps,hold_slack_ns,0.007734
 aps,period_ns,0.888
-aps,power_mw,260.109
-aps,setup_slack_ns,0.024779
-aps,synth_cells,34220
-aps,timed_endpoints,55752
-aps,wire_length_um,479405
+aps,power_mw,261.835
+aps,setup_slack_ns,0.025089
+aps,synth_cells,34638
+aps,timed_endpoints,55992
+aps,wire_length_um,480596
 aps_slice,bench_bank_latency_cycles,13
 aps_slice,bench_bank_latency_spread_cycles,0
 aps_slice,bench_cycles,3069
 aps_slice,bench_falling_walk_idle_cycles,30
 aps_slice,bench_lane_samples_per_cycle,1
 aps_slice,bench_loop_latency_cycles,27
-aps_slice,cell_area_um2,2377.3
+aps_slice,cell_area_um2,2427.25
 aps_slice,core_area_um2,10817.4
 aps_slice,die_area_um2,11273.7
 aps_slice,excepted_endpoints,0
 aps_slice,exceptions,2
-aps_slice,hold_slack_ns,0.011435
+aps_slice,hold_slack_ns,0.010674
 aps_slice,period_ns,0.888
-aps_slice,power_mw,30.5451
-aps_slice,setup_slack_ns,0.025421
+aps_slice,power_mw,30.6459
+aps_slice,setup_slack_ns,0.025448
 aps_slice,synth_cells,14640
-aps_slice,timed_endpoints,10020
-aps_slice,wire_length_um,94755.9
+aps_slice,timed_endpoints,10084
+aps_slice,wire_length_um,97181.7

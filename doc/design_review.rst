@@ -4,8 +4,9 @@ Design review
 The plan was reviewed against the requirements by working concrete cases
 through it. Each row gives the failing case, its severity, the fix and the
 test or run that covers it. Rows S1 and S2 come from a second reading of the
-plan, and rows O1 to O4 from the review of the 2:1 floorplan of release 1.1,
-before its first layout.
+plan, rows O1 to O4 from the review of the 2:1 floorplan of release 1.1,
+before its first layout, and rows P1 to P7 from the review of the spare-cell
+plan of release 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -143,3 +144,60 @@ before its first layout.
      - low
      - Stated as 2.104, outside the range.
      - ratio check in ``flow/top/checks.tcl``, seen to fail on the 1.0 top
+   * - P1
+     - A spare flip-flop marked dont_touch before hold repair: on the slice's
+       tree database, marking one flip-flop made ``repair_timing -hold`` stop
+       (RSZ-3009) at its ``SI``. At release 1.1's rate about eight spare
+       ``SI`` pins at the top need hold buffers.
+     - high
+     - Spare flip-flops are marked after the last repair of the final stage,
+       and the final stage fails if a spare is missing, unmarked or resized.
+     - final stages of both levels (*Spare cells*)
+   * - P2
+     - Tie nets marked at insertion: the stitch takes a spare flip-flop's
+       ``SI`` off its tie and stops (ODB-0372), and a flip-flop marked before
+       the chains are ordered by clock leaf stops that step (ODB-0370).
+     - medium
+     - Tie nets are never marked. Gates and tie cells are marked at
+       insertion, flip-flops as in P1.
+     - stitch and tree stages of both levels (*Spare cells*)
+   * - P3
+     - Slice grid: the point at (44.25, 83.30) um moved west of the
+       previous-pulse store, next to the cluster beside the even accumulators,
+       and left the east side of the store bare. A cell at (55.84, 71.15) um
+       was 20.5 um from the nearest cluster.
+     - medium
+     - A moved point keeps half a pitch from the clusters placed before it,
+       so that point goes east of the store. Farthest logic cell 18.1 um on
+       the routed slice.
+     - slice floorplan check on the placed and routed slice (*Spare cells*)
+   * - P4
+     - The expected change of the top's status bits needs an AND-OR term for
+       each of eight lanes and four bits (24 AO21 and 16 NAND2 at best).
+       With 3 AO21 a cluster, the eight clusters within 30 um of the
+       configuration registers held exactly 24.
+     - medium
+     - AO21 raised to 5 a cluster at the top (40 within reach), NOR2 and OA21
+       lowered to keep 25 cells a cluster.
+     - top mix in the specification, Spare cells
+   * - P5
+     - The plan quoted 46 fF as the tie cell's load limit, which is another
+       cell's. The kit's Liberty gives the tie cell none.
+     - low
+     - The specification gives the loads (13 fF in the slice, 18 fF a tie at
+       the top) and says that no limit applies.
+     - specification, Spare cells
+   * - P6
+     - A later change rewires marked cells, which the database refuses
+       (ODB-0369 and ODB-0370).
+     - low
+     - The change's script clears the mark on each spare that it uses.
+     - the change's stage of the flow
+   * - P7
+     - The hold-buffer bars equal release 1.1's counts, and the plan gave the
+       spares no hold budget.
+     - medium
+     - The specification estimates the spares' own share (about eight at the
+       top) and the count is read on each layout. It was missed at both
+       levels in three attempts and stands in ``signoff/pending``.
+     - hold buffer counts of the routed layouts (*Spare cells*)

@@ -591,9 +591,9 @@ cell                slice   top     use
 
 The top's mix is sized on the smallest change that we expect there, a
 write-one-to-clear of the four status bits, which needs an AND-OR term for
-each lane and bit (24 AO21 and 16 NAND2 when built as pairs of lanes). Eight
-clusters lie within 30 um of the configuration block's registers, with
-40 AO21 and 32 NAND2 between them.
+each lane and bit (24 AO21 and 16 NAND2 when built as pairs of lanes). On
+the layout of release 1.2, ten clusters lie within 30 um of the
+configuration block's registers, with 50 AO21 and 40 NAND2 between them.
 
 Every spare is LVT, like the flip-flops and the clock tree, so it adds nothing
 to the SLVT share. The tie cell holds every input of the cluster low: 17 pins
@@ -645,6 +645,14 @@ At release 1.1's rate of hold buffers on scan inputs (905 of the top's 2,883
 serve 13,279 flip-flops), the spare flip-flops would add about 8 hold buffers
 at the top and fewer than one in the slice, which the bars of release 1.1
 (2,883 and 273) leave no room for, so the count is read on each layout.
+
+Each cluster's rows are kept free by a placement blockage through global
+placement (and at the top through the repair that follows it), and the
+blockage is taken out just before the spares go in. Spares inserted into a
+finished global placement instead moved their neighbours, and the slice then
+needed 1,014 hold buffers. With the places kept free the slice needs 300 and
+the top 3,139, over release 1.1's counts in every attempt (run record *Spare
+cells*), and both counts stand in ``signoff/pending``.
 
 RTL freeze
 ----------

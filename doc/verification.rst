@@ -217,6 +217,15 @@ changed to a NAND2 fails, with its first difference at
 product changed to an XNOR2. Nothing of the function in mode ``func``
 remains unproved. Shift mode is covered by the scan shift test alone.
 
+Release 1.2 adds spare cells (specification, Spare cells). The 120 spare
+flip-flops of the top are registers that the RTL lacks, so the netlist now
+holds 120 more stored bits than before (13,626 against the RTL's 13,548).
+Their ``D`` is tied low and their output reaches only the next ``SI``, so with
+``scan_en`` low nothing that is compared depends on them, and the proof of
+the release 1.2 top passed with all 1,752 compare points. The scan shift test
+counts every scan flip-flop of the netlists, spares included (2,287 a slice
+and 31,695 in all), and each must pass through its chain.
+
 Known weaknesses
 ----------------
 

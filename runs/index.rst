@@ -131,3 +131,23 @@ view and so are estimates.
      - 0 (router and deck)
      - 51,442 top, 15,906 a slice
      - 8,700 top, 2,377 a slice
+   * - :doc:`012_spare_cells`
+     - both
+     - GDS, sign-off passed; four layouts with spares to the hold buffer count
+     - 0 (worst +25.1 top, +25.4 slice, sign-off)
+     - 0
+     - +7.7 top, +10.7 slice (FF, sign-off)
+     - none
+     - 0 (router and deck)
+     - 53,461 top, 16,284 a slice
+     - 8,896 top, 2,427 a slice
+   * - :doc:`013_release`
+     - both
+     - release 1.2, sign-off passed with the release bars
+     - 0 (worst +25.1 top, +25.4 slice)
+     - 0
+     - +7.7 top, +10.7 slice (FF)
+     - none
+     - 0 (router and deck)
+     - 53,461 top, 16,284 a slice
+     - 8,896 top, 2,427 a slice

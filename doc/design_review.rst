@@ -184,8 +184,8 @@ plan of release 1.2.
      - The plan quoted 46 fF as the tie cell's load limit, which is another
        cell's. The kit's Liberty gives the tie cell none.
      - low
-     - The specification gives the loads (13 fF in the slice, 18 fF a tie at
-       the top) and says that no limit applies.
+     - The specification gives the loads (13 fF in the slice, at most 18 fF a tie
+       at the top) and says that no limit applies.
      - specification, Spare cells
    * - P6
      - A later change rewires marked cells, which the database refuses

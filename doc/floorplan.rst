@@ -7,8 +7,8 @@ input stream enters at the spine's west end, fans out to the eight slices
 through launch registers beside each slice's port edge, comes back through
 return registers beside the same edge, and leaves at the spine's east end.
 The sizes below are derived in the specification (Floorplan) and measured on
-the routed layouts of the run records *Slice at the 2:1 outline* and *Top at
-the 2:1 outline*.
+the routed layouts of release 1.2, which adds spare cells to both levels (run
+records *Spare cells* and *Release 1.2*).
 
 .. image:: ../runs/aps_final.png
    :width: 640
@@ -25,8 +25,8 @@ item                            value
 die                             117.288 x 96.12 um (11,274 um2)
 core                            115.128 x 93.96 um (2,132 sites by 348 rows)
 ring between die and core       1.08 um
-utilisation (own check)         55.8% of the core: 3,613 um2 of memories and
-                                2,421 um2 of cells and taps
+utilisation (own check)         56.2% of the core: 3,613 um2 of memories and
+                                2,471 um2 of cells and taps
 memories                        accumulators on the west (MY) and east (R0)
                                 edges, previous-pulse store (MY) and register
                                 file (R0) on the north edge, all flush with the
@@ -73,20 +73,32 @@ top's cell area. Global routing of the routed top counts the nets at three
 cuts, against the tracks of each layer that the rails and straps leave free
 (``build/aps/route.log``)::
 
-    route: spine cut west (x = 120.5 um): M2 188 of 1038 (18%) M4 276 of 967 (29%) M6 148 of 636 (23%), 612 nets
-    route: spine cut centre (x = 241.1 um): M2 365 of 1038 (35%) M4 359 of 967 (37%) M6 216 of 636 (34%), 940 nets
-    route: spine cut east (x = 361.6 um): M2 254 of 1038 (24%) M4 405 of 967 (42%) M6 245 of 636 (39%), 904 nets
+    route: spine cut west (x = 120.5 um): M2 167 of 1038 (16%) M4 261 of 967 (27%) M6 155 of 636 (24%), 583 nets
+    route: spine cut centre (x = 241.1 um): M2 283 of 1038 (27%) M4 348 of 967 (36%) M6 216 of 636 (34%), 847 nets
+    route: spine cut east (x = 361.6 um): M2 323 of 1038 (31%) M4 425 of 967 (44%) M6 252 of 636 (40%), 1000 nets
 
-The fullest layer at any cut is M4 at 42%, and global routing ended with no
+The fullest layer at any cut is M4 at 44%, and global routing ended with no
 overflow. Spines of 164 and 180 rows were tried too (*Top at the 2:1
 outline*). The lower one kept a track of overflow and lost setup, and the
-higher one gained setup but needed more hold buffers than this release
-allows.
+higher one gained setup but needed more hold buffers than release 1.1
+allowed.
 
 The mesh is fed at bumps on M9, 43.2 um apart along a row, with the VSS bumps
 on the VSS straps nearest the middle between them. The eleven rows are 21.6 um
 apart and centred on the die, and alternate from VSS next to both edges, so
 VSS has six rows and VDD five. The integration note gives the positions.
+
+Spare cells
+-----------
+
+Both levels hold spare cells in clusters on a regular grid over their logic
+area (specification, Spare cells). The slice has 16 clusters of 10 cells and
+a tie cell, on a grid of four columns and four rows with the points that fall
+in a memory's halo moved just outside it. The top has 40 clusters of 25 cells
+and three tie cells in twenty columns and two rows along the spine's rows. On
+the final layouts the farthest logic cell lies 18.1 um from the middle of its
+nearest cluster in the slice (limit 20 um) and 16.4 um at the top (limit
+30 um).
 
 Units on the spine
 ------------------
@@ -98,18 +110,18 @@ runs from y = 96.12 to 142.56 um.
 ==================  ======  ====================  ====================
 unit                cells   x (um)                centre (um)
 ==================  ======  ====================  ====================
-ingress             523     1.0 to 48.4           25.9, 119.9
-configuration       334     51.4 to 95.8          70.9, 114.7
-schedule            286     53.2 to 87.0          69.3, 115.2
-crossbar            1,335   25.2 to 117.2         77.1, 120.6
-sequencer           236     74.2 to 127.8         107.5, 120.9
-tracker             3,077   138.7 to 260.6        189.0, 119.5
-gather              1,057   139.0 to 443.9        321.7, 117.8
-output FIFO         5,217   298.5 to 459.4        380.1, 119.5
+ingress             523     1.0 to 41.1           21.9, 119.1
+configuration       334     52.4 to 99.2          78.2, 118.5
+schedule            286     62.8 to 93.5          78.9, 117.4
+crossbar            1,335   25.5 to 117.5         75.7, 121.6
+sequencer           236     50.9 to 225.3         112.4, 112.3
+tracker             3,077   141.2 to 267.8        214.7, 120.0
+gather              1,057   273.8 to 444.1        336.4, 118.4
+output FIFO         5,217   299.5 to 460.6        381.8, 119.4
 ==================  ======  ====================  ====================
 
 Each lane's launch and return registers (178, in ``g_lane[k].u_port``) are held
-in a band of 16 rows beside the slice's port edge, at y = 138.2 to 140.9 um for
+in a band of 16 rows beside the slice's port edge, at y = 138.2 to 141.2 um for
 the upper row and 97.5 to 100.2 um for the lower row, within the slice's
 width. The pipeline therefore runs from the west end (input register,
 sequencer and crossbar) through the lane launch registers beside each slice,

@@ -9,9 +9,10 @@ views are handed off as well, for flat timing across both levels.
 and ``build/handoff/aps_slice/``, reads every one of them back and compares
 the top's timing view with flat timing.
 
-The layouts are those of release 1.1. Unless a table names another source,
-the figures come from the routed layouts of the run records *Slice at the 2:1
-outline* and *Top at the 2:1 outline*, taken through ``make handoff``.
+The layouts are those of release 1.2, which adds spare cells to both levels
+(run record *Spare cells*). Unless a table names another source, the figures
+come from the routed layouts of the run record *Release 1.2*, taken through
+``make handoff``.
 
 Outline and pins
 ----------------
@@ -35,12 +36,12 @@ pins' centres.
 =====  =====  ==================================================================  ====================
 edge   layer  ports                                                               position (um)
 =====  =====  ==================================================================  ====================
-west   M4     ``s_axis_tdata``, ``tvalid``, ``tlast``, ``tuser``, ``tready``      y 107.34 to 132.59
-west   M4     ``status_error``                                                    y 131.72 to 133.55
+west   M4     ``s_axis_tdata``, ``tvalid``, ``tlast``, ``tuser``, ``tready``      y 106.09 to 131.34
+west   M4     ``status_error``                                                    y 105.32 to 106.00
 west   M4     ``scan_in`` of chains 0 to 11 and 20 to 27, ``scan_out`` of         y 96.20 to 142.48
               chains 4 to 11 and 20 to 27
-east   M4     ``m_axis_tdata``, ``tvalid``, ``tlast``, ``tuser``, ``tready``      y 98.60 to 140.08
-east   M4     ``status_corr_valid``, ``status_corr_block``                        y 127.69 to 128.46
+east   M4     ``m_axis_tdata``, ``tvalid``, ``tlast``, ``tuser``, ``tready``      y 98.12 to 140.17
+east   M4     ``status_corr_valid``, ``status_corr_block``                        y 123.76 to 124.72
 east   M4     ``scan_in`` of chains 12 to 19 and 28 to 35, ``scan_out`` of        y 96.20 to 142.48
               chains 0 to 3, 12 to 19 and 28 to 35
 north  M5     ``rst_n``, ``clk``, ``scan_en``                                     x 240.06, 241.07,
@@ -99,16 +100,16 @@ layouts, at the typical corner with the testbench's workload as activity.
 ==============================  ===========================================
 figure                          value
 ==============================  ===========================================
-top at the workload             260.1 mW
-of which in the eight slices    244.4 mW
-one slice                       30.5 mW, of which 21.4 mW in its memories
-static drop at the top          1.53% on VDD, 1.57% on VSS
+top at the workload             261.8 mW
+of which in the eight slices    245.2 mW
+one slice                       30.6 mW, of which 21.4 mW in its memories
+static drop at the top          1.54% on VDD, 1.57% on VSS
 static drop in a slice          0.71% on VDD, 0.72% on VSS
 ==============================  ===========================================
 
 At 0.7 V the top draws about 0.37 A on each net, 6.8 mA a VDD bump and
-5.6 mA a VSS bump on average. The limit is 3% a rail, shared as 1% in a slice
-and 2% at the top. The drops of the two levels add to 2.24% on VDD and 2.29%
+5.7 mA a VSS bump on average. The limit is 3% a rail, shared as 1% in a slice
+and 2% at the top. The drops of the two levels add to 2.25% on VDD and 2.30%
 on VSS.
 
 Clock
@@ -123,15 +124,15 @@ without derates. An edge of 20 ps adds 3 to 6 ps, the most at SS.
 =======  ====================  ====================
 corner   aps (ps)              aps_slice (ps)
 =======  ====================  ====================
-SS       240.7 to 331.7        93.5 to 167.2
-TT       182.8 to 251.1        71.1 to 123.3
-FF       149.2 to 204.8        58.2 to 98.9
+SS       258.3 to 340.9        96.1 to 165.5
+TT       197.3 to 260.1        73.8 to 123.8
+FF       162.3 to 213.7        61.2 to 100.1
 =======  ====================  ====================
 
 The top's tree reaches each slice's ``clk`` pin early by about the slice's
 own insertion delay. In flat timing of the routed layouts the mean clock
-arrival at the slices' registers is 333.5 ps at SS and 197.9 ps at FF,
-against 334.9 ps and 197.1 ps at the top's registers.
+arrival at the slices' registers is 352.4 ps at SS and 209.4 ps at FF,
+against 353.8 ps and 209.8 ps at the top's registers.
 
 Reset
 -----
@@ -154,28 +155,28 @@ clock arrival at the level's own registers, with a setup uncertainty of
 
 The handed-off SDC gives every port delay with ``-reference_pin`` to the
 register whose clock arrival is nearest the mean at all three corners
-(``u_out_fifo.g_entry[11].beat[67]$_DFF_P_/CLK`` at the top and
-``coefficient_a_7[11]$_DFF_P_/CLK`` in the slice), so the budgets
-follow the tree in a timer that reads the routed netlist and its SPEF. Timed
-so, with the slices' views, the top's ports keep these margins in the func
-mode (the read-back of ``make handoff``):
+(``u_tracker.g_row[0].pending_even[11]$_SDFF_PP0_/CLK`` at the top and
+``u_mixer.u_product_i.first_sum_held[19]$_DFF_P_/CLK`` in the slice), so the
+budgets follow the tree in a timer that reads the routed netlist and its
+SPEF. Timed so, with the slices' views, the top's ports keep these margins in
+the func mode (the read-back of ``make handoff``):
 
 =========================  =====================================  =====================================
 ports                      setup slack at SS                      hold slack at FF
 =========================  =====================================  =====================================
-``s_axis_`` inputs         208.2 ps (``s_axis_tvalid``)           11.8 ps (``s_axis_tdata[163]``)
-``m_axis_tready``          55.2 ps                                33.7 ps
-``rst_n``                  309.6 ps                               17.8 ps
-``scan_in``                86.1 ps (``scan_in[15]``)              17.5 ps (``scan_in[1]``)
-``s_axis_tready``          150.0 ps                               61.8 ps
-``m_axis_`` outputs        53.5 ps (``m_axis_tdata[60]``)         42.8 ps (``m_axis_tdata[251]``)
-``status_`` outputs        64.0 ps (``status_corr_valid``)        69.7 ps (``status_error[3]``)
-``scan_out``               9.2 ps (``scan_out[31]``)              66.5 ps (``scan_out[3]``)
+``s_axis_`` inputs         202.4 ps (``s_axis_tdata[24]``)        18.9 ps (``s_axis_tdata[145]``)
+``m_axis_tready``          125.6 ps                               25.2 ps
+``rst_n``                  289.1 ps                               20.3 ps
+``scan_in``                124.7 ps (``scan_in[26]``)             23.3 ps (``scan_in[2]``)
+``s_axis_tready``          135.4 ps                               80.1 ps
+``m_axis_`` outputs        57.7 ps (``m_axis_tdata[176]``)        34.7 ps (``m_axis_tdata[231]``)
+``status_`` outputs        62.1 ps (``status_corr_block[4]``)     59.3 ps (``status_error[1]``)
+``scan_out``               33.1 ps (``scan_out[15]``)             50.5 ps (``scan_out[3]``)
 =========================  =====================================  =====================================
 
 The slice's ports, timed the same way on its own netlist, keep at least
-271.3 ps of setup slack at SS (``scan_out[3]``) and 14.1 ps of hold slack at
-FF (``pulse_coef_a[11]``).
+299.0 ps of setup slack at SS (``scan_out[3]``) and 13.0 ps of hold slack at
+FF (``pulse_start_a``).
 
 In the top's view each port is timed against the edge at the ``clk`` pin. A
 negative setup means that the input may change after that edge, because the
@@ -188,41 +189,41 @@ constraints (``flow/handoff/compare_views.tcl``, in ``make handoff``).
 input                  setup at SS,    setup at SS,    hold at FF,     hold at FF,
                        view (ps)       flat (ps)       view (ps)       flat (ps)
 =====================  ==============  ==============  ==============  ==============
-``s_axis_tdata[0]``    -126.8          -126.8          143.2           143.2
-``s_axis_tdata[255]``  -85.9           -85.9           131.0           131.0
-``s_axis_tvalid``      -41.3           -41.3           140.6           140.6
-``s_axis_tlast``       -123.0          -123.0          144.3           144.3
-``s_axis_tuser[1]``    -130.4          -130.4          144.9           144.9
-``m_axis_tready``      100.9           100.9           137.4           137.4
-``rst_n``              -163.5          -163.5          157.2           157.2
-``scan_en``            529.3           530.5           115.6           115.6
-``scan_in[0]``         -119.1          -119.1          146.8           146.8
-``scan_in[4]``         -58.2           -57.1           118.6           117.9
+``s_axis_tdata[0]``    -73.6           -73.6           135.0           135.0
+``s_axis_tdata[255]``  -64.6           -64.6           128.1           128.1
+``s_axis_tvalid``      -74.7           -74.7           144.3           144.3
+``s_axis_tlast``       -50.9           -50.9           123.2           123.2
+``s_axis_tuser[1]``    -84.4           -84.4           135.9           136.0
+``m_axis_tready``      17.2            17.2            155.8           155.8
+``rst_n``              -158.1          -158.1          165.6           165.6
+``scan_en``            538.2           538.8           132.4           132.4
+``scan_in[0]``         -109.7          -109.7          148.0           148.0
+``scan_in[4]``         -76.3           -75.8           123.9           123.3
 =====================  ==============  ==============  ==============  ==============
 
 =====================  ==============  ==============  ==============  ==============
 output                 latest at SS,   latest at SS,   earliest at     earliest at
                        view (ps)       flat (ps)       FF, view (ps)   FF, flat (ps)
 =====================  ==============  ==============  ==============  ==============
-``s_axis_tready``      556.7           556.1           266.7           266.9
-``m_axis_tdata[0]``    569.5           568.9           281.8           281.9
-``m_axis_tdata[255]``  527.0           526.4           257.7           257.8
-``m_axis_tvalid``      601.9           601.2           299.0           299.1
-``m_axis_tlast``       576.3           575.7           285.2           285.3
-``m_axis_tuser[0]``    581.2           580.6           289.2           289.3
-``status_corr_valid``  642.6           642.1           324.5           324.6
-``status_error[0]``    591.0           590.4           283.5           283.6
-``scan_out[0]``        558.6           558.0           271.3           271.4
-``scan_out[4]``        585.3           582.9           283.8           283.4
+``s_axis_tready``      597.0           596.1           289.5           289.6
+``m_axis_tdata[0]``    581.6           580.7           295.1           295.2
+``m_axis_tdata[255]``  510.1           509.4           256.0           256.0
+``m_axis_tvalid``      617.5           616.7           306.6           306.6
+``m_axis_tlast``       597.9           597.0           296.1           296.2
+``m_axis_tuser[0]``    612.8           612.1           302.6           302.7
+``status_corr_valid``  654.2           653.4           335.4           335.5
+``status_error[0]``    559.5           558.7           277.0           277.1
+``scan_out[0]``        546.9           546.1           272.4           272.6
+``scan_out[4]``        642.0           639.6           310.2           309.7
 =====================  ==============  ==============  ==============  ==============
 
 The output figures are clock to output. The view and flat timing agree
-within 2.4 ps at every port compared (``scan_out[4]`` at SS, through slice
-0's view), and within 1.2 ps at every other port. Note that the views' setup
+within 2.5 ps at every port compared (``scan_out[4]`` at SS, through slice
+0's view), and within 0.9 ps at every other port. Note that the views' setup
 and hold checks already hold the derates, while their clock-to-output and
 clock tree arcs do not. A timer must therefore apply the 5% derates to the
 views' arcs as to its own cells. Without them the top's clock to output is up
-to 30.6 ps early at SS and 17.1 ps late at FF (``status_corr_valid``).
+to 31.1 ps early at SS and 17.7 ps late at FF (``status_corr_valid``).
 
 Slice budgets
 -------------
@@ -238,21 +239,21 @@ driving each input and 10 fF on each output.
 
 The slack is the worst over the paths through the interface's pins of all
 eight slices, in flat timing of both levels' routed netlists with their SPEF
-in the func mode (``make top-flat``, run record *Top at the 2:1 outline*).
-Over all paths flat timing leaves 11.8 ps of setup slack at SS and 6.2 ps of
+in the func mode (``make top-flat``, run record *Release 1.2*).
+Over all paths flat timing leaves 17.3 ps of setup slack at SS and 7.8 ps of
 hold slack at FF.
 
 ================================  ======  =====  ======================  =================  =================
 interface                         pins    dir.   budget (ps)             setup slack at SS  hold slack at FF
 ================================  ======  =====  ======================  =================  =================
-``lane_``                         34      in     input delay 0 to 300    502.8 ps           50.5 ps
-``pulse_``                        36      in     input delay 0 to 300    557.7 ps           45.9 ps
-``rot_``                          17      in     input delay 0 to 300    565.5 ps           42.5 ps
-``corr_rd_addr``, ``corr_rd_en``  6       in     input delay 0 to 300    562.0 ps           40.3 ps
-``corr_sum``, ``corr_valid``      47      out    output delay 0 to 300   569.4 ps           19.9 ps
-``out_``                          33      out    output delay 0 to 300   563.0 ps           23.2 ps
-``scan_in``                       4       in     input delay 0 to 300    77.3 ps            40.6 ps
-``scan_out``                      4       out    output delay 0 to 300   11.8 ps            70.4 ps
+``lane_``                         34      in     input delay 0 to 300    501.3 ps           52.0 ps
+``pulse_``                        36      in     input delay 0 to 300    571.1 ps           38.8 ps
+``rot_``                          17      in     input delay 0 to 300    564.4 ps           49.7 ps
+``corr_rd_addr``, ``corr_rd_en``  6       in     input delay 0 to 300    534.7 ps           53.7 ps
+``corr_sum``, ``corr_valid``      47      out    output delay 0 to 300   550.8 ps           18.6 ps
+``out_``                          33      out    output delay 0 to 300   542.4 ps           24.0 ps
+``scan_in``                       4       in     input delay 0 to 300    127.5 ps           46.0 ps
+``scan_out``                      4       out    output delay 0 to 300   39.9 ps            77.4 ps
 ================================  ======  =====  ======================  =================  =================
 
 Every functional crossing is a single register-to-register path, from the
@@ -273,19 +274,33 @@ Every flip-flop is a mux-D scan flip-flop with an inverted output only. The
 =================  ===========  ================================  ==========================================
 chains             held by      flip-flops                        port edges
 =================  ===========  ================================  ==========================================
-0 to 3             the top      3,320, 3,320, 3,320, 3,319        in on the west, out on the east
-4 + 4s to 7 + 4s   slice s      564, 564, 564, 563                west for slices 0, 1, 4 and 5, east for
+0 to 3             the top      3,350, 3,350, 3,350, 3,349        in on the west, out on the east
+4 + 4s to 7 + 4s   slice s      572, 572, 572, 571                west for slices 0, 1, 4 and 5, east for
                                                                   slices 2, 3, 6 and 7
 =================  ===========  ================================  ==========================================
 
 Each flip-flop inverts, so the chains of odd length (3 and 7 + 4s) return
 the complement of what is shifted in. ``make top-shift`` on the routed
-netlists flushed all 36 chains, 31,319 flip-flops, and passed.
+netlists flushed all 36 chains, 31,695 flip-flops, and passed.
 
 ``scan_en`` enters at the north edge beside ``clk``. Both modes of the SDC
 hold it constant (0 in func, 1 in shift), so only the views time its
 changes. They were written with it free and ask for the setup and hold given
 under Port timing, for which the shift period leaves ample room.
+
+Spare cells
+-----------
+
+Both levels carry spare cells for a later change of function in the metal and
+via layers (specification, Spare cells). Each slice holds 160 in 16 clusters
+and the top 1,000 in 40 clusters along the spine, not counting their tie
+cells. They are marked dont_touch in each level's layout database, so that no
+repair resizes or removes them. The mark is not written into the netlist, so a
+flow that reads the handed-off netlist must keep them by itself. The gates'
+outputs are left open, and a timer lists them among the drivers without
+parasitics, which the read-back accepts. The 32 spare flip-flops of each slice
+and the 120 of the top sit in the scan chains and are counted in the chain
+lengths above.
 
 Views
 -----
@@ -364,7 +379,7 @@ Not checked
 - The SDC names one reference register for all corners, where sign-off
   chooses one at each corner. The budgets then move by the spread of the
   port registers about the mean arrival, which the sign-off runs put at
-  10.3 ps at the top and 8.5 ps in the slice.
+  6.8 ps at the top and 6.7 ps in the slice.
 - The read-back reads no GDS. The bounding box of each level's GDS, read once
   in KLayout, is its outline.
 - The views of the top hold no on-chip variation beyond the 5% derates.

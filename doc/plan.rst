@@ -505,7 +505,8 @@ so that the upper row stands on the 0.048 um pitch of the M4 tracks. Spines of
 164 and 180 rows were laid out as well (run record *Top at the 2:1 outline*).
 The lower one kept a track of overflow after global routing and lost setup,
 and the higher one needed more hold buffers than release 1.0. On the routed
-top M4 carries 405 of its 967 free tracks (42%) at the east cut.
+top of release 1.2 M4 carries 425 of its 967 free tracks (44%) at the east
+cut.
 
 With s = 46.44 um a 2:1 outline needs a slice about 96 um tall. The core is
 348 rows (93.96 um) and 2,132 sites (115.128 um) wide, 10,817 um2, and the die
@@ -586,7 +587,7 @@ cell                slice   top     use
 ``XOR2x1``          1       2       compare, parity
 ``BUFx2``           1       2       a long new net
 ``SDFHx1``          2       3       a new register
-``TIELOx1``         1       2       ties the cluster's inputs
+``TIELOx1``         1       3       ties the cluster's inputs
 ==================  ======  ======  ====================================
 
 The top's mix is sized on the smallest change that we expect there, a
@@ -596,9 +597,13 @@ the layout of release 1.2, ten clusters lie within 30 um of the
 configuration block's registers, with 50 AO21 and 40 NAND2 between them.
 
 Every spare is LVT, like the flip-flops and the clock tree, so it adds nothing
-to the SLVT share. The tie cell holds every input of the cluster low: 17 pins
-and about 13 fF in the slice, 48 pins on two tie cells at the top, about 18 fF
-each. The kit's Liberty gives the tie cell no load limit, so none is checked.
+to the SLVT share. The tie cells hold every input of the cluster low, a tie
+cell to at most 24 pins. Until the chains are stitched the spare flip-flops'
+``SI`` pins are tied too, so the slice's cluster starts with 19 pins on one
+tie cell and the top's with 51 on three. Once stitched, a slice's tie drives
+17 pins (about 13 fF) and the top's three ties 48 pins between them, at most
+24 (about 18 fF) on one. The kit's Liberty gives the tie cell no load limit,
+so none is checked.
 Gate outputs are left open. Spare gates and tie cells are marked dont_touch
 when they are inserted, so that no repair resizes or removes them. The tie
 nets are not marked, since the stitch takes each spare flip-flop's ``SI`` off
@@ -636,11 +641,11 @@ layout, and hold it to 20 um in the slice and 30 um at the top.
 level      clusters  cells  ties   share of release 1.1's cells
 =========  ========  =====  =====  ===============================
 aps_slice  16        160    16     1.0% of 15,906 (1.1% with ties)
-aps        40        1,000  80     1.9% of 51,442 (2.1% with ties)
+aps        40        1,000  120    1.9% of 51,442 (2.2% with ties)
 =========  ========  =====  =====  ===============================
 
 The spares and their ties add 23.6 um2 to the slice's cells (0.22% of its
-core, so the utilisation rises by about 0.2 points) and 125 um2 to the top's.
+core, so the utilisation rises by about 0.2 points) and 127 um2 to the top's.
 At release 1.1's rate of hold buffers on scan inputs (905 of the top's 2,883
 serve 13,279 flip-flops), the spare flip-flops would add about 8 hold buffers
 at the top and fewer than one in the slice, which the bars of release 1.1
@@ -673,7 +678,8 @@ aps          482.112 x 238.68          482.112 x 44.28 (spine)   21,348
 ===========  ========================  ========================  ============
 
 The slice's core follows from 56% utilisation of its memories and its routed
-cells, as derived under the floorplan, and the routed slice sits at 55.8%. The
+cells, as derived under the floorplan, and the routed slice of release 1.2
+sits at 56.2%, spare cells included. The
 top's outline is four slices and three 4.32 um channels wide and two slices
 and the 46.44 um spine tall, 2.02:1. Its rows, the core that sign-off reports, fill the
 spine inside its power rails.

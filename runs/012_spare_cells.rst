@@ -3,7 +3,7 @@ Spare cells
 
 Release 1.2 puts spare cells into both levels (specification, Spare cells):
 16 clusters of 10 cells and a tie cell in the slice, 40 clusters of 25 cells
-and two tie cells at the top, on a regular grid over the logic area. The
+and three tie cells at the top, on a regular grid over the logic area. The
 plan was reviewed before the layouts of record (rows P1 to P7 of the design
 review), which moved the marking of spare flip-flops to the end of the final
 stage, left the tie nets unmarked, changed how a grid point leaves a memory's

@@ -64,7 +64,7 @@ hold at FF (sign-off)           +10.7 ps (1.1: +11.4)  +7.7 ps (1.1: +5.1)
 drop VDD, VSS                   0.71%, 0.72%           1.54%, 1.57%
 power at the workload           30.6 mW                261.8 mW
 cells (placed)                  16,284 (1.1: 15,906)   53,461 (1.1: 51,442)
-spare cells with ties           176                    1,080
+spare cells with ties           176                    1,120
 hold buffers                    300 (1.1: 273)         3,139 (1.1: 2,883)
 utilisation (own check)         56.2% (1.1: 55.8%)
 SLVT share                      7.8% (1.1: 10.3%)      11.4% (1.1: 12.9%)

@@ -75,7 +75,7 @@ set clock_layers M4-M6
 set place_density 0.60
 
 # SPARE CELLS
-# Four by four clusters over the core, each with one tie cell for its 17 inputs.
+# Four by four clusters over the core, each with one tie cell for its 19 inputs.
 set spare_columns 4
 set spare_rows 4
 set spare_mix {

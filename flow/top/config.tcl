@@ -54,7 +54,7 @@ proc slice_index {inst} {
 }
 
 # SPARE CELLS
-# Twenty by two clusters along the spine's rows, each with two tie cells for its 48 inputs.
+# Twenty by two clusters along the spine's rows, each with three tie cells for its 51 inputs.
 # AO21 leads the gates, since a masked clear of the configuration block's status needs an
 # AND-OR term for each lane and bit.
 set spare_columns 20

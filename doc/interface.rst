@@ -55,8 +55,13 @@ bit  set by
 3    a register value out of range (clamped), or a walk of ``N`` or more
 ===  =========================================================================
 
-The bits are cleared by reset and by a write to ``ERROR_CLEAR``. When an
-error and a clear fall in the same cycle, the error is kept.
+Reset clears every bit. A write to ``ERROR_CLEAR`` clears the bits that are
+1 in its ``data[3:0]`` and leaves the others, so an error that is raised after
+the status was read and before the clear is not lost. Data 0 clears nothing.
+When several lanes of one configuration beat write ``ERROR_CLEAR``, the bits of
+all of them are cleared. A bit that is set in the cycle of its own clear stays
+set. Release 1.2 and earlier clear every bit on any write to ``ERROR_CLEAR``,
+whatever its data.
 
 Configuration registers
 -----------------------
@@ -75,7 +80,7 @@ address   name                bits    reset     range        takes effect
 0x04      ``LOOP_KP``         [7:0]   0         0 to 255     next pulse start
 0x05      ``LOOP_KI``         [7:0]   0         0 to 255     next pulse start
 0x06      ``CORR_THRESHOLD``  [15:0]  0         any          next pulse start
-0x07      ``ERROR_CLEAR``     none    none      any          at once
+0x07      ``ERROR_CLEAR``     [3:0]   none      any          at once
 0x10+t    ``COEF[t]``         [15:0]  0         signed       next window boundary
 ========  ==================  ======  ========  ===========  ======================================
 
@@ -139,5 +144,6 @@ configuration between pulses                           applies to the next pulse
 swath change with open windows                         windows discarded without output, new origin
 walk that falls                                        ``s_axis_tready`` low for the tail words that remain
 ``m_axis_tready`` low, during headers too              the FIFO fills and the input stalls; nothing is lost
-error and ``ERROR_CLEAR`` in one cycle                 the error is kept
+``ERROR_CLEAR`` in several lanes of one beat           the bits of every lane are cleared
+error and ``ERROR_CLEAR`` of its bit in one cycle      the bit stays set
 =====================================================  ==========================================================

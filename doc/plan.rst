@@ -297,10 +297,13 @@ A pulse with ``N`` different from the previous pulse's is a swath change.
 clamps. A ``TAPS`` value is clamped to 1 to 16 when written and to ``2D``
 when the filter configuration takes effect, and each clamp sets
 ``status_error[3]``. A pending filter configuration is applied at any origin:
-after reset, at a swath change and at a window boundary. An error and an
-``ERROR_CLEAR`` in one configuration beat keep the error, whatever their lane
-order. Pad beats hold ``s_axis_tready`` low like the walk's tail, one cycle a
-beat.
+after reset, at a swath change and at a window boundary. Pad beats hold
+``s_axis_tready`` low like the walk's tail, one cycle a beat.
+
+A write to ``ERROR_CLEAR`` clears only the bits of ``status_error`` that are 1
+in its ``data[3:0]``, and where several lanes of one beat write it, the bits of
+all of them are cleared. An error raised in the beat that clears its bit keeps
+the bit set, whatever their lane order. Reset clears every bit.
 
 Pipeline
 --------
@@ -676,6 +679,17 @@ level        die (um)                  core (um)                 core (um2)
 aps_slice    117.288 x 96.12           115.128 x 93.96           10,817
 aps          482.112 x 238.68          482.112 x 44.28 (spine)   21,348
 ===========  ========================  ========================  ============
+
+Release 1.3 changes the RTL after freeze for one reason, found by reading the
+interface note: a write to ``ERROR_CLEAR`` cleared all four status bits, so an
+error raised after the control software read the status and before its clear
+was lost without trace. The clear is now write-one-to-clear (Configuration
+and pulse control). The change is carried as patches in ``eco/`` (the RTL,
+and the model, cases and testbench) that ``make`` applies to a copy of the
+sources, because the sources of release 1.2 must still rebuild the layout
+that release 1.3 starts from. On that layout it is made in the metal and via
+layers alone, with 69 of the top's spare cells (run record *Status clear by
+a metal-only change*).
 
 The slice's core follows from 56% utilisation of its memories and its routed
 cells, as derived under the floorplan, and the routed slice of release 1.2

@@ -23,12 +23,13 @@ if level == "aps_slice":
     memories = ("fakeram_256x64", "fakeram_256x128", "fakeregfile_32x46")
     lef_files += [os.path.join(platform, "lef", f"{memory}.lef") for memory in memories]
     part_gds = []
-elif level == "aps":
-    build = "build/aps"
+elif level in ("aps", "aps_eco"):
+    build = f"build/{level}"
     lef_files.append(os.path.abspath("build/aps_abstract/aps_slice.lef"))
     part_gds = ["build/aps_slice/final.gds"]
 else:
-    fail(f"gds: no level {level!r}, give -rd level=aps_slice or -rd level=aps")
+    fail(f"gds: no level {level!r}, give -rd level=aps_slice, aps or aps_eco")
+design = "aps" if level == "aps_eco" else level
 def_file = os.path.join(build, "final.def")
 gds_file = os.path.join(build, "final.gds")
 
@@ -51,9 +52,9 @@ options.lefdef_config.read_lef_with_def = False
 options.lefdef_config.macro_resolution_mode = 2
 layout = pya.Layout()
 layout.read(def_file, options)
-top = layout.cell(level)
+top = layout.cell(design)
 if top is None:
-    fail(f"gds: {def_file} holds no cell {level}")
+    fail(f"gds: {def_file} holds no cell {design}")
 
 # PART AND CELL LAYOUTS
 # A slice's GDS brings its own copies of the standard cells. Those are the platform's, so a cell
@@ -89,4 +90,4 @@ for cell in layout.top_cells():
 options = pya.SaveLayoutOptions()
 options.gds2_write_timestamps = False
 layout.write(gds_file, options)
-print(f"gds: wrote {gds_file}, {len(used)} cells, top {level}")
+print(f"gds: wrote {gds_file}, {len(used)} cells, top {design}")

@@ -17,6 +17,24 @@ aps,setup_slack_ns,0.025089
 aps,synth_cells,34638
 aps,timed_endpoints,55992
 aps,wire_length_um,480596
+aps_eco,bench_bank_latency_cycles,13
+aps_eco,bench_bank_latency_spread_cycles,0
+aps_eco,bench_cycles,3069
+aps_eco,bench_falling_walk_idle_cycles,30
+aps_eco,bench_lane_samples_per_cycle,1
+aps_eco,bench_loop_latency_cycles,27
+aps_eco,cell_area_um2,8896.25
+aps_eco,core_area_um2,21347.9
+aps_eco,die_area_um2,115070
+aps_eco,excepted_endpoints,0
+aps_eco,exceptions,2
+aps_eco,hold_slack_ns,0.007734
+aps_eco,period_ns,0.888
+aps_eco,power_mw,261.876
+aps_eco,setup_slack_ns,0.024234
+aps_eco,synth_cells,34754
+aps_eco,timed_endpoints,55992
+aps_eco,wire_length_um,483316
 aps_slice,bench_bank_latency_cycles,13
 aps_slice,bench_bank_latency_spread_cycles,0
 aps_slice,bench_cycles,3069

@@ -302,6 +302,21 @@ parasitics, which the read-back accepts. The 32 spare flip-flops of each slice
 and the 120 of the top sit in the scan chains and are counted in the chain
 lengths above.
 
+Release 1.3
+-----------
+
+Release 1.3 changes the top in its metal layers only. It uses 73 of the
+top's spare gates to make the status clear write-one-to-clear (interface
+note, Status bits), and leaves every cell, pin, port and the clock tree of
+release 1.2 where it was. ``make eco-handoff`` writes its views to
+``build/handoff_eco``: the top's GDS, netlist, SPEF, Liberty and SDC come
+from the changed layout, and the LEF and the slice's views are those of
+release 1.2. The masks that change are M2 to M5 and V1 to V4, listed shape
+by shape in ``aps_masks.rst`` beside the views (``runs/aps_eco_masks.rst``).
+The port figures above are release 1.2's. The change adds no port path, and
+sign-off of release 1.3 gives setup +24.2 ps at SS and hold +7.7 ps at FF
+inside the top (run record *Status clear by a metal-only change*).
+
 Views
 -----
 

@@ -179,6 +179,29 @@ conversion's even shifter               ``x`` is never negative in any iteration
                                         (``make bench-phase``, all 65,536 phases)
 ======================================  ==============================================
 
+Release 1.3
+~~~~~~~~~~~
+
+Release 1.3 changes the status clear (specification, RTL freeze), with its
+RTL, model, cases and testbench as patches applied to a copy of the sources.
+The new case ``error_clear`` is played by the ``errors`` run after the
+``errors`` case, so the testbench keeps its twelve runs. On release 1.2's RTL
+that run fails at its second status check (``expected a seen 0``), and on
+the patched RTL every run passes. Sign-off's function checks of
+``signoff/aps_eco.toml`` ran on the patched sources, as CI runs them:
+
+=========  ===================  ===================  ===============  ===============
+level      lines                branches             mutants, all     mutants, control
+=========  ===================  ===================  ===============  ===============
+aps_slice  100% (247 of 247)    100% (94 of 94)      29 of 30         20 of 20
+aps (1.3)  100% (825 of 825)    100% (365 of 365)    30 of 30         20 of 20
+=========  ===================  ===================  ===============  ===============
+
+The slice's RTL is that of release 1.2, and its mutants were drawn again by
+the slice's whole sign-off run of release 1.3. The survivor is still the
+shifter bit above. At the top the command proved two control mutants
+equivalent. Nothing survives at the top.
+
 Equivalence
 -----------
 
@@ -216,6 +239,12 @@ changed to a NAND2 fails, with its first difference at
 ``u_slice_0.rot_phase[4]`` in cycle 36, as does one with an XOR2 of the rate
 product changed to an XNOR2. Nothing of the function in mode ``func``
 remains unproved. Shift mode is covered by the scan shift test alone.
+
+``make eco-equiv`` runs the same proof on release 1.3's routed top against
+the patched RTL, and it passed with all 1,752 compare points in 14 s. Run
+once against release 1.2's RTL instead, it fails as it must::
+
+    equiv: FAIL: verdict NOT-EQUIVALENT, exit 1: the designs differ at status_error[3] in frame 26
 
 Release 1.2 adds spare cells (specification, Spare cells). The 120 spare
 flip-flops of the top are registers that the RTL lacks, so the netlist now

@@ -151,3 +151,24 @@ view and so are estimates.
      - 0 (router and deck)
      - 53,461 top, 16,284 a slice
      - 8,896 top, 2,427 a slice
+   * - :doc:`014_status_eco`
+     - ``aps``
+     - release 1.3's metal-only change, sign-off passed; six forms and three
+       layer sets judged on extracted timing
+     - 0 (worst +24.2, sign-off; +6.4 flat)
+     - 0
+     - +7.7 (FF, sign-off)
+     - none
+     - 0 (router and deck)
+     - 53,461 (73 spares used)
+     - 8,896
+   * - :doc:`015_release`
+     - both
+     - release 1.3, sign-off passed with the release bars
+     - 0 (worst +24.2 top, +25.4 slice)
+     - 0
+     - +7.7 top, +10.7 slice (FF)
+     - none
+     - 0 (router and deck)
+     - 53,461 top, 16,284 a slice
+     - 8,896 top, 2,427 a slice

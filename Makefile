@@ -13,8 +13,7 @@ SLICE_CONFIG := flow/slice/config.tcl
 .PHONY: slice-stitch slice-cts slice-route slice-final slice-gds slice-views slice-signoff slice-check-final slice-final-picture
 
 # CONTINUOUS INTEGRATION
-# Sources and testbench with coverage and mutants at both levels and on release 1.3's sources,
-# the testbench from random start states, the phase conversion over every phase, the slice
+# Sources and testbench with coverage and mutants at both levels, the testbench from random start states, the phase conversion over every phase, the slice
 # through global placement with its checks and proof, and the early sign-off of both levels on
 # their placed layouts.
 ci: function bench-random bench-phase slice-place slice-check slice-equiv slice-early top-early
@@ -22,16 +21,13 @@ ci: function bench-random bench-phase slice-place slice-check slice-equiv slice-
 # SIGN-OFF
 # Every level from its sources to GDS, the whole sign-off of each, the project's own checks on
 # the final layouts, and the hand-off views with their read-back. The slice goes first, since
-# the top reads the routed slice's views, and release 1.3's change of the top last, since it
-# starts from the top of release 1.2.
+# the top reads the routed slice's views.
 .PHONY: signoff
 signoff:
 	$(MAKE) slice-signoff slice-check-final slice-shift
 	$(MAKE) TOP_SLICE_DB=$(SLICE)/final.odb top-signoff top-flat top-shift top-equiv
-	$(MAKE) TOP_SLICE_DB=$(SLICE)/final.odb eco-signoff eco-flat eco-shift eco-equiv eco-masks
 	$(MAKE) bench-four-state bench-random
 	$(MAKE) handoff
-	$(MAKE) TOP_SLICE_DB=$(SLICE)/final.odb eco-handoff
 
 # A mutant's bench can fail to start with ETXTBSY when the sign-off command writes and starts its
 # run script in one moment; that run is repeated once, and any other failure stands.
@@ -53,15 +49,11 @@ record:
 	signoff run signoff/aps_slice.toml --record
 	$(MAKE) TOP_SLICE_DB=$(SLICE)/final.odb $(TOP)/final.def $(TOP)/final.gds signoff/aps_feeds.toml
 	signoff run signoff/aps.toml --record
-	$(MAKE) TOP_SLICE_DB=$(SLICE)/final.odb $(ECO)/final.def $(ECO)/final.gds $(ECO)/synth.v $(ECO_SRC)/.patched
-	signoff run signoff/aps_eco.toml --record
 
 function: SHELL := /bin/bash
 function:
 	@$(call function_run,aps_slice)
 	@$(call function_run,aps)
-	@$(MAKE) --no-print-directory eco-src
-	@$(call function_run,aps_eco)
 
 slice-synth: $(SLICE)/synth.v
 slice-floorplan: $(SLICE)/scan.odb
@@ -173,6 +165,4 @@ $(SLICE)/aps_slice_%.lib: $(SLICE)/final.odb $(SLICE)/abstract.inputs
 	ABSTRACT_ROLE=$* $(call layout_stage,flow/slice/abstract.tcl,$(SLICE)/abstract_$*.log)
 
 include flow/top/top.mk
-include eco/eco.mk
-include flow/top/status_eco.mk
 include flow/handoff/handoff.mk

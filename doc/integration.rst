@@ -308,7 +308,7 @@ Release 1.3
 Release 1.3 changes the top in its metal layers only. It uses 73 of the
 top's spare gates to make the status clear write-one-to-clear (interface
 note, Status bits), and leaves every cell, pin, port and the clock tree of
-release 1.2 where it was. ``make eco-handoff`` writes its views to
+release 1.2 where it was. At its commit, ``make eco-handoff`` writes its views to
 ``build/handoff_eco``: the top's GDS, netlist, SPEF, Liberty and SDC come
 from the changed layout, and the LEF and the slice's views are those of
 release 1.2. The masks that change are M2 to M5 and V1 to V4, listed shape

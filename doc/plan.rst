@@ -684,12 +684,11 @@ Release 1.3 changes the RTL after freeze for one reason, found by reading the
 interface note: a write to ``ERROR_CLEAR`` cleared all four status bits, so an
 error raised after the control software read the status and before its clear
 was lost without trace. The clear is now write-one-to-clear (Configuration
-and pulse control). The change is carried as patches in ``eco/`` (the RTL,
-and the model, cases and testbench) that ``make`` applies to a copy of the
-sources, because the sources of release 1.2 must still rebuild the layout
-that release 1.3 starts from. On that layout it is made in the metal and via
-layers alone, with 69 of the top's spare cells (run record *Status clear by
-a metal-only change*).
+and pulse control). Release 1.3 carried the change as patches to a copy of the sources and made
+it in the metal and via layers of release 1.2 alone, with 73 of the top's
+spare cells (run record *Status clear by a metal-only change*). From release
+2.0 the RTL, model, cases and testbench hold the change, and the layouts are
+built again from them. Releases 1.3 and 1.2 rebuild from their own commits.
 
 The slice's core follows from 56% utilisation of its memories and its routed
 cells, as derived under the floorplan, and the routed slice of release 1.2

@@ -182,13 +182,14 @@ conversion's even shifter               ``x`` is never negative in any iteration
 Release 1.3
 ~~~~~~~~~~~
 
-Release 1.3 changes the status clear (specification, RTL freeze), with its
-RTL, model, cases and testbench as patches applied to a copy of the sources.
+Release 1.3 changes the status clear (specification, RTL freeze). At its
+commit the RTL, model, cases and testbench changes were patches applied to a
+copy of the sources, and from release 2.0 the sources hold them.
 The new case ``error_clear`` is played by the ``errors`` run after the
 ``errors`` case, so the testbench keeps its twelve runs. On release 1.2's RTL
 that run fails at its second status check (``expected a seen 0``), and on
 the patched RTL every run passes. Sign-off's function checks of
-``signoff/aps_eco.toml`` ran on the patched sources, as CI runs them:
+release 1.3's own configuration ran on the patched sources:
 
 =========  ===================  ===================  ===============  ===============
 level      lines                branches             mutants, all     mutants, control
@@ -240,7 +241,7 @@ changed to a NAND2 fails, with its first difference at
 product changed to an XNOR2. Nothing of the function in mode ``func``
 remains unproved. Shift mode is covered by the scan shift test alone.
 
-``make eco-equiv`` runs the same proof on release 1.3's routed top against
+At release 1.3's commit, ``make eco-equiv`` ran the same proof on its routed top against
 the patched RTL, and it passed with all 1,752 compare points in 14 s. Run
 once against release 1.2's RTL instead, it fails as it must::
 

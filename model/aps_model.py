@@ -286,6 +286,10 @@ class Presummer:
                 self.dropping = True
             self.close_pulse()
 
+    def check_point(self):
+        self.outputs.append((MARK_STATUS, self.status))
+        self.stats['status_checks'] += 1
+
     def finish(self, stall_record=False):
         if stall_record:
             self.outputs.append((MARK_STALL, self.stall_cycles()))
@@ -298,7 +302,8 @@ class Presummer:
 
     def configure(self, tdata):
         errors = 0
-        clear = False
+        clear = 0
+        cleared = False
         for k in range(LANES):
             word = (tdata >> (32 * k)) & 0xFFFFFFFF
             if not word >> 31:
@@ -323,7 +328,8 @@ class Presummer:
             elif address == ADDRESS_THRESHOLD:
                 self.shadow.threshold = data
             elif address == ADDRESS_CLEAR:
-                clear = True
+                clear |= data & 0xF
+                cleared = True
             elif ADDRESS_COEF <= address < ADDRESS_COEF + MAX_TAPS:
                 self.shadow.coef[address - ADDRESS_COEF] = wrap(data, 16)
                 self.filter_pending = True
@@ -331,11 +337,10 @@ class Presummer:
                 errors |= ERROR_CLAMP
                 self.stats['clamped_writes'] += 1
 
-        # an error in the same cycle as the clear is kept
-        if clear:
-            self.status = 0
+        # a clear takes only the bits of its data, and an error of the same beat is kept
+        if cleared:
             self.stats['error_clears'] += 1
-        self.status |= errors
+        self.status = (self.status & ~clear) | errors
 
     # PULSE FRAMING
 
@@ -560,6 +565,8 @@ def run(records, stall_record=False):
             model.accept((value >> 257) & 3, (value >> 256) & 1, value & ((1 << 256) - 1))
         elif marker == MARK_RESET:
             model.reset(value & 0xFFFF)
+        elif marker == MARK_STATUS:
+            model.check_point()
         else:
             raise ValueError(f'unknown input marker {marker}')
     model.finish(stall_record)

@@ -168,12 +168,56 @@ def test_change_waits_for_boundary():
 
 # STATUS BITS
 
+def test_clear_takes_data_bits():
+    presummer = model.Presummer()
+    presummer.status = 0b1110
+    config(presummer, (ADDRESS_CLEAR, model.ERROR_OUTSIDE_PULSE))
+    assert presummer.status == 0b1010
+    config(presummer, (ADDRESS_CLEAR, 0))
+    assert presummer.status == 0b1010
+    config(presummer, (ADDRESS_CLEAR, 0xFFF0))
+    assert presummer.status == 0b1010
+    config(presummer, (ADDRESS_CLEAR, 0xF))
+    assert presummer.status == 0
+    assert presummer.stats['error_clears'] == 4
+
+
+def test_clear_in_two_lanes():
+    presummer = model.Presummer()
+    presummer.status = 0b1111
+    config(presummer, (ADDRESS_CLEAR, model.ERROR_CONFIG_IN_PULSE), (ADDRESS_WALK, 3),
+           (ADDRESS_CLEAR, model.ERROR_CLAMP))
+    assert presummer.status == 0b0110
+    assert presummer.stats['error_clears'] == 1
+
+
 def test_clear_and_error_in_one_beat():
     presummer = model.Presummer()
-    config(presummer, (ADDRESS_SWATH, 40), (ADDRESS_CLEAR, 0))
+    presummer.status = model.ERROR_CLAMP | model.ERROR_PULSE_LENGTH
+    config(presummer, (ADDRESS_SWATH, 40), (ADDRESS_CLEAR, 0xF))
     assert presummer.status == model.ERROR_CLAMP
-    config(presummer, (ADDRESS_CLEAR, 0))
+    config(presummer, (ADDRESS_CLEAR, model.ERROR_CLAMP), (ADDRESS_SWATH, 1))
+    assert presummer.status == model.ERROR_CLAMP
+    config(presummer, (ADDRESS_CLEAR, model.ERROR_CLAMP))
     assert presummer.status == 0
+
+
+def test_clear_inside_pulse_dropped():
+    presummer = model.Presummer()
+    presummer.status = model.ERROR_OUTSIDE_PULSE
+    presummer.accept(1, 0, 0)
+    config(presummer, (ADDRESS_CLEAR, 0xF))
+    assert presummer.status == model.ERROR_OUTSIDE_PULSE | model.ERROR_CONFIG_IN_PULSE
+    assert presummer.stats['error_clears'] == 0
+
+
+def test_check_point():
+    clear = (1 << 31) | (ADDRESS_CLEAR << 16) | model.ERROR_OUTSIDE_PULSE
+    records = [(model.MARK_BEAT, 0), (model.MARK_STATUS, 0),
+               (model.MARK_BEAT, (2 << 257) | clear), (model.MARK_STATUS, 0)]
+    presummer = model.run(records)
+    statuses = [value for marker, value in presummer.outputs if marker == model.MARK_STATUS]
+    assert statuses == [model.ERROR_OUTSIDE_PULSE, 0, 0]
 
 
 def test_config_inside_pulse_dropped():

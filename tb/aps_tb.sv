@@ -19,6 +19,7 @@ module aps_tb;
   localparam int TOP_CLOCK_GATES = 227;    // clock gate wrappers in the top's own logic
   localparam int SLICE_CLOCK_GATES = 8;    // and in each slice
   localparam int BLOCK_BEATS = 16;         // input beats of one 128-bin block
+  localparam int JOIN_RESET_CYCLES = 16;   // between two cases of one run
 
   localparam logic [3:0] REC_END = 4'h0;
   localparam logic [3:0] REC_BEAT = 4'h1;
@@ -80,6 +81,7 @@ module aps_tb;
   int bank_reset_at [MAX_RESETS];
   int loop_reset_at [MAX_RESETS];
   int reset_count;
+  int check_count;
   int in_beats;
   int stall_expected;
   bit stall_given;
@@ -88,10 +90,12 @@ module aps_tb;
 
   // RUN SETTINGS
   typedef enum int {PACE_NONE, PACE_LIGHT, PACE_HEAVY} pace_t;
-  typedef enum int {S_RESET, S_SCAN, S_RUN, S_PAUSE, S_DRAIN} phase_t;
+  typedef enum int {S_RESET, S_SCAN, S_RUN, S_PAUSE, S_CHECK, S_DRAIN} phase_t;
 
   string test_name;
   string case_name;
+  string case_dir;
+  string case_names [$];
   int seed;
   real period_ns;
   pace_t source_pace;
@@ -116,6 +120,7 @@ module aps_tb;
   int reset_start;
   int reset_edges;
   int reset_index;
+  int check_index;
   int pause_left;
   int drain_count;
   int last_progress;
@@ -210,12 +215,21 @@ module aps_tb;
   endfunction
 
   // LOADING
+  // The cases of a run are joined into one stream with a reset between them. The beat indices
+  // in a later case's bank and loop files count from that case's own first beat, so they are
+  // moved on by the input beats that come before it.
   task automatic load_cases();
     string stem;
     int index;
     int resets;
+    int statuses;
+    int in_end;
+    int out_end;
+    int bank_end;
+    int loop_end;
+    int beat_offset;
+    logic [263:0] join_reset;
 
-    stem = {"tests/cases/", case_name};
     for (int i = 0; i < DEPTH; i++) begin
       in_mem[i] = '0;
       out_mem[i] = '0;
@@ -224,38 +238,100 @@ module aps_tb;
       accept_edge[i] = 0;
     end
 
-    if (!file_exists({stem, ".in.hex"})) begin
-      fail({"missing ", stem, ".in.hex"});
-      return;
-    end
-    if (!file_exists({stem, ".out.hex"})) begin
-      fail({"missing ", stem, ".out.hex"});
-      return;
-    end
-    use_bank = file_exists({stem, ".bank.hex"});
-    use_loop = file_exists({stem, ".loop.hex"});
-    if (workload && !use_bank)
-      fail({"missing ", stem, ".bank.hex"});
-    if (workload && !use_loop)
-      fail({"missing ", stem, ".loop.hex"});
+    in_end = 0;
+    out_end = 0;
+    bank_end = 0;
+    loop_end = 0;
+    beat_offset = 0;
+    join_reset = {REC_RESET, 244'd0, 16'(JOIN_RESET_CYCLES)};
+    foreach (case_names[c]) begin
+      stem = {case_dir, "/", case_names[c]};
+      if (!file_exists({stem, ".in.hex"})) begin
+        fail({"missing ", stem, ".in.hex"});
+        return;
+      end
+      if (!file_exists({stem, ".out.hex"})) begin
+        fail({"missing ", stem, ".out.hex"});
+        return;
+      end
+      if (c == 0) begin
+        use_bank = file_exists({stem, ".bank.hex"});
+        use_loop = file_exists({stem, ".loop.hex"});
+      end
+      else if (file_exists({stem, ".bank.hex"}) != use_bank || file_exists({stem, ".loop.hex"}) != use_loop) begin
+        fail({stem, " has other latency files than ", case_names[0]});
+        return;
+      end
+      if (workload && !use_bank)
+        fail({"missing ", stem, ".bank.hex"});
+      if (workload && !use_loop)
+        fail({"missing ", stem, ".loop.hex"});
 
-    $readmemh({stem, ".in.hex"}, in_mem);
-    $readmemh({stem, ".out.hex"}, out_mem);
-    if (use_bank)
-      $readmemh({stem, ".bank.hex"}, bank_mem);
-    if (use_loop)
-      $readmemh({stem, ".loop.hex"}, loop_mem);
+      if (c > 0) begin
+        if (in_end >= DEPTH - 1 || out_end >= DEPTH - 1 || bank_end >= DEPTH - 1 || loop_end >= DEPTH - 1) begin
+          fail({"no room to join ", stem});
+          return;
+        end
+        in_mem[in_end] = join_reset;
+        out_mem[out_end] = join_reset;
+        in_end++;
+        out_end++;
+        if (use_bank) begin
+          bank_mem[bank_end] = join_reset;
+          bank_end++;
+        end
+        if (use_loop) begin
+          loop_mem[loop_end] = join_reset;
+          loop_end++;
+        end
+      end
+
+      $readmemh({stem, ".in.hex"}, in_mem, in_end);
+      $readmemh({stem, ".out.hex"}, out_mem, out_end);
+      if (use_bank)
+        $readmemh({stem, ".bank.hex"}, bank_mem, bank_end);
+      if (use_loop)
+        $readmemh({stem, ".loop.hex"}, loop_mem, loop_end);
+
+      // Ends and beat indices
+      while (bank_end < DEPTH - 1 && marker(bank_mem[bank_end]) !== REC_END) begin
+        if (marker(bank_mem[bank_end]) == REC_BEAT) begin
+          if (bank_mem[bank_end][39:20] != NONE)
+            bank_mem[bank_end][39:20] += 20'(beat_offset);
+          if (bank_mem[bank_end][19:0] != NONE)
+            bank_mem[bank_end][19:0] += 20'(beat_offset);
+        end
+        bank_end++;
+      end
+      while (loop_end < DEPTH - 1 && marker(loop_mem[loop_end]) !== REC_END) begin
+        if (marker(loop_mem[loop_end]) == REC_BEAT && loop_mem[loop_end][19:0] != NONE)
+          loop_mem[loop_end][19:0] += 20'(beat_offset);
+        loop_end++;
+      end
+      while (in_end < DEPTH - 1 && marker(in_mem[in_end]) !== REC_END) begin
+        if (marker(in_mem[in_end]) == REC_BEAT)
+          beat_offset++;
+        in_end++;
+      end
+      while (out_end < DEPTH - 1 && marker(out_mem[out_end]) !== REC_END)
+        out_end++;
+    end
 
     // Input records
     index = 0;
     in_beats = 0;
     reset_count = 0;
+    check_count = 0;
     watchdog_cycles = 5000;
     while (index < DEPTH && marker(in_mem[index]) != REC_END) begin
       if ($isunknown(in_mem[index]))
         fail($sformatf("in.hex line %0d unreadable", index));
       else if (marker(in_mem[index]) == REC_BEAT && !in_mem[index][259])
         in_beats++;
+      else if (marker(in_mem[index]) == REC_STATUS) begin
+        check_count++;
+        watchdog_cycles += DRAIN_CYCLES;
+      end
       else if (marker(in_mem[index]) == REC_RESET && in_mem[index][15:0] < 16)
         fail($sformatf("in.hex record %0d: reset shorter than 16 cycles", index));
       else if (marker(in_mem[index]) == REC_RESET && in_mem[index][15:0] >= 16) begin
@@ -275,6 +351,7 @@ module aps_tb;
     // Expected stream
     index = 0;
     resets = 0;
+    statuses = 0;
     stall_given = 0;
     stall_expected = 0;
     while (index < DEPTH && marker(out_mem[index]) != REC_END) begin
@@ -287,6 +364,8 @@ module aps_tb;
       end
       else if (marker(out_mem[index]) == REC_BEAT)
         watchdog_cycles += 16;
+      else if (marker(out_mem[index]) == REC_STATUS)
+        statuses++;
       else if (marker(out_mem[index]) == REC_STALLS) begin
         stall_given = 1;
         stall_expected = int'(out_mem[index][19:0]);
@@ -299,6 +378,8 @@ module aps_tb;
       fail("out.hex has no end record");
     if (resets != reset_count)
       fail($sformatf("out.hex has %0d resets, in.hex %0d", resets, reset_count));
+    if (statuses != reset_count + check_count + 1)
+      fail($sformatf("out.hex has %0d status records, in.hex asks for %0d", statuses, reset_count + check_count + 1));
 
     // Latency sources
     if (use_bank) begin
@@ -890,6 +971,25 @@ module aps_tb;
       end
     end
 
+    // At a status check
+    // The source stays quiet until every beat expected ahead of the check has left and the
+    // output has then been idle for DRAIN_CYCLES, so that the errors of earlier beats have settled.
+    if (phase == S_CHECK) begin
+      if (marker(out_mem[out_ptr]) == REC_STATUS)
+        drain_count++;
+      else
+        drain_count = 0;
+      if (drain_count >= DRAIN_CYCLES) begin
+        check_status(out_ptr, $sformatf("at check %0d", check_index));
+        check_index++;
+        out_ptr++;
+        skip_stall_records();
+        in_ptr++;
+        phase = S_RUN;
+        last_progress = cycle;
+      end
+    end
+
     // Source
     if (!offering && (phase == S_RUN || (phase == S_RESET && reset_edges >= 2 && !scan_pending &&
                                          !(scan_reset && reset_edges < SCAN_LEAD_CYCLES + SCAN_CYCLES + 2)))) begin
@@ -903,6 +1003,10 @@ module aps_tb;
       else if (phase == S_RUN && next_marker == REC_RESET) begin
         phase = S_PAUSE;
         pause_left = PAUSE_CYCLES;
+        drain_count = 0;
+      end
+      else if (phase == S_RUN && next_marker == REC_STATUS) begin
+        phase = S_CHECK;
         drain_count = 0;
       end
       else if (phase == S_RUN && next_marker == REC_END) begin
@@ -991,6 +1095,7 @@ module aps_tb;
     released = 0;
     finished = 0;
     reset_index = 0;
+    check_index = 0;
     in_ptr = 0;
     in_beat = 0;
     in_xfer = 0;
@@ -1022,6 +1127,14 @@ module aps_tb;
       test_name = "";
     if (!$value$plusargs("case=%s", case_name))
       case_name = test_name;
+    if (!$value$plusargs("cases=%s", case_dir))
+      case_dir = "tests/cases";
+
+    // Cases of the run
+    case_names.push_back(case_name);
+    if (case_name == "errors")
+      case_names.push_back("error_clear");
+
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     rng = 32'h9E3779B9 ^ ($unsigned(seed) * 32'h85EBCA6B);
@@ -1058,7 +1171,11 @@ module aps_tb;
     end
     else begin
       skip_stall_records();
-      $display("RUN %s: case %s, seed %0d, %0d input beats, %0d resets", test_name, case_name, seed, in_beats, reset_count);
+      foreach (case_names[c])
+        if (c > 0)
+          case_name = {case_name, " then ", case_names[c]};
+      $display("RUN %s: case %s, seed %0d, %0d input beats, %0d resets, %0d status checks",
+               test_name, case_name, seed, in_beats, reset_count, check_count);
       start_reset(INIT_RESET_CYCLES, 0);
     end
     while (!finished) begin

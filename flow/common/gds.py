@@ -23,13 +23,13 @@ if level == "aps_slice":
     memories = ("fakeram_256x64", "fakeram_256x128", "fakeregfile_32x46")
     lef_files += [os.path.join(platform, "lef", f"{memory}.lef") for memory in memories]
     part_gds = []
-elif level in ("aps", "aps_eco"):
-    build = f"build/{level}"
+elif level == "aps":
+    build = "build/aps"
     lef_files.append(os.path.abspath("build/aps_abstract/aps_slice.lef"))
     part_gds = ["build/aps_slice/final.gds"]
 else:
-    fail(f"gds: no level {level!r}, give -rd level=aps_slice, aps or aps_eco")
-design = "aps" if level == "aps_eco" else level
+    fail(f"gds: no level {level!r}, give -rd level=aps_slice or aps")
+design = level
 def_file = os.path.join(build, "final.def")
 gds_file = os.path.join(build, "final.gds")
 

@@ -166,3 +166,4 @@ $(SLICE)/aps_slice_%.lib: $(SLICE)/final.odb $(SLICE)/abstract.inputs
 
 include flow/top/top.mk
 include flow/handoff/handoff.mk
+include flow/common/measure.mk

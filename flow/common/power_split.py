@@ -1,0 +1,357 @@
+#!/usr/bin/env python3
+import argparse
+import hashlib
+import json
+import os
+import statistics
+import sys
+import tomllib
+
+TOLERANCE_MW = 0.01
+SLACK_TOLERANCE_PS = 1.0
+POWER_COLUMNS = ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"]
+FACT_FIELDS = {
+    "level": 2, "slack": 2, "cell": 5, "pair": 5, "sink": 8, "tree": 4, "net": 2,
+    "hold": 5, "end": 9, "end_of_facts": 0,
+}
+REQUIRED_FACTS = {"SS": ["slack", "cell", "pair", "sink", "tree", "net"], "FF": ["slack", "hold"]}
+HOLD_CLASSES = [
+    ("scan", "scan inputs"), ("port", "port inputs"), ("memory", "memory pins"), ("slice", "slice pins"),
+    ("output", "output ports"), ("register", "other (register to register)"),
+    ("enable", "scan enables (constant in func mode)"), ("untimed", "no timed path"),
+]
+
+
+def fail(message):
+    sys.exit(f"power split: {message}")
+
+
+def read_json(path):
+    if not os.path.isfile(path):
+        fail(f"{path} is missing")
+    with open(path) as handle:
+        try:
+            return json.load(handle)
+        except json.JSONDecodeError as error:
+            fail(f"{path} does not read as JSON: {error}")
+
+
+def figure(report, path, key):
+    value = report.get("figures", {}).get(key)
+    if not isinstance(value, (int, float)):
+        fail(f"{path} has no figure {key}")
+    return float(value)
+
+
+def read_power(path):
+    if not os.path.isfile(path):
+        fail(f"{path} is missing")
+    rows = {}
+    with open(path) as handle:
+        header = handle.readline().rstrip("\n").split("\t")
+        if header != POWER_COLUMNS:
+            fail(f"{path} starts with {header}, not {POWER_COLUMNS}")
+        for number, line in enumerate(handle, start=2):
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) != len(POWER_COLUMNS):
+                fail(f"{path}:{number}: unparsed line: {line.strip()!r}")
+            name, cell = fields[:2]
+            try:
+                internal, switching, leakage, total = (float(value) for value in fields[2:])
+            except ValueError:
+                fail(f"{path}:{number}: unparsed line: {line.strip()!r}")
+            if abs(internal + switching + leakage - total) > 1e-15 + 1e-6 * abs(total):
+                fail(f"{path}:{number}: the parts of {name} do not add up to its total")
+            if name in rows:
+                fail(f"{path}:{number}: {name} is listed twice")
+            rows[name] = (cell, internal, switching, leakage, total)
+    if not rows:
+        fail(f"{path} lists no instance")
+    return rows
+
+
+def read_facts(path, corner):
+    if not os.path.isfile(path):
+        fail(f"{path} is missing; the {corner} session did not run")
+    facts = {}
+    with open(path) as handle:
+        lines = handle.read().splitlines()
+    for number, line in enumerate(lines, start=1):
+        kind, *fields = line.split("\t")
+        if FACT_FIELDS.get(kind) != len(fields):
+            fail(f"{path}:{number}: unparsed line: {line!r}")
+        facts.setdefault(kind, []).append(fields)
+    if not lines or lines[-1] != "end_of_facts":
+        fail(f"{path} stops short, without its last line")
+    for kind in REQUIRED_FACTS[corner]:
+        if kind not in facts:
+            fail(f"{path} has no {kind} line")
+    return facts
+
+
+def number(text, path):
+    try:
+        return float(text)
+    except ValueError:
+        fail(f"{path}: {text!r} is not a number")
+
+
+def spread(values):
+    return min(values), statistics.fmean(values), max(values)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--level", choices=["aps_slice", "aps"], required=True)
+    parser.add_argument("--signoff", help="sign-off folder, default build/signoff/LEVEL")
+    parser.add_argument("--database", help="routed database, default build/LEVEL/final.odb")
+    parser.add_argument("--facts", required=True, help="folder with SS.tsv and FF.tsv")
+    parser.add_argument("--limits", help="default signoff/LEVEL.limits.toml")
+    parser.add_argument("--slice-report", default="build/signoff/aps_slice/report.json")
+    parser.add_argument("--slice-power-mw", type=float)
+    parser.add_argument("--abstract", default="build/aps_abstract")
+    parser.add_argument("--out", required=True)
+    options = parser.parse_args()
+    level = options.level
+    signoff = options.signoff or f"build/signoff/{level}"
+    database = options.database or f"build/{level}/final.odb"
+    limits_path = options.limits or f"signoff/{level}.limits.toml"
+    report_path = os.path.join(signoff, "report.json")
+    report = read_json(report_path)
+    power = read_power(os.path.join(signoff, "power", "instances.tsv"))
+    slow = read_facts(os.path.join(options.facts, "SS.tsv"), "SS")
+    fast = read_facts(os.path.join(options.facts, "FF.tsv"), "FF")
+    for facts, corner in ((slow, "SS"), (fast, "FF")):
+        if facts.get("level") != [[level, corner]]:
+            fail(f"the {corner} facts in {options.facts} are not of {level} at {corner}")
+    lines = [f"level: {level}, sign-off {signoff}, database {database}"]
+
+    # SLICE VIEWS
+    # The top's sessions must read the slice's views that sign-off timed it with.
+    if level == "aps":
+        for role in ("slow", "fast"):
+            view = os.path.join(options.abstract, f"aps_slice_{role}.lib")
+            if not os.path.isfile(view):
+                fail(f"{view} is missing")
+            recorded = [digest for name, digest in report.get("inputs", {}).items()
+                        if os.path.basename(name) == os.path.basename(view)]
+            with open(view, "rb") as handle:
+                digest = hashlib.sha256(handle.read()).hexdigest()
+            if recorded and digest not in recorded:
+                fail(f"{view} is not the view that sign-off read for {level}")
+
+    # TIMER AGAINST SIGN-OFF
+    for facts, corner, check in ((slow, "SS", "setup"), (fast, "FF", "hold")):
+        side, value = facts["slack"][0]
+        own = number(value, options.facts)
+        theirs = 1000 * figure(report, report_path, f"{check}_slack_func_{corner}_ns")
+        lines.append(f"timing: worst {check} at {corner} (func) {own:.1f} ps, sign-off {theirs:.1f} ps")
+        if abs(own - theirs) > SLACK_TOLERANCE_PS:
+            fail(f"the {corner} session reads a worst {check} slack of {own:.2f} ps and sign-off "
+                 f"{theirs:.2f} ps: the layout, parasitics or views are not those that sign-off timed")
+
+    # CELLS AGAINST THE POWER TABLE
+    cells = {}
+    for name, cell, group, gated, spare in slow["cell"]:
+        cells[name] = (cell, group, gated, spare)
+    missing = sorted(name for name in power if name not in cells)
+    if missing:
+        fail(f"{len(missing)} instances of instances.tsv are not in {database}, such as {missing[:3]}")
+    left_out = sorted(name for name, cell in cells.items() if name not in power and cell[1] != "physical")
+    if left_out:
+        fail(f"{len(left_out)} instances of {database} are not in instances.tsv, such as {left_out[:3]}")
+    for name, (cell, *_rest) in power.items():
+        if cell != cells[name][0]:
+            fail(f"{name} is a {cell} in instances.tsv and a {cells[name][0]} in {database}")
+        if cells[name][1] == "physical" and power[name][4] != 0.0:
+            fail(f"{name} ({cell}) has no signal pin but draws {power[name][4]} W")
+
+    groups = {}
+    for name, (cell, group, gated, spare) in cells.items():
+        entry = groups.setdefault(group, {"count": 0, "mw": 0.0})
+        entry["count"] += 1
+        if name in power:
+            entry["mw"] += 1000 * power[name][4]
+
+    def group(key):
+        return groups.get(key, {"count": 0, "mw": 0.0})
+
+    # POWER
+    if not os.path.isfile(limits_path):
+        fail(f"{limits_path} is missing")
+    with open(limits_path, "rb") as handle:
+        macro_mw = tomllib.load(handle).get("power", {}).get("macro_mw", {})
+    memories = [cell for cell, group_name, *_rest in cells.values() if group_name == "memory"]
+    specified_mw = sum(float(macro_mw.get(cell, 0.0)) for cell in memories)
+    slices = group("slice")["count"]
+    slice_mw = 0.0
+    slice_leakage_mw = 0.0
+    if slices:
+        if options.slice_power_mw is not None:
+            slice_mw = options.slice_power_mw
+            slice_leakage_mw = None
+        else:
+            slice_report = read_json(options.slice_report)
+            slice_mw = figure(slice_report, options.slice_report, "power_mw")
+            slice_leakage_mw = figure(slice_report, options.slice_report, "leakage_power_mw")
+    flops = [name for name, cell in cells.items() if cell[1] == "flop"]
+    unclocked = [name for name in flops if cells[name][2] not in ("0", "1")]
+    if unclocked:
+        fail(f"{len(unclocked)} flip-flops are not on the clock tree, such as {unclocked[:3]}")
+    behind_gates = sum(cells[name][2] == "1" for name in flops)
+    used_spares = sum(cell[3] == "used" for cell in cells.values())
+    own_mw = sum(1000 * row[4] for row in power.values())
+    own_leakage_mw = sum(1000 * row[3] for row in power.values())
+    total_mw = own_mw + specified_mw + slices * slice_mw
+    signoff_mw = figure(report, report_path, "power_mw")
+
+    lines.append(f"power: typical corner, the workload's activity, from {signoff}/power/instances.tsv")
+    if memories:
+        lines.append(f"power: memories {group('memory')['mw']:.2f} mW ({len(memories)}, Liberty), "
+                     f"and the specification's {specified_mw:.2f} mW that sign-off adds")
+    if slices:
+        lines.append(f"power: slices {slices * slice_mw:.2f} mW ({slices} x {slice_mw:.2f})")
+    lines.append(f"power: flip-flops {group('flop')['mw']:.2f} mW ({group('flop')['count']:,}, "
+                 f"{behind_gates:,} behind gates)")
+    lines.append(f"power: clock tree buffers {group('tree')['mw']:.2f} mW ({group('tree')['count']:,})")
+    lines.append(f"power: clock gates {group('gate')['mw']:.2f} mW ({group('gate')['count']:,})")
+    lines.append(f"power: hold buffers {group('hold')['mw']:.2f} mW ({group('hold')['count']:,})")
+    spare_flops = [name for name, cell in cells.items() if cell[1] == "spare" and cell[2] in ("0", "1")]
+    spare_flops_mw = sum(1000 * power[name][4] for name in spare_flops if name in power)
+    spare_note = f", {used_spares} more taken by a change and counted by function" if used_spares else ""
+    lines.append(f"power: spare cells {group('spare')['mw']:.2f} mW ({group('spare')['count']:,} with their ties, "
+                 f"of which {len(spare_flops)} flip-flops {spare_flops_mw:.2f} mW{spare_note})")
+    lines.append(f"power: other logic {group('logic')['mw']:.2f} mW ({group('logic')['count']:,})")
+    lines.append(f"power: physical-only cells {group('physical')['mw']:.2f} mW ({group('physical')['count']:,} "
+                 f"taps, fillers and decaps)")
+    if slices:
+        lines.append(f"power: own cells {own_mw:.2f} mW")
+    lines.append(f"power: sum {total_mw:.3f} mW, sign-off {signoff_mw:.3f} mW")
+    leakage_line = f"power: leakage {own_leakage_mw:.2f} mW of the {own_mw:.2f} mW of cells"
+    if slices and slice_leakage_mw is not None:
+        leakage_line += f", {own_leakage_mw + slices * slice_leakage_mw:.2f} mW with the slices'"
+    if memories:
+        leakage_line += " (the specification's memory power has no leakage part)"
+    lines.append(leakage_line)
+    lines.append("power: sign-off's own split: clock {:.2f}, sequential {:.2f}, combinational {:.2f}, "
+                 "macros {:.2f} mW".format(*(figure(report, report_path, key) for key in (
+                     "clock_power_mw", "sequential_power_mw", "combinational_power_mw", "macro_power_mw"))))
+    if abs(total_mw - signoff_mw) > TOLERANCE_MW:
+        print("\n".join(lines))
+        fail(f"the groups add up to {total_mw:.4f} mW and sign-off has {signoff_mw:.4f} mW")
+
+    # HOLD BUFFERS
+    buffers = fast.get("hold", [])
+    if not buffers:
+        fail(f"no hold buffers in the FF facts of {database}")
+    if len(buffers) != group("hold")["count"]:
+        fail(f"the FF session found {len(buffers)} hold buffers and the SS session {group('hold')['count']}")
+    by_class = {}
+    for name, cell, kind, ends, kinds in buffers:
+        by_class.setdefault(kind, []).append(kinds)
+    unknown = set(by_class) - {key for key, _label in HOLD_CLASSES}
+    if unknown:
+        fail(f"hold buffers of an unknown class: {sorted(unknown)}")
+    endpoints = {}
+    for buffer, kind, endpoint, start, launch, capture, crpr, margin, leaf in fast.get("end", []):
+        endpoints.setdefault(kind, {}).setdefault(endpoint, tuple(
+            [number(value, options.facts) for value in (launch, capture, crpr, margin)] + [leaf]))
+    lines.append(f"hold: {len(buffers):,} buffers, FF corner, func mode, clock arrivals with sign-off's derates "
+                 f"(launch early, capture late); skew = capture - launch; CRPR = common path credit")
+    for key, label in HOLD_CLASSES:
+        members = by_class.get(key, [])
+        if not members and (key in ("output", "enable", "untimed") or key == ("memory" if slices else "slice")):
+            continue
+        text = f"hold: {label} {len(members):,}"
+        mixed = sum(len([kind for kind in kinds.split(",") if kind not in ("", "port")]) > 1 for kinds in members)
+        if mixed:
+            text += f" ({mixed} also serve another kind of pin)"
+        rows = list(endpoints.get(key, {}).values())
+        if rows:
+            launch = statistics.fmean(row[0] for row in rows)
+            capture = statistics.fmean(row[1] for row in rows)
+            skews = [row[1] - row[0] for row in rows]
+            crpr = statistics.fmean(row[2] for row in rows)
+            requirement = statistics.fmean(row[3] for row in rows)
+            text += (f", {len(rows):,} endpoints: launch {launch:.1f} ps, capture {capture:.1f} ps, "
+                     f"skew mean {statistics.fmean(skews):.1f} max {max(skews):.1f} ps, CRPR {crpr:.1f} ps, "
+                     f"hold requirement {requirement:.1f} ps")
+            leaves = [row[4] for row in rows if row[4] in ("same", "different")]
+            if leaves:
+                share = 100.0 * leaves.count("different") / len(leaves)
+                text += f", {share:.0f}% on different leaf nets"
+            else:
+                text += ", launched from ports (launch = the port's arrival)"
+        lines.append(text)
+
+    # CLOCK
+    sinks = {}
+    for pin, kind, depth, gated, net, early, late, bare in slow.get("sink", []):
+        sinks.setdefault(kind, []).append((pin, int(depth), gated, net, number(early, options.facts),
+                                           number(late, options.facts), number(bare, options.facts)))
+    if "other" in sinks:
+        fail(f"the clock reaches pins that take no clock, such as {sinks['other'][0][0]}")
+    registers = sinks.get("flop", [])
+    if not registers:
+        fail("the clock reaches no flip-flop")
+    low, mean, high = spread([sink[6] for sink in registers])
+    lines.append("clock: SS corner, func mode (scan_en 0); arrivals are the timer's late ones without derates "
+                 "unless said")
+    lines.append(f"clock: insertion delay at {len(registers):,} flip-flop clock pins min {low:.1f}, mean {mean:.1f}, "
+                 f"max {high:.1f} ps")
+    early_low, _mean, early_high = spread([sink[4] for sink in registers])
+    late_low, _mean, late_high = spread([sink[5] for sink in registers])
+    lines.append(f"clock: with derates early {early_low:.1f} to {early_high:.1f} ps, late {late_low:.1f} to "
+                 f"{late_high:.1f} ps")
+    midway = statistics.fmean((sink[4] + sink[5]) / 2 for sink in registers)
+    lines.append(f"clock: mean of early and late with derates {midway:.1f} ps, sign-off "
+                 f"{1000 * figure(report, report_path, 'clock_arrival_clk_func_SS_ns'):.1f} ps")
+    for kind, label in (("memory", "clock pins of the memories"), ("slice", "clk pins of the slices")):
+        if kind in sinks:
+            low_pin, mean_pin, high_pin = spread([sink[6] for sink in sinks[kind]])
+            levels = max(sink[1] for sink in sinks[kind])
+            lines.append(f"clock: insertion delay at {len(sinks[kind])} {label} min {low_pin:.1f}, "
+                         f"mean {mean_pin:.1f}, max {high_pin:.1f} ps, {levels} levels")
+    lines.append(f"clock: skew by the tree {high - low:.1f} ps (flip-flops, no derates)")
+    timer_skew = max(sink[5] for sink in registers) - min(sink[4] for sink in registers)
+    lines.append(f"clock: skew by the timer {timer_skew:.1f} ps (latest late minus earliest early at the flip-flops, "
+                 f"derates 0.95 and 1.05, no common path credit)")
+    launch_pin, launch, capture_pin, capture, crpr = slow["pair"][0]
+    launch, capture, crpr = (number(value, options.facts) for value in (launch, capture, crpr))
+    # The timer's worst joined pair is often a clock gate, whose clock pin sits up the tree.
+    gates = {name for name, cell, kind, depth in slow.get("tree", []) if kind == "gate"}
+    gate_note = ", a clock gate's enable check" if capture_pin.rsplit("/", 1)[0] in gates else ""
+    lines.append(f"clock: worst skew between registers joined by a setup path, with common path credit "
+                 f"{launch - capture - crpr:.1f} ps (launch {launch_pin} at {launch:.1f} ps, capture {capture_pin} at "
+                 f"{capture:.1f} ps, credit {crpr:.1f} ps{gate_note})")
+    levels = max(sink[1] for sink in registers)
+    lines.append(f"clock: levels {levels} (buffers and gates from the clk port to a flip-flop)")
+    masters = {}
+    for name, cell, kind, depth in slow.get("tree", []):
+        masters.setdefault(kind, {}).setdefault(cell, 0)
+        masters[kind][cell] += 1
+    for kind, label in (("buffer", "tree buffers"), ("inverter", "tree inverters"), ("gate", "clock gates")):
+        if kind in masters:
+            counted = ", ".join(f"{cell} {count}" for cell, count in sorted(masters[kind].items()))
+            lines.append(f"clock: {label} {sum(masters[kind].values()):,}: {counted}")
+    tree_count = sum(masters.get("buffer", {}).values()) + sum(masters.get("inverter", {}).values())
+    if group("tree")["count"] != tree_count:
+        fail("the tree cells of the SS facts and of the cell groups differ")
+    length = sum(number(value, options.facts) for _name, value in slow.get("net", []))
+    lines.append(f"clock: wire {length:,.1f} um routed on {len(slow.get('net', [])):,} clock nets")
+    clocked = {pin.rsplit("/", 1)[0] for pin, *_rest in registers}
+    flop_internal = sum(1000 * power[name][1] for name in clocked if name in power)
+    clock_mw = group("tree")["mw"] + group("gate")["mw"] + flop_internal
+    lines.append(f"clock: power {clock_mw:.2f} mW = tree buffers {group('tree')['mw']:.2f} + clock gates "
+                 f"{group('gate')['mw']:.2f} + internal power of the {len(clocked):,} clocked flip-flops "
+                 f"{flop_internal:.2f} (sign-off's clock group {figure(report, report_path, 'clock_power_mw'):.2f})")
+
+    text = "\n".join(lines) + "\n"
+    os.makedirs(os.path.dirname(options.out) or ".", exist_ok=True)
+    with open(options.out, "w") as handle:
+        handle.write(text)
+    sys.stdout.write(text)
+
+
+if __name__ == "__main__":
+    main()

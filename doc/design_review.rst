@@ -5,8 +5,10 @@ The plan was reviewed against the requirements by working concrete cases
 through it. Each row gives the failing case, its severity, the fix and the
 test or run that covers it. Rows S1 and S2 come from a second reading of the
 plan, rows O1 to O4 from the review of the 2:1 floorplan of release 1.1,
-before its first layout, and rows P1 to P7 from the review of the spare-cell
-plan of release 1.2.
+before its first layout, rows P1 to P7 from the review of the spare-cell
+plan of release 1.2, and rows C1 to C7 from the review of the clock
+distribution and clock gating plan of release 2.0, before its layouts of
+record.
 
 .. list-table::
    :header-rows: 1
@@ -201,3 +203,68 @@ plan of release 1.2.
        top) and the count is read on each layout. It was missed at both
        levels in three attempts and stands in ``signoff/pending``.
      - hold buffer counts of the routed layouts (*Spare cells*)
+   * - C1
+     - The two input gates of the top, clocked one level above their leaf,
+       only take back the 31 ps by which the gated clock was late. An input
+       with no minimum delay still needs about 27 ps at FF for the derates,
+       the uncertainty and the hold time, and 263 endpoints still missed
+       before the final repair.
+     - medium
+     - The specification says that the input registers still take buffers,
+       about one or two a bit. Clocking them 35 to 44 ps ahead was tried and
+       moved the misses to the next stage (run record *Clock tree, scan order
+       and hold repair*).
+     - hold buffer count of the routed top by class (``make
+       top-power-split``)
+   * - C2
+     - The plan gave the memories 40 to 60 ps of lead on the registers. The
+       built slice gives about 107 ps for the previous-pulse store and 147 ps
+       for the odd accumulator, but only about 33 ps, derates included, for
+       the register file.
+     - low
+     - The specification gives the lead of each memory, and the setup into
+       the memory pins (worst +153.9 ps flat at SS) and the hold at the
+       register file (+26.1 ps flat at FF over its 50 ps) are read on each
+       layout.
+     - flat timing of both levels (``make top-flat``)
+   * - C3
+     - The plan called 30 ps sign-off's limit on the port registers' spread
+       about the mean. Sign-off takes the larger of 5% of the period and
+       30 ps, 44.4 ps.
+     - low
+     - Figure corrected.
+     - sign-off ``clocks`` (port skew)
+   * - C4
+     - The plan's arrivals (slice pins about 200 ps, top registers about
+       370 ps at SS) were those of release 1.3. With the gated RTL the
+       slice's own insertion is about 185 to 215 ps and the top's registers
+       stand at about 430 ps.
+     - low
+     - The specification gives the built figures and keeps the budget of
+       the slice's insertion at most 220 ps.
+     - clock figures of ``make slice-power-split`` and ``top-power-split``
+   * - C5
+     - The gating note counted 55 flip-flops removed at the top, where its
+       own synthesis table drops 20, and counted the 35 delay-line bits that
+       moved into the CORDIC stages twice.
+     - low
+     - Corrected: 20 removed, 35 moved into the gated CORDIC stages.
+     - synthesis counts (specification, Clock gating)
+   * - C6
+     - ``lane_valid``, ``lane_first``, ``rot_valid`` and ``corr_rd_en`` now
+       reach clock gate enables through logic from the slice's pins, where
+       every slice input was registered next to its pin.
+     - low
+     - The gates latch their enables, so each crossing stays one path from
+       the top's launch register into the slice, with 272 ps of slack at SS
+       (pulse gate). The interface note states the exception.
+     - sign-off gating checks of the slice (``slack``)
+   * - C7
+     - ``scan_en`` is held constant in both of sign-off's modes, so its fall
+       before the capture edge, to the gates' test enables and the SE pins,
+       is timed only in the flow's own mode, where it is left free.
+     - low
+     - None in the design. The flow's repair times it, and the scan shift
+       test covers the capture after shift. Stated under what was not
+       checked in the integration note.
+     - flow timing with ``scan_en`` free (``flow/top/cts.tcl``)

@@ -93,7 +93,10 @@ Slice ports
 -----------
 
 Every input and output of ``aps_slice`` is registered next to its pin, and
-all lie on one edge.
+all lie on one edge. ``lane_valid``, ``lane_first``, ``rot_valid`` and
+``corr_rd_en`` also reach the enables of two clock gates beside the pins,
+which latch them, so each crossing is still one path from the top's launch
+register.
 
 =========================  =====  ======  ===================================================
 port                       width  dir     meaning
@@ -118,8 +121,12 @@ port                       width  dir     meaning
 ``scan_in``, ``scan_out``  4      in/out  the slice's four chains
 =========================  =====  ======  ===================================================
 
-The ``pulse_`` inputs are held for the whole corrected pulse and sampled with
-``lane_valid``. The slice counts its words from ``lane_first``, which gives
+The ``pulse_`` inputs are held from word 0 to the last word of each
+corrected pulse. The slice takes them with word 0 (``lane_valid`` and
+``lane_first``) and carries them along its pipeline only while word 0
+passes, so a change inside a pulse reaches the filter only from the next
+pulse. ``rot_phase`` and ``corr_rd_addr`` are taken only in the cycle of
+``rot_valid`` and ``corr_rd_en``, and need not be held after it. The slice counts its words from ``lane_first``, which gives
 the memory addresses and the block. A ``rot_`` phase received during block
 ``m - 1`` is converted and used from word ``16m``. The conversion takes 8
 cycles, so the slice's input register must take ``rot_`` at least 8 edges

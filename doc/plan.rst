@@ -460,6 +460,184 @@ asynchronous reset, on four balanced chains per slice and four at the top.
 Clock gates are instances of one wrapper around the kit's integrated clock
 gate, with the test enable on ``scan_en``.
 
+Clock distribution
+~~~~~~~~~~~~~~~~~~
+
+The design is balanced as one tree from the top's ``clk`` port to every
+register of both levels.
+
+In the slice, ``clk`` enters in the middle of the port edge. A root buffer
+beside the pin drives the register tree, which the tree builder makes in
+five levels of LVT buffers (BUFx4 to BUFx12), its clock gates included, with
+a skew limit of 30 ps and a slew aim of 48 ps at SS (80% of sign-off's
+60 ps at TT). Each memory takes its clock from the ``clk`` pin's net, ahead
+of the root buffer, through a buffer of its own beside its clock pin. The
+memories then lead the registers that drive their address, data and write
+enable by 33 ps (the register file, derates included) to 147 ps (the odd
+accumulator), which pays for their 50 ps of hold at every corner. Their read
+data, registered before use, gains as much, and the memory inputs give it
+up out of most of a period (worst setup into a memory pin +153.9 ps in flat
+timing at SS).
+
+At the top, ``clk`` enters on the north edge in the middle of the die
+(x = 241 um) and runs down the central channel between slices 1 and 2 to the
+root buffer at the centre of the spine. The tree's upper levels run west
+and east along the spine to a buffer at each column of slices, which feeds
+the ``clk`` pins of the upper and the lower slice of that column, three
+levels below the port. The top's own registers hang on the same upper
+levels. The slices' registers sit behind the slice's own insertion, which
+the slice's timing view gives as the clock tree delay of its ``clk`` pin,
+and the builder reaches each slice's pin that much before the top's
+registers. The launch and return registers beside a slice and the slice's
+port registers are so clocked together, with about 199 ps of common path.
+
+=============================================  ============  ============
+figure (func mode, routed layouts)             SS            FF
+=============================================  ============  ============
+slice insertion to its registers, mean         217 ps        about 125 ps
+slice ``clk`` pins at the top                  235 to 245 ps 142 to 152 ps
+top registers, mean                            428 ps        252 ps
+=============================================  ============  ============
+
+The budget is a slice insertion of at most 220 ps at SS, the tree's own skew
+within 30 ps at each level, and the port registers within 44.4 ps of the
+mean arrival (5% of the period, sign-off's limit). The top's insertion
+follows from the slices': the slices' pins cannot be reached much before
+200 ps, and the top's registers must then wait for the slice's own tree.
+Larger buffers and larger leaf clusters did not lower it (run record
+*Clock tree, scan order and hold repair*).
+
+At the top the ``s_axis`` input registers and their skid copies are behind
+two clock gates that the builder reaches as it reaches any register, so the
+gated clock came 31 ps after the mean arrival from which the inputs count.
+Each of these gates takes its clock from the net one level above its leaf.
+An input with no minimum delay still needs about 27 ps at FF for the
+derates, the uncertainty and the hold time, so each input bit keeps one or
+two hold buffers. Hold is repaired once, on the extracted wires of the
+routed layout, to 6 ps beyond the uncertainty in the slice and 4 ps at the
+top. Repaired also on the estimates after the tree and on global routes, it
+over-fixed the input registers' paths by tens of ps.
+
+The scan flip-flops of a level are ordered by a walk down the built tree,
+each buffer's branches taken from west to east, and cut into four chains of
+equal length (within one flip-flop). Neighbours in a chain then share a
+leaf, or branches that part low in the tree, so that the derates count only
+below the parting point. Each chain runs towards the end of its stretch that
+is nearer its scan output, and the flip-flop nearest the output is taken
+last, because the scan outputs are timed in the func mode too.
+
+Clock gating
+~~~~~~~~~~~~
+
+Release 2.0 changes the RTL after freeze to save power, for the reason given
+by the power split of release 1.3 (run record *Power split of release 1.3*):
+outside the memories the clock network leads, with 3.63 mW of flip-flops
+(579 of 2,287 behind gates) and 1.14 mW of tree in each slice, and 6.61 mW
+and 4.36 mW in the top's own cells. A flip-flop that holds its value on the
+ungated clock takes about 1.4 uW at its clock pin, one behind a closed gate
+about 0.2 uW.
+
+The testbench counts the gates, 227 in the top's own logic and 8 in each
+slice, so release 2.0 keeps these counts and gives the gates to other
+registers. The rules are these:
+
+- A register that holds for many cycles loads only with its own load
+  condition (once a pulse, once a block, once a read or once a
+  configuration write).
+- A valid-qualified stage holds through idle cycles, in which its contents
+  are not used.
+- Registers whose enables can be ORed share a gate. A register that must
+  hold while the shared clock runs for another group keeps its load
+  condition (a multiplexer a bit). A register that is read only in the cycle
+  after its own condition loads at every edge of the shared clock.
+- Where the registers behind a gate have a synchronous reset, the enable
+  includes ``reset``. The memories are never gated.
+- No latency, pipeline edge or throughput changes (bank latency 13, spread 0,
+  loop latency 27, 1.0 samples per lane per cycle in the workload).
+
+========================  ===============================  ========================================  =====  =====
+slice gate                enable                           registers                                 bits   duty
+========================  ===============================  ========================================  =====  =====
+``u_pipeline_gate``       ``valid_5`` to ``valid_10``      mixer, products and sums, ``rotated``,     1,387  0.853
+                                                           ``stored``, ``accumulated``,
+                                                           ``word_7`` to ``word_11``, the previous
+                                                           pulse's ``pair`` and ``even_sample``
+                                                           (load)
+``u_pulse_gate``          word 0 at the pins or in         coefficient and flag copies, stages 5     144    0.058
+                          stages 5 to 7, ``reset``         to 8
+``u_filter.u_output_gate``  a dump or ``presummed_valid``  ``presummed``, ``out_sample`` (load)      64     0.191
+``u_block_gate``          last word of a block,            ``block_sum``, ``block_index``,           118    0.209
+                          ``corr_read_done``,              ``phase``, ``corr_block``,
+                          ``rot_valid``, ``corr_rd_en``    ``corr_sum`` (load)
+``u_phase.u_phase_gate``  ``phase_valid``, busy,           conversion ``x``, ``y``, ``z``, the       120    0.475
+                          ``finished``, ``block_end``,     converted and active pairs (load)
+                          ``reset``
+three ``u_hold_gate``     a write that waits               write buffers, as in release 1.3          344    0.008
+========================  ===============================  ========================================  =====  =====
+
+*Duty* is the share of cycles in which the gated clock rises in the workload,
+and (load) marks registers that keep their own condition. The ``pulse_``
+inputs are held for the whole corrected pulse (interface note, Slice ports),
+so their copies shift only while word 0 passes from the pins to stage 8, at
+the edges at which a line that always shifts would. The phase conversion's
+three gates of release 1.3 become one, and the previous-pulse pair and the
+even word move to the pipeline gate, which frees the gates for the pulse
+line and the output registers. The slice keeps 78 flip-flops and its 32
+spares on the ungated clock (the valid chain and other one-bit controls,
+``word_6``, the filter's tap flags, the conversion's step, ``sample_5``).
+
+At the top, the 16 gates of the coefficient table (one a word, each open in
+0.5% of the cycles) give way to the shadow registers' gate, with the words'
+own write conditions, and the crossbar's two pulse stages share one gate.
+The 17 freed gates go to these groups:
+
+=====================================  =================================  ========================================  =====  =====
+top gate                               enable                             registers                                 bits   duty
+=====================================  =================================  ========================================  =====  =====
+``u_tracker`` request, read, scaled,   the stage's valid                  the tracker's pipeline stages             197    0.052
+write gates
+``u_tracker`` half and vector gates    the stage's valid, ``reset``       lane sums, vector and their fields        186    0.057
+``u_tracker.u_threshold_gate``         ``threshold_load``, ``reset``      per-parity thresholds                     32     0.018
+``u_tracker`` read, return and strobe  a valid entry in the line,         the three delay lines                     132    0.16 to 0.58
+delay lines                            ``reset``
+``u_gather`` estimate, header and      a valid entry in the line,         the three delay lines                     246    0.04 to 0.42
+data delay lines                       ``reset``
+``u_sequencer`` input and pulse gates  pulse start, issue of word 0,      the input pulse's context and the         135    0.018
+                                       ``reset``                          per-pulse fields of the issued word
+``u_config.u_shadow_gate``             a configuration write, ``reset``   shadow registers, coefficient table       314    0.019
+                                                                          (load)
+``u_schedule.u_schedule_gate``         pulse start, ``reset``             active filter configuration               28     0.018
+=====================================  =================================  ========================================  =====  =====
+
+A delay line carries a valid bit at its head and is clocked while a valid
+entry is at its input or inside it. When the gate is closed every valid bit
+is low, so holding is the same as shifting zeros, and every user reads a
+line's fields with its valid. The loop's block fields travel in the CORDIC's
+gated stage registers in place of a delay line on the ungated clock. The
+per-pulse fields of the issued word load when word 0 is issued, from the
+input pulse's context, which is the context of every later word. In all, 20
+of the top's flip-flops are removed and 35 move into the CORDIC's stages.
+The top keeps 203 of its own flip-flops and its 120 spares on the ungated
+clock.
+
+===========  =======  ===========  ============  ======
+level        RTL      flip-flops   behind gates  share
+===========  =======  ===========  ============  ======
+aps_slice    1.3      2,255        579           25.7%
+aps_slice    2.0      2,255        2,177         96.5%
+aps          1.3      13,279       11,967        90.1%
+aps          2.0      13,259       13,056        98.5%
+===========  =======  ===========  ============  ======
+
+The counts are from synthesis, before the spare flip-flops come in. Each
+gate's enable is formed in the cycle before the edge at which its registers
+load, from the condition that makes their user valid one edge later, so a
+register read in the cycle after its gate opens holds the new value. The
+enables meet their gating checks at SS with at least 183.7 ps in the slice
+(the phase gate) in flat timing, and shift opens every gate, so a chain that
+crosses gated leaves shifts at every edge. The saving against release 1.3,
+measured on the routed layouts, is in the run record *Power recovery*.
+
 Slice port budgets
 ------------------
 
@@ -689,6 +867,10 @@ it in the metal and via layers of release 1.2 alone, with 73 of the top's
 spare cells (run record *Status clear by a metal-only change*). From release
 2.0 the RTL, model, cases and testbench hold the change, and the layouts are
 built again from them. Releases 1.3 and 1.2 rebuild from their own commits.
+Release 2.0 changes the RTL after freeze once more, to save power: the power
+split of release 1.3 puts the clock network first outside the memories, and
+the registers that hold their value for many cycles go behind clock gates
+(Clock gating).
 
 The slice's core follows from 56% utilisation of its memories and its routed
 cells, as derived under the floorplan, and the routed slice of release 1.2

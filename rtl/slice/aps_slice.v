@@ -39,12 +39,6 @@ module aps_slice (
     reg        valid_5;
     reg        first_5;
     reg [31:0] sample_5;
-    reg [15:0] coefficient_a_5;
-    reg [15:0] coefficient_b_5;
-    reg        start_a_5;
-    reg        start_b_5;
-    reg        dump_a_5;
-    reg        dump_b_5;
     reg        phase_valid;
     reg [15:0] phase;
     reg        corr_read;
@@ -54,19 +48,11 @@ module aps_slice (
         if (reset) begin
             valid_5 <= 1'b0;
             first_5 <= 1'b0;
-            start_a_5 <= 1'b0;
-            start_b_5 <= 1'b0;
-            dump_a_5 <= 1'b0;
-            dump_b_5 <= 1'b0;
             phase_valid <= 1'b0;
             corr_read <= 1'b0;
         end else begin
             valid_5 <= lane_valid;
             first_5 <= lane_first;
-            start_a_5 <= pulse_start_a;
-            start_b_5 <= pulse_start_b;
-            dump_a_5 <= pulse_dump_a;
-            dump_b_5 <= pulse_dump_b;
             phase_valid <= rot_valid;
             corr_read <= corr_rd_en;
         end
@@ -74,8 +60,13 @@ module aps_slice (
 
     always @(posedge clk) begin
         sample_5 <= lane_sample;
-        coefficient_a_5 <= pulse_coef_a;
-        coefficient_b_5 <= pulse_coef_b;
+    end
+
+    // A phase or a block address is used only in the cycle after its valid, so both
+    // registers may load at any edge of the block clock.
+    wire block_clk;
+
+    always @(posedge block_clk) begin
         phase <= rot_phase;
         corr_block <= corr_rd_addr;
     end
@@ -109,6 +100,54 @@ module aps_slice (
     reg [8:0]  word_9;
     reg [8:0]  word_10;
     reg [8:0]  word_11;
+
+    always @(posedge clk) begin
+        if (reset) begin
+            valid_7 <= 1'b0;
+            valid_8 <= 1'b0;
+            valid_9 <= 1'b0;
+            valid_10 <= 1'b0;
+            valid_11 <= 1'b0;
+        end else begin
+            valid_7 <= valid_6;
+            valid_8 <= valid_7;
+            valid_9 <= valid_8;
+            valid_10 <= valid_9;
+            valid_11 <= valid_10;
+        end
+    end
+
+    // PIPELINE CLOCK
+    // The mixer, the previous pulse's registers, the products and the sums take edges 6
+    // to 11. They run while a word is in stages 5 to 10 and hold through idle cycles, in
+    // which their contents are not used.
+    wire pipeline_clk;
+
+    aps_clock_gate u_pipeline_gate (
+        .clk         (clk),
+        .enable      (valid_5 | valid_6 | valid_7 | valid_8 | valid_9 | valid_10),
+        .test_enable (scan_en),
+        .gated_clk   (pipeline_clk)
+    );
+
+    always @(posedge pipeline_clk) begin
+        word_7 <= word_6;
+        word_8 <= word_7;
+        word_9 <= word_8;
+        word_10 <= word_9;
+        word_11 <= word_10;
+    end
+
+    // PULSE FIELDS
+    // The pulse_ inputs are held for the whole corrected pulse, so their delay line
+    // shifts only while word 0 passes from the pin to stage 8. Every stage then holds
+    // the value that it would have loaded.
+    reg [15:0] coefficient_a_5;
+    reg [15:0] coefficient_b_5;
+    reg        start_a_5;
+    reg        start_b_5;
+    reg        dump_a_5;
+    reg        dump_b_5;
     reg        start_a_6;
     reg        start_b_6;
     reg        dump_a_6;
@@ -127,14 +166,24 @@ module aps_slice (
     reg [15:0] coefficient_b_7;
     reg [15:0] coefficient_a_8;
     reg [15:0] coefficient_b_8;
+    wire       pulse_clk;
 
-    always @(posedge clk) begin
+    wire pulse_shift = (lane_valid & lane_first) | (valid_5 & first_5) |
+                       (valid_6 & (word_6 == 9'd0)) | (valid_7 & (word_7 == 9'd0));
+
+    aps_clock_gate u_pulse_gate (
+        .clk         (clk),
+        .enable      (pulse_shift | reset),
+        .test_enable (scan_en),
+        .gated_clk   (pulse_clk)
+    );
+
+    always @(posedge pulse_clk) begin
         if (reset) begin
-            valid_7 <= 1'b0;
-            valid_8 <= 1'b0;
-            valid_9 <= 1'b0;
-            valid_10 <= 1'b0;
-            valid_11 <= 1'b0;
+            start_a_5 <= 1'b0;
+            start_b_5 <= 1'b0;
+            dump_a_5 <= 1'b0;
+            dump_b_5 <= 1'b0;
             start_a_6 <= 1'b0;
             start_b_6 <= 1'b0;
             dump_a_6 <= 1'b0;
@@ -148,11 +197,10 @@ module aps_slice (
             dump_a_8 <= 1'b0;
             dump_b_8 <= 1'b0;
         end else begin
-            valid_7 <= valid_6;
-            valid_8 <= valid_7;
-            valid_9 <= valid_8;
-            valid_10 <= valid_9;
-            valid_11 <= valid_10;
+            start_a_5 <= pulse_start_a;
+            start_b_5 <= pulse_start_b;
+            dump_a_5 <= pulse_dump_a;
+            dump_b_5 <= pulse_dump_b;
             start_a_6 <= start_a_5;
             start_b_6 <= start_b_5;
             dump_a_6 <= dump_a_5;
@@ -168,12 +216,9 @@ module aps_slice (
         end
     end
 
-    always @(posedge clk) begin
-        word_7 <= word_6;
-        word_8 <= word_7;
-        word_9 <= word_8;
-        word_10 <= word_9;
-        word_11 <= word_10;
+    always @(posedge pulse_clk) begin
+        coefficient_a_5 <= pulse_coef_a;
+        coefficient_b_5 <= pulse_coef_b;
         coefficient_a_6 <= coefficient_a_5;
         coefficient_b_6 <= coefficient_b_5;
         coefficient_a_7 <= coefficient_a_6;
@@ -201,7 +246,7 @@ module aps_slice (
     wire [31:0] rotated_8;
 
     aps_slice_mixer u_mixer (
-        .clk     (clk),
+        .clk     (pipeline_clk),
         .sample  (sample_5),
         .cosine  (cosine),
         .sine    (sine),
@@ -212,24 +257,27 @@ module aps_slice (
     wire [31:0] previous_8;
 
     aps_slice_previous u_previous (
-        .clk         (clk),
-        .reset       (reset),
-        .test_enable (scan_en),
-        .read_valid  (valid_6),
-        .read_word   (word_6),
-        .write_valid (valid_8),
-        .write_word  (word_8),
-        .rotated     (rotated_8),
-        .previous    (previous_8)
+        .clk          (clk),
+        .pipeline_clk (pipeline_clk),
+        .reset        (reset),
+        .test_enable  (scan_en),
+        .read_valid   (valid_6),
+        .read_word    (word_6),
+        .write_valid  (valid_8),
+        .write_word   (word_8),
+        .rotated      (rotated_8),
+        .previous     (previous_8)
     );
 
     // CORRELATOR
     wire [45:0] corr_read_data;
+    wire        block_last;
 
     aps_slice_correlator u_correlator (
         .clk          (clk),
+        .pipeline_clk (pipeline_clk),
+        .block_clk    (block_clk),
         .reset        (reset),
-        .test_enable  (scan_en),
         .valid_10     (valid_10),
         .word_10      (word_10[3:0]),
         .valid_11     (valid_11),
@@ -238,15 +286,18 @@ module aps_slice (
         .previous     (previous_8),
         .read_enable  (corr_read),
         .read_block   (corr_block),
-        .read_sum     (corr_read_data)
+        .read_sum     (corr_read_data),
+        .block_last   (block_last)
     );
 
     // AZIMUTH FILTER
     wire        presummed_valid;
     wire [31:0] presummed;
+    wire        output_clk;
 
     aps_slice_filter u_filter (
         .clk             (clk),
+        .pipeline_clk    (pipeline_clk),
         .reset           (reset),
         .test_enable     (scan_en),
         .sample_valid    (valid_8),
@@ -263,7 +314,8 @@ module aps_slice (
         .dump_a          (dump_a_8),
         .dump_b          (dump_b_8),
         .presummed_valid (presummed_valid),
-        .presummed       (presummed)
+        .presummed       (presummed),
+        .output_clk      (output_clk)
     );
 
     // OUTPUT REGISTERS
@@ -281,10 +333,23 @@ module aps_slice (
         end
     end
 
-    always @(posedge clk) begin
+    // BLOCK CLOCK
+    // The block sum, the two requests and the correlation sum load at most a few times
+    // a block, so they share one clock. Only corr_sum must hold between its loads.
+    aps_clock_gate u_block_gate (
+        .clk         (clk),
+        .enable      (block_last | corr_read_done | rot_valid | corr_rd_en),
+        .test_enable (scan_en),
+        .gated_clk   (block_clk)
+    );
+
+    always @(posedge block_clk) begin
         if (corr_read_done) begin
             corr_sum <= corr_read_data;
         end
+    end
+
+    always @(posedge output_clk) begin
         if (presummed_valid) begin
             out_sample <= presummed;
         end

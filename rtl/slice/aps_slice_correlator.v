@@ -1,8 +1,9 @@
 // Correlator of each rotated sample with the previous pulse, summed per block.
 module aps_slice_correlator (
     input  wire        clk,
+    input  wire        pipeline_clk,    // runs while a word is in stages 5 to 10
+    input  wire        block_clk,       // runs at least at every block's last word
     input  wire        reset,
-    input  wire        test_enable,
     input  wire        valid_10,
     input  wire [3:0]  word_10,
     input  wire        valid_11,
@@ -11,7 +12,8 @@ module aps_slice_correlator (
     input  wire [31:0] previous,
     input  wire        read_enable,
     input  wire [4:0]  read_block,
-    output wire [45:0] read_sum
+    output wire [45:0] read_sum,
+    output wire        block_last
 );
 
     wire signed [15:0] current_i = current[15:0];
@@ -24,7 +26,7 @@ module aps_slice_correlator (
     wire signed [18:0] contribution_q;
 
     aps_product_sum #(.SUBTRACT(0)) u_product_i (
-        .clk    (clk),
+        .clk    (pipeline_clk),
         .a0     (previous_i),
         .b0     (current_i),
         .a1     (previous_q),
@@ -33,7 +35,7 @@ module aps_slice_correlator (
     );
 
     aps_product_sum #(.SUBTRACT(1)) u_product_q (
-        .clk    (clk),
+        .clk    (pipeline_clk),
         .a0     (previous_i),
         .b0     (current_q),
         .a1     (previous_q),
@@ -51,7 +53,7 @@ module aps_slice_correlator (
     wire signed [22:0] wide_i = {{4{contribution_i[18]}}, contribution_i};
     wire signed [22:0] wide_q = {{4{contribution_q[18]}}, contribution_q};
 
-    always @(posedge clk) begin
+    always @(posedge pipeline_clk) begin
         if (valid_10) begin
             accumulator_i <= base_i + wide_i;
             accumulator_q <= base_q + wide_q;
@@ -59,11 +61,13 @@ module aps_slice_correlator (
     end
 
     // BLOCK SUM
-    reg        [45:0] block_sum;
-    reg        [4:0]  block_index;
-    reg               block_done;
-    wire              block_clk;
-    wire              block_last = valid_11 & (word_11[3:0] == 4'd15);
+    // The sum and its index are used only in the cycle after the block's last word, so
+    // they load at every edge of the block clock.
+    reg [45:0] block_sum;
+    reg [4:0]  block_index;
+    reg        block_done;
+
+    assign block_last = valid_11 & (word_11[3:0] == 4'd15);
 
     always @(posedge clk) begin
         if (reset) begin
@@ -72,13 +76,6 @@ module aps_slice_correlator (
             block_done <= block_last;
         end
     end
-
-    aps_clock_gate u_block_gate (
-        .clk         (clk),
-        .enable      (block_last),
-        .test_enable (test_enable),
-        .gated_clk   (block_clk)
-    );
 
     always @(posedge block_clk) begin
         block_sum <= {accumulator_q, accumulator_i};

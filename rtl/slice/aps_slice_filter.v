@@ -1,6 +1,7 @@
 // Azimuth filter with two window phases per word in the even and odd memories.
 module aps_slice_filter (
     input  wire        clk,
+    input  wire        pipeline_clk,    // runs while a word is in stages 5 to 10
     input  wire        reset,
     input  wire        test_enable,
     input  wire        sample_valid,
@@ -17,7 +18,8 @@ module aps_slice_filter (
     input  wire        dump_a,
     input  wire        dump_b,
     output reg         presummed_valid,
-    output reg  [31:0] presummed
+    output reg  [31:0] presummed,
+    output wire        output_clk
 );
 
     wire signed [15:0] sample_i = sample[15:0];
@@ -30,28 +32,28 @@ module aps_slice_filter (
     wire signed [31:0] product_b_q;
 
     aps_multiplier u_product_a_i (
-        .clk     (clk),
+        .clk     (pipeline_clk),
         .a       (coefficient_a),
         .b       (sample_i),
         .product (product_a_i)
     );
 
     aps_multiplier u_product_a_q (
-        .clk     (clk),
+        .clk     (pipeline_clk),
         .a       (coefficient_a),
         .b       (sample_q),
         .product (product_a_q)
     );
 
     aps_multiplier u_product_b_i (
-        .clk     (clk),
+        .clk     (pipeline_clk),
         .a       (coefficient_b),
         .b       (sample_i),
         .product (product_b_i)
     );
 
     aps_multiplier u_product_b_q (
-        .clk     (clk),
+        .clk     (pipeline_clk),
         .a       (coefficient_b),
         .b       (sample_q),
         .product (product_b_q)
@@ -103,7 +105,7 @@ module aps_slice_filter (
     wire [127:0] odd_read_data;
     reg  [127:0] stored;
 
-    always @(posedge clk) begin
+    always @(posedge pipeline_clk) begin
         if (valid_9) begin
             stored <= odd_9 ? odd_read_data : even_read_data;
         end
@@ -147,7 +149,7 @@ module aps_slice_filter (
 
     reg [127:0] accumulated;
 
-    always @(posedge clk) begin
+    always @(posedge pipeline_clk) begin
         accumulated <= {limited_b_q, limited_b_i, limited_a_q, limited_a_i};
     end
 
@@ -235,15 +237,26 @@ module aps_slice_filter (
         .result (limited_q)
     );
 
+    // A presummed sample is used only in the cycle after its dump, so it may load at
+    // any edge of the output clock, which also runs for the slice's out_sample.
+    wire dump_word = valid_11 & (dump_a_11 | dump_b_11);
+
     always @(posedge clk) begin
         if (reset) begin
             presummed_valid <= 1'b0;
         end else begin
-            presummed_valid <= valid_11 & (dump_a_11 | dump_b_11);
+            presummed_valid <= dump_word;
         end
     end
 
-    always @(posedge clk) begin
+    aps_clock_gate u_output_gate (
+        .clk         (clk),
+        .enable      (dump_word | presummed_valid),
+        .test_enable (test_enable),
+        .gated_clk   (output_clk)
+    );
+
+    always @(posedge output_clk) begin
         presummed <= {limited_q, limited_i};
     end
 

@@ -107,16 +107,18 @@ module aps_slice_phase (
     wire signed [17:0] y_next = turn_odd ? y_middle - x_middle_shifted : y_middle + x_middle_shifted;
     wire signed [17:0] z_next = turn_odd ? z_middle + angle_odd : z_middle - angle_odd;
 
-    wire iteration_clk;
+    // One clock serves the iterations and both output pairs. The iterations' registers
+    // are used only while busy and in the finished cycle, so they may load at any edge.
+    wire phase_clk;
 
-    aps_clock_gate u_iteration_gate (
+    aps_clock_gate u_phase_gate (
         .clk         (clk),
-        .enable      (phase_valid | busy),
+        .enable      (phase_valid | busy | finished | block_end | reset),
         .test_enable (test_enable),
-        .gated_clk   (iteration_clk)
+        .gated_clk   (phase_clk)
     );
 
-    always @(posedge iteration_clk) begin
+    always @(posedge phase_clk) begin
         if (phase_valid) begin
             x <= start_x;
             y <= start_y;
@@ -172,38 +174,22 @@ module aps_slice_phase (
     // becomes active for the first word of the next block.
     reg signed [15:0] cosine_converted;
     reg signed [15:0] sine_converted;
-    wire              converted_clk;
-    wire              active_clk;
 
-    aps_clock_gate u_converted_gate (
-        .clk         (clk),
-        .enable      (finished | reset),
-        .test_enable (test_enable),
-        .gated_clk   (converted_clk)
-    );
-
-    always @(posedge converted_clk) begin
+    always @(posedge phase_clk) begin
         if (reset) begin
             cosine_converted <= RESET_COSINE;
             sine_converted <= RESET_SINE;
-        end else begin
+        end else if (finished) begin
             cosine_converted <= cosine_limited;
             sine_converted <= sine_limited;
         end
     end
 
-    aps_clock_gate u_active_gate (
-        .clk         (clk),
-        .enable      (block_end | reset),
-        .test_enable (test_enable),
-        .gated_clk   (active_clk)
-    );
-
-    always @(posedge active_clk) begin
+    always @(posedge phase_clk) begin
         if (reset) begin
             cosine <= RESET_COSINE;
             sine <= RESET_SINE;
-        end else begin
+        end else if (block_end) begin
             cosine <= cosine_converted;
             sine <= sine_converted;
         end

@@ -1,6 +1,7 @@
 // Previous-pulse store that pairs the rotated samples of two words.
 module aps_slice_previous (
     input  wire        clk,
+    input  wire        pipeline_clk,    // runs while a word is in stages 5 to 10
     input  wire        reset,
     input  wire        test_enable,
     input  wire        read_valid,
@@ -17,7 +18,6 @@ module aps_slice_previous (
 
     reg         read_done;
     reg  [63:0] pair;
-    wire        pair_clk;
     wire [63:0] ram_read_data;
 
     always @(posedge clk) begin
@@ -28,15 +28,10 @@ module aps_slice_previous (
         end
     end
 
-    aps_clock_gate u_pair_gate (
-        .clk         (clk),
-        .enable      (read_done),
-        .test_enable (test_enable),
-        .gated_clk   (pair_clk)
-    );
-
-    always @(posedge pair_clk) begin
-        pair <= ram_read_data;
+    always @(posedge pipeline_clk) begin
+        if (read_done) begin
+            pair <= ram_read_data;
+        end
     end
 
     assign previous = write_word[0] ? pair[63:32] : pair[31:0];
@@ -44,7 +39,7 @@ module aps_slice_previous (
     // WRITE ON THE ODD WORD
     reg [31:0] even_sample;
 
-    always @(posedge clk) begin
+    always @(posedge pipeline_clk) begin
         if (write_valid & ~write_word[0]) begin
             even_sample <= rotated;
         end

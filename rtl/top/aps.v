@@ -179,6 +179,7 @@ module aps (
     ) u_sequencer (
         .clk                (clk),
         .reset              (unit_reset[2]),
+        .scan_en            (scan_en),
         .head_valid         (head_valid),
         .head_last          (head_last),
         .head_user          (head_user),

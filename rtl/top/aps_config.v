@@ -130,7 +130,16 @@ module aps_config (
     wire [2:0] threshold_lane = last_lane(hit_threshold);
 
     // SHADOW REGISTERS
-    always @(posedge clk) begin
+    wire shadow_clk;
+
+    aps_clock_gate u_shadow_gate (
+        .clk         (clk),
+        .enable      (write | reset),
+        .test_enable (scan_en),
+        .gated_clk   (shadow_clk)
+    );
+
+    always @(posedge shadow_clk) begin
         if (reset) begin
             swath_last_block <= 5'd1;
             walk <= 12'd0;
@@ -139,7 +148,7 @@ module aps_config (
             loop_kp <= 8'd0;
             loop_ki <= 8'd0;
             corr_threshold <= 16'd0;
-        end else if (write) begin
+        end else begin
             if (|hit_swath) begin
                 swath_last_block <= lane_swath[5*swath_lane +: 5];
             end
@@ -176,20 +185,13 @@ module aps_config (
             wire [7:0]  hit = hits(lane_enable, lane_address, ADDRESS);
             wire [2:0]  source = last_lane(hit);
             wire        load = write & (|hit);
-            wire        coef_clk;
             reg  [15:0] coef_value;
 
-            aps_clock_gate u_gate (
-                .clk         (clk),
-                .enable      (load | reset),
-                .test_enable (scan_en),
-                .gated_clk   (coef_clk)
-            );
-
-            always @(posedge coef_clk) begin
+            // The coefficients share the shadow registers' clock and keep their own load.
+            always @(posedge shadow_clk) begin
                 if (reset) begin
                     coef_value <= 16'd0;
-                end else begin
+                end else if (load) begin
                     coef_value <= lane_data[16*source +: 16];
                 end
             end

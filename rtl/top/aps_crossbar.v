@@ -69,7 +69,7 @@ module aps_crossbar (
     reg [31:0]  window_coef;
     reg [3:0]   window_flags;
     wire        window_clk;
-    wire        window_pulse_clk;
+    wire        pulse_clk;
 
     wire         low_zero = word_low_zero | (word_low_current ? current_zero : previous_zero);
     wire         high_zero = word_high_zero | current_zero;
@@ -89,28 +89,37 @@ module aps_crossbar (
     end
 
     // The pulse fields change only with word 0 and are held for the rest of the pulse.
-    aps_clock_gate u_window_pulse_gate (
+    // Both of their stages share one clock, and each keeps its own load condition.
+    wire window_take = word_valid & word_first;
+
+    aps_clock_gate u_pulse_gate (
         .clk         (clk),
-        .enable      (word_valid & word_first),
+        .enable      (window_take | window_first | reset),
         .test_enable (scan_en),
-        .gated_clk   (window_pulse_clk)
+        .gated_clk   (pulse_clk)
     );
 
-    always @(posedge window_pulse_clk) begin
-        window_coef <= word_pulse[35:4];
+    always @(posedge pulse_clk) begin
+        if (window_take) begin
+            window_coef <= word_pulse[35:4];
+        end
+    end
+
+    always @(posedge pulse_clk) begin
+        if (reset) begin
+            window_flags <= 4'd0;
+        end else if (window_take) begin
+            window_flags <= word_pulse[3:0];
+        end
     end
 
     always @(posedge clk) begin
         if (reset) begin
             window_valid <= 1'b0;
             window_first <= 1'b0;
-            window_flags <= 4'd0;
         end else begin
             window_valid <= word_valid;
-            window_first <= word_valid & word_first;
-            if (word_valid & word_first) begin
-                window_flags <= word_pulse[3:0];
-            end
+            window_first <= window_take;
         end
     end
 
@@ -118,7 +127,6 @@ module aps_crossbar (
     // Output lane k is window lane k + r.
     wire [255:0] rotated;
     wire         lane_clk;
-    wire         lane_pulse_clk;
     reg  [31:0]  lane_coef;
     reg  [3:0]   lane_flags;
 
@@ -143,28 +151,27 @@ module aps_crossbar (
         lane_data <= rotated;
     end
 
-    aps_clock_gate u_lane_pulse_gate (
-        .clk         (clk),
-        .enable      (window_first),
-        .test_enable (scan_en),
-        .gated_clk   (lane_pulse_clk)
-    );
+    always @(posedge pulse_clk) begin
+        if (window_first) begin
+            lane_coef <= window_coef;
+        end
+    end
 
-    always @(posedge lane_pulse_clk) begin
-        lane_coef <= window_coef;
+    always @(posedge pulse_clk) begin
+        if (reset) begin
+            lane_flags <= 4'd0;
+        end else if (window_first) begin
+            lane_flags <= window_flags;
+        end
     end
 
     always @(posedge clk) begin
         if (reset) begin
             lane_valid <= 1'b0;
             lane_first <= 1'b0;
-            lane_flags <= 4'd0;
         end else begin
             lane_valid <= window_valid;
             lane_first <= window_first;
-            if (window_first) begin
-                lane_flags <= window_flags;
-            end
         end
     end
 

@@ -37,10 +37,11 @@ module aps_gather (
         .WIDTH (22),
         .DEPTH (7)
     ) u_estimate_delay (
-        .clk   (clk),
-        .reset (reset),
-        .in    ({estimate_valid, estimate_block, estimate_rate}),
-        .out   (estimate_fields)
+        .clk     (clk),
+        .reset   (reset),
+        .scan_en (scan_en),
+        .in      ({estimate_valid, estimate_block, estimate_rate}),
+        .out     (estimate_fields)
     );
 
     genvar block;
@@ -80,20 +81,22 @@ module aps_gather (
         .WIDTH (6),
         .DEPTH (11)
     ) u_header_delay (
-        .clk   (clk),
-        .reset (reset),
-        .in    ({header_take, header_last_block}),
-        .out   (header_fields)
+        .clk     (clk),
+        .reset   (reset),
+        .scan_en (scan_en),
+        .in      ({header_take, header_last_block}),
+        .out     (header_fields)
     );
 
     aps_delay #(
         .WIDTH (2),
         .DEPTH (13)
     ) u_data_delay (
-        .clk   (clk),
-        .reset (reset),
-        .in    ({word_dump, word_last}),
-        .out   (data_fields)
+        .clk     (clk),
+        .reset   (reset),
+        .scan_en (scan_en),
+        .in      ({word_dump, word_last}),
+        .out     (data_fields)
     );
 
     always @(posedge clk) begin

@@ -58,21 +58,11 @@ module aps_lane_port (
         if (reset) begin
             lane_valid <= 1'b0;
             lane_first <= 1'b0;
-            pulse_start_a <= 1'b0;
-            pulse_start_b <= 1'b0;
-            pulse_dump_a <= 1'b0;
-            pulse_dump_b <= 1'b0;
             rot_valid <= 1'b0;
             corr_rd_en <= 1'b0;
         end else begin
             lane_valid <= lane_valid_in;
             lane_first <= lane_first_in;
-            if (lane_first_in) begin
-                pulse_start_a <= lane_pulse_in[0];
-                pulse_start_b <= lane_pulse_in[1];
-                pulse_dump_a <= lane_pulse_in[2];
-                pulse_dump_b <= lane_pulse_in[3];
-            end
             rot_valid <= rot_valid_in;
             corr_rd_en <= corr_rd_en_in;
         end
@@ -91,7 +81,7 @@ module aps_lane_port (
 
     aps_clock_gate u_coef_gate (
         .clk         (clk),
-        .enable      (lane_first_in),
+        .enable      (lane_first_in | reset),
         .test_enable (scan_en),
         .gated_clk   (coef_clk)
     );
@@ -99,6 +89,20 @@ module aps_lane_port (
     always @(posedge coef_clk) begin
         pulse_coef_a <= lane_pulse_in[19:4];
         pulse_coef_b <= lane_pulse_in[35:20];
+    end
+
+    always @(posedge coef_clk) begin
+        if (reset) begin
+            pulse_start_a <= 1'b0;
+            pulse_start_b <= 1'b0;
+            pulse_dump_a <= 1'b0;
+            pulse_dump_b <= 1'b0;
+        end else begin
+            pulse_start_a <= lane_pulse_in[0];
+            pulse_start_b <= lane_pulse_in[1];
+            pulse_dump_a <= lane_pulse_in[2];
+            pulse_dump_b <= lane_pulse_in[3];
+        end
     end
 
     aps_clock_gate u_phase_gate (

@@ -52,11 +52,27 @@ module aps_schedule (
     reg       window_a;
     reg       window_b;
 
+    wire schedule_clk;
+
     always @(posedge clk) begin
+        if (reset) begin
+            pending <= 1'b0;
+        end else begin
+            pending <= (pending & ~(pulse_start & apply)) | filter_written;
+        end
+    end
+
+    aps_clock_gate u_schedule_gate (
+        .clk         (clk),
+        .enable      (pulse_start | reset),
+        .test_enable (scan_en),
+        .gated_clk   (schedule_clk)
+    );
+
+    always @(posedge schedule_clk) begin
         if (reset) begin
             decimation <= 4'd2;
             taps <= 5'd2;
-            pending <= 1'b0;
             index <= 4'd0;
             b_open <= 1'b0;
             tap_a <= 4'd0;
@@ -68,21 +84,18 @@ module aps_schedule (
             dump_a <= 1'b0;
             dump_b <= 1'b0;
         end else begin
-            if (pulse_start) begin
-                decimation <= next_decimation;
-                taps <= next_taps;
-                index <= next_index;
-                b_open <= b_now;
-                tap_a <= position;
-                tap_b <= position_b;
-                window_a <= {1'b0, position} < next_taps;
-                window_b <= b_now & ({1'b0, position_b} < next_taps);
-                start_a <= position == 4'd0;
-                start_b <= b_now & (position_b == 4'd0);
-                dump_a <= {1'b0, position} == last_tap;
-                dump_b <= b_now & ({1'b0, position_b} == last_tap);
-            end
-            pending <= (pending & ~(pulse_start & apply)) | filter_written;
+            decimation <= next_decimation;
+            taps <= next_taps;
+            index <= next_index;
+            b_open <= b_now;
+            tap_a <= position;
+            tap_b <= position_b;
+            window_a <= {1'b0, position} < next_taps;
+            window_b <= b_now & ({1'b0, position_b} < next_taps);
+            start_a <= position == 4'd0;
+            start_b <= b_now & (position_b == 4'd0);
+            dump_a <= {1'b0, position} == last_tap;
+            dump_b <= b_now & ({1'b0, position_b} == last_tap);
         end
     end
 

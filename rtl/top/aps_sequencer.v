@@ -4,6 +4,7 @@ module aps_sequencer #(
 ) (
     input  wire        clk,
     input  wire        reset,
+    input  wire        scan_en,
 
     // head of the input
     input  wire        head_valid,
@@ -87,11 +88,7 @@ module aps_sequencer #(
     reg        tail_word0;         // the tail is a whole pulse, still in the input context
     reg        tail_first;         // the next tail word holds the last beat
     reg [4:0]  issue_last_block;
-    reg [2:0]  issue_rotate;
-    reg [7:0]  issue_kp;
-    reg [7:0]  issue_ki;
     reg        issue_parity;
-    reg        issue_usable;
     reg        issue_dump;
 
     // HISTORY
@@ -163,11 +160,7 @@ module aps_sequencer #(
 
     // CONTEXT OF THE ISSUED WORD
     wire [4:0] context_last_block = issue_first ? input_last_block : issue_last_block;
-    wire [2:0] context_rotate = issue_first ? input_rotate : issue_rotate;
-    wire [7:0] context_kp = issue_first ? input_kp : issue_kp;
-    wire [7:0] context_ki = issue_first ? input_ki : issue_ki;
     wire       context_parity = issue_first ? input_parity : issue_parity;
-    wire       context_usable = issue_first ? input_usable : issue_usable;
     wire       context_dump = issue_first ? sched_dump : issue_dump;
     wire [8:0] context_word = issue_first ? 9'd0 : issue_word;
     wire [4:0] context_block = context_word[8:4];
@@ -204,35 +197,46 @@ module aps_sequencer #(
             word_low_current <= tail_issue & tail_first & ~take_beat;
             word_low_zero <= tail_issue & ~tail_first;
             word_high_zero <= tail_issue;
-            word_rotate <= context_rotate;
             block_done_index <= context_block;
-            block_done_parity <= context_parity;
-            block_done_usable <= context_usable;
             advance_block <= context_final_block ? 5'd0 : context_block + 5'd1;
             advance_parity <= context_parity ^ context_final_block;
-            advance_kp <= context_kp;
-            advance_ki <= context_ki;
-            threshold_parity <= context_parity;
-            threshold_value <= input_threshold;
-            header_last_block <= context_last_block;
         end
     end
 
-    // Pulse fields, held from word 0 to the end of the pulse.
+    // PULSE FIELDS
+    // These are held from word 0 to the end of the pulse. They take the input pulse's
+    // context when word 0 is issued, which is the context of every later word too, so
+    // the pulse needs no copy of it for its later words.
     reg [3:0]  pulse_flags;
     reg [31:0] pulse_coef;
+    wire       pulse_clk;
 
-    always @(posedge clk) begin
+    aps_clock_gate u_pulse_gate (
+        .clk         (clk),
+        .enable      ((issue & issue_first) | reset),
+        .test_enable (scan_en),
+        .gated_clk   (pulse_clk)
+    );
+
+    always @(posedge pulse_clk) begin
         if (reset) begin
             pulse_flags <= 4'd0;
-        end else if (issue & issue_first) begin
+        end else begin
             pulse_flags <= sched_pulse[3:0];
         end
     end
 
-    always @(posedge clk) begin
+    always @(posedge pulse_clk) begin
         if (issue & issue_first) begin
             pulse_coef <= sched_pulse[35:4];
+            word_rotate <= input_rotate;
+            block_done_parity <= input_parity;
+            block_done_usable <= input_usable;
+            advance_kp <= input_kp;
+            advance_ki <= input_ki;
+            threshold_parity <= input_parity;
+            threshold_value <= input_threshold;
+            header_last_block <= input_last_block;
         end
     end
 
@@ -281,17 +285,26 @@ module aps_sequencer #(
     end
 
     // INPUT CONTEXT
-    always @(posedge clk) begin
+    wire input_clk;
+
+    aps_clock_gate u_input_gate (
+        .clk         (clk),
+        .enable      (pulse_start | reset),
+        .test_enable (scan_en),
+        .gated_clk   (input_clk)
+    );
+
+    always @(posedge input_clk) begin
         if (reset) begin
             input_parity <= 1'b1;
             input_usable <= 1'b0;
-        end else if (pulse_start) begin
+        end else begin
             input_parity <= ~input_parity;
             input_usable <= seen_pulse & (start_last_block == previous_last_block);
         end
     end
 
-    always @(posedge clk) begin
+    always @(posedge input_clk) begin
         if (pulse_start) begin
             input_last_block <= start_last_block;
             input_lag <= start_walk[11:3];
@@ -310,7 +323,6 @@ module aps_sequencer #(
             tail_first <= 1'b0;
             issue_word <= 9'd0;
             issue_parity <= 1'b0;
-            issue_usable <= 1'b0;
             issue_dump <= 1'b0;
         end else begin
             if (tail_issue) begin
@@ -328,18 +340,14 @@ module aps_sequencer #(
             end
             if (issue & issue_first) begin
                 issue_parity <= input_parity;
-                issue_usable <= input_usable;
                 issue_dump <= sched_dump;
             end
         end
     end
 
-    always @(posedge clk) begin
+    always @(posedge pulse_clk) begin
         if (issue & issue_first) begin
             issue_last_block <= input_last_block;
-            issue_rotate <= input_rotate;
-            issue_kp <= input_kp;
-            issue_ki <= input_ki;
         end
     end
 

@@ -62,7 +62,16 @@ module aps_tracker (
         end
     end
 
-    always @(posedge clk) begin
+    wire request_clk;
+
+    aps_clock_gate u_request_gate (
+        .clk         (clk),
+        .enable      (advance),
+        .test_enable (scan_en),
+        .gated_clk   (request_clk)
+    );
+
+    always @(posedge request_clk) begin
         if (advance) begin
             request_block <= advance_block;
             request_parity <= advance_parity;
@@ -89,7 +98,16 @@ module aps_tracker (
         end
     end
 
-    always @(posedge clk) begin
+    wire read_clk;
+
+    aps_clock_gate u_read_gate (
+        .clk         (clk),
+        .enable      (request_valid),
+        .test_enable (scan_en),
+        .gated_clk   (read_clk)
+    );
+
+    always @(posedge read_clk) begin
         if (request_valid) begin
             read_block <= request_block;
             read_error <= request_parity ? pending_odd_rows[16*request_block +: 16]
@@ -123,7 +141,16 @@ module aps_tracker (
         end
     end
 
-    always @(posedge clk) begin
+    wire scaled_clk;
+
+    aps_clock_gate u_scaled_gate (
+        .clk         (clk),
+        .enable      (read_valid),
+        .test_enable (scan_en),
+        .gated_clk   (scaled_clk)
+    );
+
+    always @(posedge scaled_clk) begin
         if (read_valid) begin
             scaled_block <= read_block;
             scaled_rate_term <= rate_product[23:8];
@@ -148,7 +175,16 @@ module aps_tracker (
         end
     end
 
-    always @(posedge clk) begin
+    wire write_clk;
+
+    aps_clock_gate u_write_gate (
+        .clk         (clk),
+        .enable      (scaled_valid),
+        .test_enable (scan_en),
+        .gated_clk   (write_clk)
+    );
+
+    always @(posedge write_clk) begin
         if (scaled_valid) begin
             rot_phase <= new_phase;
             estimate_block <= scaled_block;
@@ -166,10 +202,11 @@ module aps_tracker (
         .WIDTH (8),
         .DEPTH (10)
     ) u_read_delay (
-        .clk   (clk),
-        .reset (reset),
-        .in    (block_done_fields),
-        .out   (requested_fields)
+        .clk     (clk),
+        .reset   (reset),
+        .scan_en (scan_en),
+        .in      (block_done_fields),
+        .out     (requested_fields)
     );
 
     assign corr_rd_en = requested_fields[7];
@@ -179,10 +216,11 @@ module aps_tracker (
         .WIDTH (8),
         .DEPTH (5)
     ) u_return_delay (
-        .clk   (clk),
-        .reset (reset),
-        .in    (requested_fields),
-        .out   (returned_fields)
+        .clk     (clk),
+        .reset   (reset),
+        .scan_en (scan_en),
+        .in      (requested_fields),
+        .out     (returned_fields)
     );
 
     // LOOP: LANE SUM, EDGES 17 AND 18
@@ -206,17 +244,32 @@ module aps_tracker (
         end
     endfunction
 
+    wire half_clk;
+
     always @(posedge clk) begin
         if (reset) begin
             half_valid <= 1'b0;
-            half_fields <= 7'd0;
         end else begin
             half_valid <= returned_fields[7];
+        end
+    end
+
+    aps_clock_gate u_half_gate (
+        .clk         (clk),
+        .enable      (returned_fields[7] | reset),
+        .test_enable (scan_en),
+        .gated_clk   (half_clk)
+    );
+
+    always @(posedge half_clk) begin
+        if (reset) begin
+            half_fields <= 7'd0;
+        end else begin
             half_fields <= returned_fields[6:0];
         end
     end
 
-    always @(posedge clk) begin
+    always @(posedge half_clk) begin
         if (returned_fields[7]) begin
             half_i_low <= sum_four(corr_sum[183:0], 1'b0);
             half_i_high <= sum_four(corr_sum[367:184], 1'b0);
@@ -238,17 +291,32 @@ module aps_tracker (
     reg signed [27:0] vector_y;
     reg        [15:0] vector_z;
 
+    wire vector_clk;
+
     always @(posedge clk) begin
         if (reset) begin
             vector_valid <= 1'b0;
-            vector_fields <= 7'd0;
         end else begin
             vector_valid <= half_valid;
+        end
+    end
+
+    aps_clock_gate u_vector_gate (
+        .clk         (clk),
+        .enable      (half_valid | reset),
+        .test_enable (scan_en),
+        .gated_clk   (vector_clk)
+    );
+
+    always @(posedge vector_clk) begin
+        if (reset) begin
+            vector_fields <= 7'd0;
+        end else begin
             vector_fields <= half_fields;
         end
     end
 
-    always @(posedge clk) begin
+    always @(posedge vector_clk) begin
         if (half_valid) begin
             vector_x <= left_half ? {{2{sum_x_negated[25]}}, sum_x_negated} : {{2{sum_x[25]}}, sum_x};
             vector_y <= left_half ? {{2{sum_y_negated[25]}}, sum_y_negated} : {{2{sum_y[25]}}, sum_y};
@@ -257,43 +325,46 @@ module aps_tracker (
     end
 
     // LOOP: CORDIC, EDGES 19 TO 23
+    // The block fields ride in the CORDIC's stages and share their clock gates.
     wire               angle_valid;
     wire signed [27:0] angle_magnitude;
     wire        [15:0] angle_error;
     wire        [6:0]  angle_fields;
 
-    aps_tracker_cordic u_cordic (
-        .clk       (clk),
-        .reset     (reset),
-        .scan_en   (scan_en),
-        .in_valid  (vector_valid),
-        .in_x      (vector_x),
-        .in_y      (vector_y),
-        .in_z      (vector_z),
-        .out_valid (angle_valid),
-        .out_x     (angle_magnitude),
-        .out_z     (angle_error)
-    );
-
-    aps_delay #(
-        .WIDTH (7),
-        .DEPTH (5)
-    ) u_angle_delay (
-        .clk   (clk),
-        .reset (reset),
-        .in    (vector_fields),
-        .out   (angle_fields)
+    aps_tracker_cordic #(
+        .FIELDS (7)
+    ) u_cordic (
+        .clk        (clk),
+        .reset      (reset),
+        .scan_en    (scan_en),
+        .in_valid   (vector_valid),
+        .in_x       (vector_x),
+        .in_y       (vector_y),
+        .in_z       (vector_z),
+        .in_fields  (vector_fields),
+        .out_valid  (angle_valid),
+        .out_x      (angle_magnitude),
+        .out_z      (angle_error),
+        .out_fields (angle_fields)
     );
 
     // LOOP: PENDING ERROR, EDGE 24
     reg [15:0] threshold_even;
     reg [15:0] threshold_odd;
+    wire       threshold_clk;
 
-    always @(posedge clk) begin
+    aps_clock_gate u_threshold_gate (
+        .clk         (clk),
+        .enable      (threshold_load | reset),
+        .test_enable (scan_en),
+        .gated_clk   (threshold_clk)
+    );
+
+    always @(posedge threshold_clk) begin
         if (reset) begin
             threshold_even <= 16'd0;
             threshold_odd <= 16'd0;
-        end else if (threshold_load) begin
+        end else begin
             if (threshold_parity) begin
                 threshold_odd <= threshold_value;
             end else begin
@@ -402,14 +473,17 @@ module aps_tracker (
         end
     end
 
+    // written_block changes only with written, so the gated line gives the same block
+    // on the status port in every cycle as one that always shifts.
     aps_delay #(
         .WIDTH (6),
         .DEPTH (2)
     ) u_strobe_delay (
-        .clk   (clk),
-        .reset (reset),
-        .in    ({written, written_block}),
-        .out   (strobe_fields)
+        .clk     (clk),
+        .reset   (reset),
+        .scan_en (scan_en),
+        .in      ({written, written_block}),
+        .out     (strobe_fields)
     );
 
     always @(posedge clk) begin

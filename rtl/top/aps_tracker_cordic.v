@@ -1,5 +1,7 @@
 // Vectoring CORDIC of the tracker: angle and magnitude of a block sum, two iterations an edge.
-module aps_tracker_cordic (
+module aps_tracker_cordic #(
+    parameter FIELDS = 1
+) (
     input  wire               clk,
     input  wire               reset,
     input  wire               scan_en,
@@ -7,9 +9,11 @@ module aps_tracker_cordic (
     input  wire signed [27:0] in_x,
     input  wire signed [27:0] in_y,
     input  wire        [15:0] in_z,
+    input  wire  [FIELDS-1:0] in_fields,      // travel with the vector, unchanged
     output wire               out_valid,
     output wire signed [27:0] out_x,
-    output wire        [15:0] out_z
+    output wire        [15:0] out_z,
+    output wire  [FIELDS-1:0] out_fields
 );
 
     localparam STAGES = 5;
@@ -37,11 +41,13 @@ module aps_tracker_cordic (
     wire signed [27:0] stage_x [0:STAGES];
     wire signed [27:0] stage_y [0:STAGES];
     wire        [15:0] stage_z [0:STAGES];
+    wire  [FIELDS-1:0] stage_fields [0:STAGES];
 
     assign stage_valid[0] = in_valid;
     assign stage_x[0] = in_x;
     assign stage_y[0] = in_y;
     assign stage_z[0] = in_z;
+    assign stage_fields[0] = in_fields;
 
     genvar stage;
 
@@ -71,6 +77,7 @@ module aps_tracker_cordic (
             reg signed [27:0]  x_q;
             reg signed [27:0]  y_q;
             reg        [15:0]  z_q;
+            reg  [FIELDS-1:0]  fields_q;
             wire               stage_clk;
 
             always @(posedge clk) begin
@@ -92,17 +99,20 @@ module aps_tracker_cordic (
                 x_q <= x_next;
                 y_q <= y_next;
                 z_q <= z_next;
+                fields_q <= stage_fields[stage];
             end
 
             assign stage_valid[stage + 1] = valid_q;
             assign stage_x[stage + 1] = x_q;
             assign stage_y[stage + 1] = y_q;
             assign stage_z[stage + 1] = z_q;
+            assign stage_fields[stage + 1] = fields_q;
         end
     endgenerate
 
     assign out_valid = stage_valid[STAGES];
     assign out_x = stage_x[STAGES];
     assign out_z = stage_z[STAGES];
+    assign out_fields = stage_fields[STAGES];
 
 endmodule

@@ -1,9 +1,4 @@
-# SCAN ORDER BY CLOCK LEAF
-# Each chain keeps its flip-flops, but takes them leaf by leaf of the new tree, so that
-# neighbours in a chain mostly share a clock buffer. The leaves are visited either in a
-# serpentine of 5.4 um columns by their mean place (columns), or by their flip-flops' mean
-# position in the chain as stitched (chain), which keeps the chain's ends where the stitch put
-# them. The flip-flops of a leaf follow the same order.
+# CHAINS AS STITCHED
 proc scan_load {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SI"} {
@@ -46,56 +41,104 @@ proc serpentine_key {x y} {
     return [list $index [expr {($index % 2) == 0 ? $y : -$y}]]
 }
 
-proc order_chains_by_leaf {chain_count stage arrangement} {
-    if {$arrangement ni {columns chain}} {
-        error "$stage: no chain arrangement $arrangement"
-    }
-    set ::column [ord::microns_to_dbu 5.4]
-    for {set chain 0} {$chain < $chain_count} {incr chain} {
-        lassign [chain_flops $chain] head flops tail
-        set leaves {}
-        set position 0
-        foreach flop $flops {
-            dict lappend leaves [[[$flop findITerm CLK] getNet] getName] [list $flop [incr position]]
-        }
-        set groups {}
-        dict for {leaf members} $leaves {
-            set sum_x 0.0
-            set sum_y 0.0
-            set sum_position 0.0
-            set keyed {}
-            foreach member $members {
-                lassign $member flop position
-                lassign [$flop getLocation] x y
-                set sum_x [expr {$sum_x + $x}]
-                set sum_y [expr {$sum_y + $y}]
-                set sum_position [expr {$sum_position + $position}]
-                if {$arrangement eq "columns"} {
-                    lappend keyed [list {*}[serpentine_key $x $y] $flop]
-                } else {
-                    lappend keyed [list 0 $position $flop]
+# SCAN ORDER BY THE TREE
+# The flip-flops of every chain are taken together in the order of a walk down the built tree,
+# each buffer's branches from west to east, and cut into equal chains. Neighbours in a chain
+# then share a leaf, or branches that part low in the tree, so that the timer's derates, which
+# count only below the parting point, leave shift hold little to pay.
+proc clock_walk {net visited} {
+    upvar $visited seen
+    set flops {}
+    set branches {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock]} continue
+        if {[dict exists $seen [$inst getName]]} continue
+        dict set seen [$inst getName] 1
+        set name [$master getName]
+        lassign [$inst getLocation] x y
+        if {[string match SDFH* $name]} {
+            if {[[$iterm getMTerm] getName] eq "CLK"} {
+                lappend flops [list {*}[serpentine_key $x $y] $inst]
+            }
+        } else {
+            set output NULL
+            foreach candidate [$inst getITerms] {
+                if {[$candidate isOutputSignal] && [$candidate getNet] ne "NULL"} {
+                    set output $candidate
                 }
             }
-            set ordered [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $entry 2 }]
-            set count [llength $members]
-            if {$arrangement eq "columns"} {
-                set key [serpentine_key [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
-            } else {
-                set key [list 0 [expr {$sum_position / $count}]]
+            if {$output ne "NULL"} {
+                lappend branches [list $x $y [$output getNet]]
             }
-            lappend groups [list {*}$key $ordered]
         }
-        set previous $head
-        foreach group [lsort -integer -index 0 [lsort -real -index 1 $groups]] {
-            foreach flop [lindex $group 2] {
-                set si [$flop findITerm SI]
-                $si disconnect
-                $si connect $previous
-                set previous [[$flop findITerm QN] getNet]
-            }
+    }
+    set order [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $flops]] { lindex $entry 2 }]
+    foreach branch [lsort -integer -index 0 [lsort -integer -index 1 $branches]] {
+        lappend order {*}[clock_walk [lindex $branch 2] seen]
+    }
+    return $order
+}
+
+proc order_chains_by_tree {chain_count stage} {
+    set ::column [ord::microns_to_dbu 5.4]
+    set heads {}
+    set tails {}
+    set members {}
+    for {set chain 0} {$chain < $chain_count} {incr chain} {
+        lassign [chain_flops $chain] head flops tail
+        lappend heads $head
+        lappend tails $tail
+        foreach flop $flops {
+            dict set members [$flop getName] $chain
+        }
+    }
+    set seen {}
+    set walk {}
+    foreach flop [clock_walk [[[ord::get_db_block] findBTerm clk] getNet] seen] {
+        if {[dict exists $members [$flop getName]]} {
+            lappend walk $flop
+        }
+    }
+    if {[llength $walk] != [dict size $members]} {
+        error "$stage: the walk of the tree meets [llength $walk] of [dict size $members] chained flip-flops"
+    }
+    set total [llength $walk]
+    set start 0
+    for {set chain 0} {$chain < $chain_count} {incr chain} {
+        set length [expr {$total / $chain_count + ($chain < $total % $chain_count ? 1 : 0)}]
+        set stretch [lrange $walk $start [expr {$start + $length - 1}]]
+        set tail [lindex $tails $chain]
+
+        # The chain runs towards the end of its stretch nearer its scan output, and the
+        # flip-flop nearest the output is taken last. The output is timed in the func mode
+        # too, and at the top a slice's chain that ended across the slice missed by 88 ps.
+        lassign [[$tail getInst] getLocation] out_x out_y
+        set distances [lmap flop $stretch {
+            lassign [$flop getLocation] x y
+            expr {abs($x - $out_x) + abs($y - $out_y)}
+        }]
+        if {[lindex $distances 0] < [lindex $distances end]} {
+            set stretch [lreverse $stretch]
+            set distances [lreverse $distances]
+        }
+        set nearest [lsearch -exact $distances [tcl::mathfunc::min {*}$distances]]
+        set stretch [list {*}[lreplace $stretch $nearest $nearest] [lindex $stretch $nearest]]
+
+        set previous [lindex $heads $chain]
+        set leaves {}
+        foreach flop $stretch {
+            set si [$flop findITerm SI]
+            $si disconnect
+            $si connect $previous
+            set previous [[$flop findITerm QN] getNet]
+            dict set leaves [[[$flop findITerm CLK] getNet] getName] 1
         }
         $tail disconnect
         $tail connect $previous
-        puts "$stage: chain $chain: [llength $flops] flip-flops on [dict size $leaves] clock leaves"
+        puts "$stage: chain $chain: $length flip-flops on [dict size $leaves] clock leaves"
+        incr start $length
     }
 }

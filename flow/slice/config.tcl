@@ -115,9 +115,9 @@ set clock_max_skew 30
 set clock_slew_limit 60
 
 # REPAIR
-# Hold is repaired to 6 ps beyond the 8 ps of uncertainty, since flat timing across both levels
-# reads hold inside a slice 4 to 6 ps worse than the slice alone. A margin of 10 ps left sign-off
-# at +12.1 ps and cost 1,482 hold buffers.
+# Hold is repaired once, on the extracted wires of the routed slice, to 6 ps beyond the 8 ps of
+# uncertainty, since flat timing across both levels reads hold inside a slice 4 to 6 ps worse
+# than the slice alone. A margin of 10 ps left sign-off at +12.1 ps and cost 1,482 hold buffers.
 set hold_margin 6
 set setup_margin 5
 

@@ -16,15 +16,16 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
     -max_skew $clock_max_skew -max_slew [expr {0.8 * $clock_slew_limit}]
 set block [ord::get_db_block]
 
-# MEMORIES ON THE TRUNK
+# MEMORIES AHEAD OF THE TREE
 # The builder hangs the memories on leaves of the register tree, so a memory is clocked with
 # the registers, and its inputs then need 50 ps of hold beyond a register's clock to output,
-# which took 270 buffers. Each memory takes its clock from the trunk through a buffer of its own
-# beside its clock pin instead, a little ahead of the registers. The reads gain as much, and
-# the writes and addresses, which come straight from registers, give it up out of most of a
-# period. Moved onto the nearest leaves, the memories were clocked up to 100 ps after the
-# registers, since the leaves near them are gated. The clock gates stay where the builder puts
-# them: fed from the trunk as well, they doubled the hold buffers at the tree.
+# which took 270 buffers. Each memory takes its clock from the clk port's net, ahead of the
+# root buffer, through a buffer of its own beside its clock pin. It is then clocked about a
+# root buffer and a level earlier than the registers. The reads gain as much, and the writes
+# and addresses, which come straight from registers, give it up out of most of a period.
+# Clocked from the root's output instead, 53 hold buffers remained at the memory pins. The
+# clock gates stay where the builder puts them: fed from the root as well, they doubled the
+# hold buffers at the tree.
 set root NULL
 foreach iterm [[[$block findBTerm clk] getNet] getITerms] {
     if {[$iterm isInputSignal] && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
@@ -34,16 +35,16 @@ foreach iterm [[[$block findBTerm clk] getNet] getITerms] {
 if {$root eq "NULL"} {
     error "cts: no buffer at the clock port"
 }
-set trunk [[$root findITerm Y] getNet]
-set trunk_buffer [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
+set feed [[$root findITerm A] getNet]
+set feed_buffer [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
 
-proc clock_from_trunk {inst pins} {
+proc clock_ahead {inst pins} {
     set block [ord::get_db_block]
     set name [string map {. _} [$inst getName]]
-    set buffer [odb::dbInst_create $block $::trunk_buffer clkbuf_trunk_$name]
-    set net [odb::dbNet_create $block clknet_trunk_$name]
+    set buffer [odb::dbInst_create $block $::feed_buffer clkbuf_ahead_$name]
+    set net [odb::dbNet_create $block clknet_ahead_$name]
     $net setSigType CLOCK
-    [$buffer findITerm A] connect $::trunk
+    [$buffer findITerm A] connect $::feed
     [$buffer findITerm Y] connect $net
     foreach pin $pins {
         set iterm [$inst findITerm $pin]
@@ -53,7 +54,7 @@ proc clock_from_trunk {inst pins} {
     }
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
-    puts "cts: [$inst getName] clocked by [$buffer getName] from [$::trunk getName]"
+    puts "cts: [$inst getName] clocked by [$buffer getName] from [$::feed getName]"
 }
 
 set moved {}
@@ -66,18 +67,16 @@ foreach inst [$block getInsts] {
     }
 }
 foreach {inst pins} $moved {
-    clock_from_trunk $inst $pins
+    clock_ahead $inst $pins
 }
 remove_unloaded_cells cts
 global_connect
 detailed_placement
 
-# SCAN ORDER BY CLOCK LEAF
-# Stitched by place alone, the SI pins took 420 hold buffers. The chains keep the stitch's
-# course, which ends near the scan outputs in the middle of the port edge. Taken by columns, as
-# at the top, a chain ended at the far edge, and the top's func mode, which times the slice's
-# scan outputs, missed by 12 ps on them.
-order_chains_by_leaf 4 cts chain
+# SCAN ORDER BY THE TREE
+# Stitched by place alone, the SI pins took 420 hold buffers, and ordered leaf by leaf within
+# each chain 43.
+order_chains_by_tree 4 cts
 
 # CONSTRAINTS BEHIND THE TREE
 # The port budgets count from the mean clock arrival at the registers, which only the tree gives.
@@ -90,9 +89,9 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 # REPAIR
+# Hold waits for the extracted wires of the routed slice (flow/slice/eco.tcl).
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement
 

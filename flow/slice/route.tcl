@@ -15,7 +15,6 @@ report_corner_slacks
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
 remove_unloaded_cells route
 detailed_placement
 global_route -end_incremental

@@ -91,14 +91,12 @@ set clock_max_skew 30
 set clock_slew_limit 60
 
 # REPAIR
-# Hold is repaired to 4 ps beyond the 8 ps of uncertainty, since flat timing reads the top's own
-# paths as the top alone does. On the same placement a margin of 10 ps gave 3,414 hold buffers
-# and 4 ps gave 3,349. Most of them serve the input registers, whose gated clock comes 31 ps
-# after the mean arrival from which the inputs' 0 ps count, and the FIFO's chain across the
-# entries' gated leaves.
+# Hold is repaired to 4 ps beyond the 8 ps of uncertainty, once, on the extracted wires of the
+# routed top. Repaired also after the tree and on global routes, release 1.3 took 3,139 buffers,
+# and the input registers' paths came out tens of ps past the margin.
 # On the 2:1 outline the tracker stands in a lower, longer stretch of the spine, and its
 # product and angle paths came out 11 ps tighter. Setup is repaired to 20 ps, which gained
-# 3 ps there. On the same placement the hold buffers fell from 3,157 to 2,883.
+# 3 ps there.
 set setup_margin 20
 set hold_margin 4
 

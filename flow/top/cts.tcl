@@ -1,6 +1,8 @@
 source flow/top/config.tcl
 source flow/top/checks.tcl
 source flow/common/scan_order.tcl
+source flow/common/eco.tcl
+source flow/common/early_clock.tcl
 set_thread_count $thread_count
 
 # LIBRARIES AND PLACEMENT
@@ -27,10 +29,18 @@ estimate_parasitics -placement
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
     -max_skew $clock_max_skew -max_slew [expr {0.8 * $clock_slew_limit}]
 
-# SCAN ORDER BY CLOCK LEAF
+# INPUT REGISTERS AHEAD
+# The input registers and their skid copies are behind clock gates that the
+# tree reached 31 ps after the mean arrival, from which the inputs count.
+clock_gates_ahead [register_copies [input_registers {clk scan_en}] 8] cts
+remove_unloaded_cells cts
+
+# SCAN ORDER BY THE TREE
 # Stitched by place alone, neighbours in a chain stood on leaves up to 74 ps
-# apart, and shift hold took 8,048 buffers on SI pins.
-order_chains_by_leaf 4 cts columns
+# apart, and shift hold took 8,048 buffers on SI pins. Ordered leaf by leaf
+# within chains stitched by place, the chains crossed 410 to 494 leaves and
+# took 1,164.
+order_chains_by_tree 4 cts
 
 # CONSTRAINTS BEHIND THE TREE
 # The port budgets count from the mean clock arrival at the registers, which
@@ -64,13 +74,14 @@ dict for {corner pins} [::clock_arrival::sinks clk] {
 
 # REPAIR
 # Setup is repaired with scan_en low, since the shift paths are timed at
-# 5 ns in their own mode. Hold is repaired with it free, which covers the
-# shift paths too.
+# 5 ns in their own mode. Hold waits for the extracted wires of the routed
+# top (flow/top/eco.tcl): repaired on the placement's estimates, the input
+# registers' paths came out 44 ps past the margin, five buffers a bit where
+# one or two serve.
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $setup_margin
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement
 

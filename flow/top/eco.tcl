@@ -26,9 +26,9 @@ unset_case_analysis [get_ports scan_en]
 set hold [tcl::mathfunc::min {*}[lmap corner [dict keys $corners] { worst_slack -min -scene $corner }]]
 
 # REPAIR
-# Only a layout that misses somewhere is touched, since each round costs a
-# detailed route of the whole top.
-if {$setup < 0 || $hold < 0} {
+# Hold is repaired here alone, on extracted wires, to the margin of the
+# configuration. A layout that meets both is left as it is.
+if {$setup < 0 || $hold < $hold_margin} {
     set before [cell_snapshot]
     global_route -start_incremental
     remove_fillers
@@ -36,7 +36,7 @@ if {$setup < 0 || $hold < 0} {
     set_case_analysis 0 [get_ports scan_en]
     repair_timing -setup -setup_margin 0
     unset_case_analysis [get_ports scan_en]
-    repair_timing -hold -hold_margin 0
+    repair_timing -hold -hold_margin $hold_margin
     remove_unloaded_cells eco
     detailed_placement
     filler_placement $fill_cells

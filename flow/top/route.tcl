@@ -110,7 +110,6 @@ repair_design
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $setup_margin
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin $hold_margin
 remove_unloaded_cells route
 detailed_placement
 global_route -end_incremental

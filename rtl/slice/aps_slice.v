@@ -253,12 +253,25 @@ module aps_slice (
         .rotated (rotated_8)
     );
 
+    // WRITE BUFFER CLOCK
+    wire previous_waits;
+    wire filter_waits;
+    wire hold_clk;
+
+    aps_clock_gate u_hold_gate (
+        .clk         (clk),
+        .enable      (previous_waits | filter_waits),
+        .test_enable (scan_en),
+        .gated_clk   (hold_clk)
+    );
+
     // PREVIOUS PULSE
     wire [31:0] previous_8;
 
     aps_slice_previous u_previous (
         .clk          (clk),
         .pipeline_clk (pipeline_clk),
+        .hold_clk     (hold_clk),
         .reset        (reset),
         .test_enable  (scan_en),
         .read_valid   (valid_6),
@@ -266,7 +279,8 @@ module aps_slice (
         .write_valid  (valid_8),
         .write_word   (word_8),
         .rotated      (rotated_8),
-        .previous     (previous_8)
+        .previous     (previous_8),
+        .write_waits  (previous_waits)
     );
 
     // CORRELATOR
@@ -298,6 +312,7 @@ module aps_slice (
     aps_slice_filter u_filter (
         .clk             (clk),
         .pipeline_clk    (pipeline_clk),
+        .hold_clk        (hold_clk),
         .reset           (reset),
         .test_enable     (scan_en),
         .sample_valid    (valid_8),
@@ -315,7 +330,8 @@ module aps_slice (
         .dump_b          (dump_b_8),
         .presummed_valid (presummed_valid),
         .presummed       (presummed),
-        .output_clk      (output_clk)
+        .output_clk      (output_clk),
+        .write_waits     (filter_waits)
     );
 
     // OUTPUT REGISTERS

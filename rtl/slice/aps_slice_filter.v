@@ -2,6 +2,7 @@
 module aps_slice_filter (
     input  wire        clk,
     input  wire        pipeline_clk,    // runs while a word is in stages 5 to 10
+    input  wire        hold_clk,        // runs at least when a write waits
     input  wire        reset,
     input  wire        test_enable,
     input  wire        sample_valid,
@@ -19,7 +20,8 @@ module aps_slice_filter (
     input  wire        dump_b,
     output reg         presummed_valid,
     output reg  [31:0] presummed,
-    output wire        output_clk
+    output wire        output_clk,
+    output wire        write_waits
 );
 
     wire signed [15:0] sample_i = sample[15:0];
@@ -158,10 +160,12 @@ module aps_slice_filter (
     wire write_odd = valid_11 & word_11[0];
     wire [7:0] write_address = word_11[8:1];
 
+    wire         even_waits;
     wire         even_enable;
     wire         even_write;
     wire [7:0]   even_address;
     wire [127:0] even_data;
+    wire         odd_waits;
     wire         odd_enable;
     wire         odd_write;
     wire [7:0]   odd_address;
@@ -169,13 +173,14 @@ module aps_slice_filter (
 
     aps_write_buffer #(.DATA_WIDTH(128), .ADDRESS_WIDTH(8)) u_even_buffer (
         .clk           (clk),
+        .hold_clk      (hold_clk),
         .reset         (reset),
-        .test_enable   (test_enable),
         .read_enable   (read_even),
         .read_address  (read_address),
         .write_enable  (write_even),
         .write_address (write_address),
         .write_data    (accumulated),
+        .write_waits   (even_waits),
         .ram_enable    (even_enable),
         .ram_write     (even_write),
         .ram_address   (even_address),
@@ -193,13 +198,14 @@ module aps_slice_filter (
 
     aps_write_buffer #(.DATA_WIDTH(128), .ADDRESS_WIDTH(8)) u_odd_buffer (
         .clk           (clk),
+        .hold_clk      (hold_clk),
         .reset         (reset),
-        .test_enable   (test_enable),
         .read_enable   (read_odd),
         .read_address  (read_address),
         .write_enable  (write_odd),
         .write_address (write_address),
         .write_data    (accumulated),
+        .write_waits   (odd_waits),
         .ram_enable    (odd_enable),
         .ram_write     (odd_write),
         .ram_address   (odd_address),
@@ -214,6 +220,8 @@ module aps_slice_filter (
         .write_data   (odd_data),
         .read_data    (odd_read_data)
     );
+
+    assign write_waits = even_waits | odd_waits;
 
     // DUMP
     // The two phases never dump in the same pulse, so one rounding path serves both.

@@ -107,18 +107,16 @@ module aps_slice_phase (
     wire signed [17:0] y_next = turn_odd ? y_middle - x_middle_shifted : y_middle + x_middle_shifted;
     wire signed [17:0] z_next = turn_odd ? z_middle + angle_odd : z_middle - angle_odd;
 
-    // One clock serves the iterations and both output pairs. The iterations' registers
-    // are used only while busy and in the finished cycle, so they may load at any edge.
-    wire phase_clk;
+    wire iteration_clk;
 
-    aps_clock_gate u_phase_gate (
+    aps_clock_gate u_iteration_gate (
         .clk         (clk),
-        .enable      (phase_valid | busy | finished | block_end | reset),
+        .enable      (phase_valid | busy),
         .test_enable (test_enable),
-        .gated_clk   (phase_clk)
+        .gated_clk   (iteration_clk)
     );
 
-    always @(posedge phase_clk) begin
+    always @(posedge iteration_clk) begin
         if (phase_valid) begin
             x <= start_x;
             y <= start_y;
@@ -174,8 +172,16 @@ module aps_slice_phase (
     // becomes active for the first word of the next block.
     reg signed [15:0] cosine_converted;
     reg signed [15:0] sine_converted;
+    wire              result_clk;
 
-    always @(posedge phase_clk) begin
+    aps_clock_gate u_result_gate (
+        .clk         (clk),
+        .enable      (finished | block_end | reset),
+        .test_enable (test_enable),
+        .gated_clk   (result_clk)
+    );
+
+    always @(posedge result_clk) begin
         if (reset) begin
             cosine_converted <= RESET_COSINE;
             sine_converted <= RESET_SINE;
@@ -185,7 +191,7 @@ module aps_slice_phase (
         end
     end
 
-    always @(posedge phase_clk) begin
+    always @(posedge result_clk) begin
         if (reset) begin
             cosine <= RESET_COSINE;
             sine <= RESET_SINE;

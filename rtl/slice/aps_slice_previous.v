@@ -2,6 +2,7 @@
 module aps_slice_previous (
     input  wire        clk,
     input  wire        pipeline_clk,    // runs while a word is in stages 5 to 10
+    input  wire        hold_clk,        // runs at least when a write waits
     input  wire        reset,
     input  wire        test_enable,
     input  wire        read_valid,
@@ -9,7 +10,8 @@ module aps_slice_previous (
     input  wire        write_valid,
     input  wire [8:0]  write_word,
     input  wire [31:0] rotated,
-    output wire [31:0] previous
+    output wire [31:0] previous,
+    output wire        write_waits
 );
 
     // READ OF AN EVEN WORD'S PAIR
@@ -18,6 +20,7 @@ module aps_slice_previous (
 
     reg         read_done;
     reg  [63:0] pair;
+    wire        pair_clk;
     wire [63:0] ram_read_data;
 
     always @(posedge clk) begin
@@ -28,10 +31,15 @@ module aps_slice_previous (
         end
     end
 
-    always @(posedge pipeline_clk) begin
-        if (read_done) begin
-            pair <= ram_read_data;
-        end
+    aps_clock_gate u_pair_gate (
+        .clk         (clk),
+        .enable      (read_done),
+        .test_enable (test_enable),
+        .gated_clk   (pair_clk)
+    );
+
+    always @(posedge pair_clk) begin
+        pair <= ram_read_data;
     end
 
     assign previous = write_word[0] ? pair[63:32] : pair[31:0];
@@ -57,13 +65,14 @@ module aps_slice_previous (
 
     aps_write_buffer #(.DATA_WIDTH(64), .ADDRESS_WIDTH(8)) u_buffer (
         .clk           (clk),
+        .hold_clk      (hold_clk),
         .reset         (reset),
-        .test_enable   (test_enable),
         .read_enable   (read_enable),
         .read_address  (read_address),
         .write_enable  (write_enable),
         .write_address (write_address),
         .write_data    (write_data),
+        .write_waits   (write_waits),
         .ram_enable    (ram_enable),
         .ram_write     (ram_write),
         .ram_address   (ram_address),

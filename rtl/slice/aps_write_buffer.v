@@ -4,13 +4,14 @@ module aps_write_buffer #(
     parameter ADDRESS_WIDTH = 8
 ) (
     input  wire                     clk,
+    input  wire                     hold_clk,    // runs at least when a write waits
     input  wire                     reset,
-    input  wire                     test_enable,
     input  wire                     read_enable,
     input  wire [ADDRESS_WIDTH-1:0] read_address,
     input  wire                     write_enable,
     input  wire [ADDRESS_WIDTH-1:0] write_address,
     input  wire [DATA_WIDTH-1:0]    write_data,
+    output wire                     write_waits,
     output wire                     ram_enable,
     output wire                     ram_write,
     output wire [ADDRESS_WIDTH-1:0] ram_address,
@@ -21,9 +22,8 @@ module aps_write_buffer #(
     reg                     held;
     reg [ADDRESS_WIDTH-1:0] held_address;
     reg [DATA_WIDTH-1:0]    held_data;
-    wire                    hold_clk;
 
-    wire write_waits = write_enable & read_enable;
+    assign write_waits = write_enable & read_enable;
 
     always @(posedge clk) begin
         if (reset) begin
@@ -33,16 +33,13 @@ module aps_write_buffer #(
         end
     end
 
-    aps_clock_gate u_hold_gate (
-        .clk         (clk),
-        .enable      (write_waits),
-        .test_enable (test_enable),
-        .gated_clk   (hold_clk)
-    );
+    // The hold clock also runs for the other buffers, so the held write reloads from the
+    // memory port's own selects, which give the held word while one is held.
+    wire [ADDRESS_WIDTH-1:0] pending_address = held ? held_address : write_address;
 
     always @(posedge hold_clk) begin
-        held_address <= write_address;
-        held_data <= write_data;
+        held_address <= pending_address;
+        held_data <= ram_data;
     end
 
     // MEMORY PORT
@@ -50,7 +47,7 @@ module aps_write_buffer #(
 
     assign ram_enable = read_enable | write_pending;
     assign ram_write = write_pending & ~read_enable;
-    assign ram_address = read_enable ? read_address : (held ? held_address : write_address);
+    assign ram_address = read_enable ? read_address : pending_address;
     assign ram_data = held ? held_data : write_data;
 
     // SCHEDULE ASSERTIONS

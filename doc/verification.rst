@@ -203,6 +203,55 @@ the slice's whole sign-off run of release 1.3. The survivor is still the
 shifter bit above. At the top the command proved two control mutants
 equivalent. Nothing survives at the top.
 
+Release 2.0
+~~~~~~~~~~~
+
+Release 2.0 gates the clocks of the registers that hold for many cycles
+(specification, Clock gating) and holds the testbench and its cases as
+release 1.3 has them. The testbench's census counts 227 clock gates at the
+top and 8 in each slice, which the new RTL keeps. Every run passes at both
+levels, as do the runs from random start states, the four-state runs and
+the phase conversion's own testbench, and the slice's placed netlist is
+proved equal to its RTL. Sign-off's function checks:
+
+=========  ===================  ===================  ===============  ===============
+level      lines                branches             mutants, all     mutants, control
+=========  ===================  ===================  ===============  ===============
+aps_slice  100% (254 of 254)    100% (98 of 98)      27 of 30         19 of 20
+aps        100% (840 of 840)    100% (370 of 370)    29 of 30         20 of 20
+=========  ===================  ===================  ===============  ===============
+
+At the slice the command set one control mutant aside by its rule for idle
+memory pins, and at the top it proved two control mutants equivalent. These
+survive, and the locked testbench cannot be given a better test for them:
+
+=============================================  ==========  ===============================================
+survivor                                       level       reason
+=============================================  ==========  ===============================================
+bit 7 of the shift-by-12 term in the           aps_slice   as in release 1.3, ``x`` is never negative
+conversion's even shifter
+``finished`` stuck at 1 in the load of the     aps_slice   the pair then also loads at block ends, where
+converted pair                                             the iterations still hold the finished result,
+                                                           since ``rot_`` comes at least 8 edges before a
+                                                           block ends (interface note)
+``word_6[3]`` stuck at 0 in the pulse line's   aps_slice   the line also shifts at word 8 and reloads the
+enable                                                     value it holds, since ``pulse_`` is held for the
+                                                           whole pulse
+the pipeline gate's enable stuck at 1          aps_slice   the stages then load in idle cycles too, whose
+(control)                                                  contents are never used; only power changes
+``decimation_value[3]`` stuck at 1 in lane     aps         the clamp to 2 then never acts on lane 5's
+5's clamp ``decimation_value < 4'd2``                      writes, which no run shows; a case that
+                                                           writes a decimation below 2 in lane 5 would
+                                                           catch it (the line is that of release 1.3)
+=============================================  ==========  ===============================================
+
+The three write buffers share one gate in release 2.0, and a held word
+reloads itself through its memory port's data select. No case holds a
+write in one buffer while another's write waits, so the reload's
+correctness rests on its form and on the memory schedule's assertions, not
+on a run: a copy in which the held word took the new write at every edge of
+the shared clock passed every run.
+
 Equivalence
 -----------
 

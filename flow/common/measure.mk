@@ -32,3 +32,24 @@ top-power-split:
 	python3 flow/common/power_split.py --level aps --signoff $(TOP_SPLIT_SIGNOFF) --database $(TOP_SPLIT_DB) \
 	  --slice-report $(TOP_SPLIT_SLICE_REPORT) --abstract $(TOP_SPLIT_ABSTRACT) \
 	  --facts $(TOP_SPLIT_OUT)/power_split --out $(TOP_SPLIT_OUT)/power_split.rpt
+
+# POWER RECOVERY ESTIMATE
+# The cells' power of a final layout at the typical corner, as laid and with the recovered cells
+# back on their former masters, at the workload activity of a sign-off run of that level.
+SLICE_ESTIMATE_ACTIVITY ?= build/signoff/aps_slice/activity/activity.tcl
+TOP_ESTIMATE_ACTIVITY ?= build/signoff/aps/activity/activity.tcl
+
+# $(call estimate_session,LEVEL,ACTIVITY,CHANGES,LOG)
+estimate_session = ESTIMATE_LEVEL=$(1) ESTIMATE_ACTIVITY=$(2) ESTIMATE_CHANGES=$(3) \
+  $(call read_layout,flow/common/power_estimate.tcl,$(4))
+
+.PHONY: slice-power-estimate top-power-estimate
+slice-power-estimate top-power-estimate: private THREADS := 4
+
+slice-power-estimate: $(SLICE)/final.def $(SLICE)/final.spef
+	$(call estimate_session,aps_slice,$(SLICE_ESTIMATE_ACTIVITY),$(SLICE)/recover.tsv,$(SLICE)/power_estimate.log)
+	@grep '^estimate:' $(SLICE)/power_estimate.log
+
+top-power-estimate: $(TOP)/final.def $(TOP)/final.spef $(TOP_VIEWS)
+	$(call estimate_session,aps,$(TOP_ESTIMATE_ACTIVITY),$(TOP)/recover.tsv,$(TOP)/power_estimate.log)
+	@grep '^estimate:' $(TOP)/power_estimate.log

@@ -107,12 +107,14 @@ proc corner_liberty_files {corner} {
 
 # CLOCK TREE
 # Sign-off allows 60 ps of slew at the clock pins at the typical corner, and the port registers
-# 44 ps (5% of the period) about the mean arrival. The tree aims at four fifths of the slew limit.
+# 44 ps (5% of the period) about the mean arrival. The tree is built to the 60 ps at SS, which
+# reads about 46 ps at the typical corner. Built to 48 ps at SS, it took 36 more buffers, 16 ps
+# more insertion and 0.13 mW more at the workload.
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_wire_layer M5
 set clock_max_skew 30
-set clock_slew_limit 60
+set clock_slew_aim 60
 
 # REPAIR
 # Hold is repaired once, on the extracted wires of the routed slice, to 6 ps beyond the 8 ps of
@@ -120,6 +122,10 @@ set clock_slew_limit 60
 # than the slice alone. A margin of 10 ps left sign-off at +12.1 ps and cost 1,482 hold buffers.
 set hold_margin 6
 set setup_margin 5
+
+# POWER RECOVERY
+set recover_setup_margin 22   ;# 20 ps at SS in sign-off, which read 5.8 ps more than the flow on release 1.3, and 2 ps for the reroute
+set recover_hold_margin 8     ;# the repair's 6 ps and 2 ps for the reroute after it (6.1 ps fell to 5.9)
 
 # FILL
 # The placer fills each gap with cells of its neighbours' Vt, so every flavour's set is given.

@@ -13,7 +13,7 @@ set_wire_rc -signal -layers {M2 M3}
 # TREE
 estimate_parasitics -placement
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
-    -max_skew $clock_max_skew -max_slew [expr {0.8 * $clock_slew_limit}]
+    -max_skew $clock_max_skew -max_slew $clock_slew_aim
 set block [ord::get_db_block]
 
 # MEMORIES AHEAD OF THE TREE

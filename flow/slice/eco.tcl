@@ -1,5 +1,6 @@
 source flow/slice/config.tcl
 source flow/common/eco.tcl
+source flow/common/recover.tcl
 set ::clock_tree_built 1
 open_stage route corners
 set_propagated_clock [all_clocks]
@@ -15,6 +16,10 @@ remove_fillers
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+
+# POWER RECOVERY
+set recovery [recover_power eco $recover_setup_margin $recover_hold_margin]
+
 remove_unloaded_cells eco
 detailed_placement
 filler_placement $fill_cells
@@ -30,6 +35,8 @@ global_route -end_incremental
 # was touched.
 detailed_route -output_drc $build/eco_drc.rpt -verbose 1
 check_wiring
+apply_flavour_swaps eco $recovery
+settle_recovery eco $recovery $recover_setup_margin {} $platform/rcx_patterns.rules
 check_supplies
 
 # SPARE FLIP-FLOPS

@@ -100,6 +100,10 @@ set clock_slew_limit 60
 set setup_margin 20
 set hold_margin 4
 
+# POWER RECOVERY
+set recover_setup_margin 22   ;# 20 ps at SS in sign-off, which has read setup no worse than the flow, and 2 ps for the reroute
+set recover_hold_margin 7     ;# 5 ps at FF in sign-off, which read hold within 0.1 ps of the flow, and 2 ps for the reroute
+
 # FILL
 set fill_cells {}
 foreach vt {L R SL} {

@@ -1,6 +1,7 @@
 source flow/top/config.tcl
 source flow/top/checks.tcl
 source flow/common/eco.tcl
+source flow/common/recover.tcl
 set_thread_count $thread_count
 
 # LIBRARIES AND ROUTED DESIGN
@@ -26,32 +27,38 @@ unset_case_analysis [get_ports scan_en]
 set hold [tcl::mathfunc::min {*}[lmap corner [dict keys $corners] { worst_slack -min -scene $corner }]]
 
 # REPAIR
-# Hold is repaired here alone, on extracted wires, to the margin of the
-# configuration. A layout that meets both is left as it is.
+# Hold is repaired here alone, on extracted wires, to the margin of the configuration, and
+# setup only where it misses. The recovery below takes the slack that is left.
+set before [cell_snapshot]
+global_route -start_incremental
+remove_fillers
 if {$setup < 0 || $hold < $hold_margin} {
-    set before [cell_snapshot]
-    global_route -start_incremental
-    remove_fillers
     repair_design
     set_case_analysis 0 [get_ports scan_en]
     repair_timing -setup -setup_margin 0
     unset_case_analysis [get_ports scan_en]
     repair_timing -hold -hold_margin $hold_margin
-    remove_unloaded_cells eco
-    detailed_placement
-    filler_placement $fill_cells
-    global_connect
-    check_placement
-
-    # TOUCHED NETS
-    puts "eco: [clear_touched_wires $before] nets rerouted"
-    global_route -end_incremental
-
-    detailed_route -output_drc $build/eco_drc.rpt -verbose 1
-    check_wiring
 } else {
-    puts "eco: no misses on extracted wires, nothing changed"
+    puts "eco: no misses on extracted wires"
 }
+
+# POWER RECOVERY
+set recovery [recover_power eco $recover_setup_margin $recover_hold_margin scan_en]
+
+remove_unloaded_cells eco
+detailed_placement
+filler_placement $fill_cells
+global_connect
+check_placement
+
+# TOUCHED NETS
+puts "eco: [clear_touched_wires $before] nets rerouted"
+global_route -end_incremental
+
+detailed_route -output_drc $build/eco_drc.rpt -verbose 1
+check_wiring
+apply_flavour_swaps eco $recovery
+settle_recovery eco $recovery $recover_setup_margin scan_en $platform_dir/rcx_patterns.rules
 
 # CHECKS
 global_connect

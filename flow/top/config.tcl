@@ -83,12 +83,15 @@ proc read_corner_libraries {} {
 }
 
 # CLOCK TREE
-# LVT buffers only, and wires priced as M5, on which the tree mostly runs.
+# LVT buffers only, and wires priced as M5, on which the tree mostly runs. As in the slice, the
+# tree is built to sign-off's 60 ps of slew, which holds at the typical corner, at SS. Built to
+# 48 ps on the same placement, the top took 2,458 hold buffers, 1,322 of them at the output
+# FIFO's entries, against 1,661 and 85.
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_wire_layer M5
 set clock_max_skew 30
-set clock_slew_limit 60
+set clock_slew_aim 60
 
 # REPAIR
 # Hold is repaired to 4 ps beyond the 8 ps of uncertainty, once, on the extracted wires of the

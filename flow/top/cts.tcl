@@ -27,7 +27,7 @@ set_wire_rc -clock -layer $clock_wire_layer
 # slice's flip-flops at their own time.
 estimate_parasitics -placement
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
-    -max_skew $clock_max_skew -max_slew [expr {0.8 * $clock_slew_limit}]
+    -max_skew $clock_max_skew -max_slew $clock_slew_aim
 
 # INPUT REGISTERS AHEAD
 # The input registers and their skid copies are behind clock gates that the

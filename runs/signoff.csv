@@ -5,18 +5,18 @@ aps,bench_cycles,3069
 aps,bench_falling_walk_idle_cycles,30
 aps,bench_lane_samples_per_cycle,1
 aps,bench_loop_latency_cycles,27
-aps,cell_area_um2,8896.25
+aps,cell_area_um2,8709.36
 aps,core_area_um2,21347.9
 aps,die_area_um2,115070
 aps,excepted_endpoints,0
 aps,exceptions,2
-aps,hold_slack_ns,0.007734
+aps,hold_slack_ns,0.008801
 aps,period_ns,0.888
-aps,power_mw,261.835
-aps,setup_slack_ns,0.025089
-aps,synth_cells,34638
-aps,timed_endpoints,55992
-aps,wire_length_um,480596
+aps,power_mw,252.297
+aps,setup_slack_ns,0.02436
+aps,synth_cells,34557
+aps,timed_endpoints,55912
+aps,wire_length_um,504331
 aps_eco,bench_bank_latency_cycles,13
 aps_eco,bench_bank_latency_spread_cycles,0
 aps_eco,bench_cycles,3069

@@ -7,8 +7,9 @@ input stream enters at the spine's west end, fans out to the eight slices
 through launch registers beside each slice's port edge, comes back through
 return registers beside the same edge, and leaves at the spine's east end.
 The sizes below are derived in the specification (Floorplan) and measured on
-the routed layouts of release 1.2, which adds spare cells to both levels (run
-records *Spare cells* and *Release 1.2*).
+the routed layouts of release 2.0, whose floorplans are those of release 1.2
+with spare cells at both levels (run records *Spare cells* and *Release
+2.0*).
 
 .. image:: ../runs/aps_final.png
    :width: 640
@@ -25,8 +26,8 @@ item                            value
 die                             117.288 x 96.12 um (11,274 um2)
 core                            115.128 x 93.96 um (2,132 sites by 348 rows)
 ring between die and core       1.08 um
-utilisation (own check)         56.2% of the core: 3,613 um2 of memories and
-                                2,471 um2 of cells and taps
+utilisation                     56.0% of the core by sign-off: 3,613 um2 of
+                                memories, 2,399 um2 of logic cells and the taps
 memories                        accumulators on the west (MY) and east (R0)
                                 edges, previous-pulse store (MY) and register
                                 file (R0) on the north edge, all flush with the

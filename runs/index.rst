@@ -172,3 +172,36 @@ view and so are estimates.
      - 0 (router and deck)
      - 53,461 top, 16,284 a slice
      - 8,896 top, 2,427 a slice
+   * - :doc:`016_power_split`
+     - both
+     - measurement of release 1.3: power split, hold buffers by class,
+       clock figures
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 53,461 top, 16,284 a slice
+     - 8,896 top, 2,427 a slice
+   * - :doc:`017_clock_and_hold`
+     - both
+     - scan order by the tree, input gates, hold once on extracted wires,
+       memories ahead; 24 routed variants on release 1.3's RTL
+     - 0 (flow, worst +18.0 slice, +20.6 top in the kept runs)
+     - 0
+     - +9.1 slice, +7.4 top (FF, flow)
+     - none
+     - n/a
+     - n/a
+     - n/a
+   * - :doc:`018_power_recovery`
+     - both
+     - clock gating, trees to the slew limit, recovery after routing;
+       sign-off's record runs passed
+     - 0 (worst +26.1 slice, +24.4 top)
+     - 0
+     - +11.2 slice, +8.8 top (FF)
+     - none
+     - 0 (router and deck)
+     - 53,222 top, 16,036 a slice
+     - 8,709 top, 2,399 a slice

@@ -9,10 +9,11 @@ views are handed off as well, for flat timing across both levels.
 and ``build/handoff/aps_slice/``, reads every one of them back and compares
 the top's timing view with flat timing.
 
-The layouts are those of release 1.2, which adds spare cells to both levels
-(run record *Spare cells*). Unless a table names another source, the figures
-come from the routed layouts of the run record *Release 1.2*, taken through
-``make handoff``.
+The layouts are those of release 2.0, with clock gating, a new clock tree and
+scan order, and a power recovery after routing (run record *Power
+recovery*). Unless a table names another source, the figures come from the
+routed layouts of the run record *Release 2.0*, taken through ``make
+handoff``.
 
 Outline and pins
 ----------------
@@ -124,15 +125,17 @@ without derates. An edge of 20 ps adds 3 to 6 ps, the most at SS.
 =======  ====================  ====================
 corner   aps (ps)              aps_slice (ps)
 =======  ====================  ====================
-SS       258.3 to 340.9        96.1 to 165.5
-TT       197.3 to 260.1        73.8 to 123.8
-FF       162.3 to 213.7        61.2 to 100.1
+SS       268.3 to 458.8        73.1 to 213.2
+TT       204.8 to 344.5        59.8 to 167.6
+FF       168.5 to 284.3        51.9 to 139.6
 =======  ====================  ====================
 
 The top's tree reaches each slice's ``clk`` pin early by about the slice's
-own insertion delay. In flat timing of the routed layouts the mean clock
-arrival at the slices' registers is 352.4 ps at SS and 209.4 ps at FF,
-against 353.8 ps and 209.8 ps at the top's registers.
+own insertion delay: at SS the slices' pins at 229 to 237 ps and the top's
+registers at 395 ps on the mean, with the slice's own tree at 192 ps on the
+mean (``make top-power-split``, ``make slice-power-split``). The lowest
+figures of the slice's view are its memories, which are clocked ahead of its
+tree.
 
 Reset
 -----
@@ -164,19 +167,19 @@ the func mode (the read-back of ``make handoff``):
 =========================  =====================================  =====================================
 ports                      setup slack at SS                      hold slack at FF
 =========================  =====================================  =====================================
-``s_axis_`` inputs         202.4 ps (``s_axis_tdata[24]``)        18.9 ps (``s_axis_tdata[145]``)
-``m_axis_tready``          125.6 ps                               25.2 ps
-``rst_n``                  289.1 ps                               20.3 ps
-``scan_in``                124.7 ps (``scan_in[26]``)             23.3 ps (``scan_in[2]``)
-``s_axis_tready``          135.4 ps                               80.1 ps
-``m_axis_`` outputs        57.7 ps (``m_axis_tdata[176]``)        34.7 ps (``m_axis_tdata[231]``)
-``status_`` outputs        62.1 ps (``status_corr_block[4]``)     59.3 ps (``status_error[1]``)
-``scan_out``               33.1 ps (``scan_out[15]``)             50.5 ps (``scan_out[3]``)
+``s_axis_`` inputs         122.4 ps (``s_axis_tvalid``)           16.0 ps (``s_axis_tdata[116]``)
+``m_axis_tready``          31.7 ps                                27.8 ps
+``rst_n``                  270.8 ps                               27.6 ps
+``scan_in``                22.0 ps (``scan_in[30]``)              32.8 ps (``scan_in[0]``)
+``s_axis_tready``          49.5 ps                                106.7 ps
+``m_axis_`` outputs        18.3 ps (``m_axis_tdata[7]``)          32.4 ps (``m_axis_tdata[237]``)
+``status_`` outputs        20.0 ps (``status_corr_valid``)        63.0 ps (``status_error[2]``)
+``scan_out``               16.2 ps (``scan_out[24]``)             52.9 ps (``scan_out[3]``)
 =========================  =====================================  =====================================
 
 The slice's ports, timed the same way on its own netlist, keep at least
-299.0 ps of setup slack at SS (``scan_out[3]``) and 13.0 ps of hold slack at
-FF (``pulse_start_a``).
+166.3 ps of setup slack at SS (``lane_first``) and 10.4 ps of hold slack at
+FF (``lane_sample[29]``).
 
 In the top's view each port is timed against the edge at the ``clk`` pin. A
 negative setup means that the input may change after that edge, because the
@@ -189,41 +192,44 @@ constraints (``flow/handoff/compare_views.tcl``, in ``make handoff``).
 input                  setup at SS,    setup at SS,    hold at FF,     hold at FF,
                        view (ps)       flat (ps)       view (ps)       flat (ps)
 =====================  ==============  ==============  ==============  ==============
-``s_axis_tdata[0]``    -73.6           -73.6           135.0           135.0
-``s_axis_tdata[255]``  -64.6           -64.6           128.1           128.1
-``s_axis_tvalid``      -74.7           -74.7           144.3           144.3
-``s_axis_tlast``       -50.9           -50.9           123.2           123.2
-``s_axis_tuser[1]``    -84.4           -84.4           135.9           136.0
-``m_axis_tready``      17.2            17.2            155.8           155.8
-``rst_n``              -158.1          -158.1          165.6           165.6
-``scan_en``            538.2           538.8           132.4           132.4
-``scan_in[0]``         -109.7          -109.7          148.0           148.0
-``scan_in[4]``         -76.3           -75.8           123.9           123.3
+``s_axis_tdata[0]``    -135.4          -135.4          158.8           158.8
+``s_axis_tdata[255]``  -140.2          -140.2          160.7           160.7
+``s_axis_tvalid``      -4.4            -4.4            140.9           140.9
+``s_axis_tlast``       -152.9          -152.9          163.3           163.3
+``s_axis_tuser[1]``    -153.4          -153.4          163.7           163.7
+``m_axis_tready``      72.7            72.7            166.8           166.7
+``rst_n``              -177.4          -177.4          169.0           169.0
+``scan_en``            847.6           855.8           134.6           134.6
+``scan_in[0]``         -134.4          -134.4          156.8           156.8
+``scan_in[4]``         -91.9           -82.3           150.0           143.9
 =====================  ==============  ==============  ==============  ==============
 
 =====================  ==============  ==============  ==============  ==============
 output                 latest at SS,   latest at SS,   earliest at     earliest at
                        view (ps)       flat (ps)       FF, view (ps)   FF, flat (ps)
 =====================  ==============  ==============  ==============  ==============
-``s_axis_tready``      597.0           596.1           289.5           289.6
-``m_axis_tdata[0]``    581.6           580.7           295.1           295.2
-``m_axis_tdata[255]``  510.1           509.4           256.0           256.0
-``m_axis_tvalid``      617.5           616.7           306.6           306.6
-``m_axis_tlast``       597.9           597.0           296.1           296.2
-``m_axis_tuser[0]``    612.8           612.1           302.6           302.7
-``status_corr_valid``  654.2           653.4           335.4           335.5
-``status_error[0]``    559.5           558.7           277.0           277.1
-``scan_out[0]``        546.9           546.1           272.4           272.6
-``scan_out[4]``        642.0           639.6           310.2           309.7
+``s_axis_tready``      703.2           702.4           335.9           336.0
+``m_axis_tdata[0]``    728.5           727.8           347.6           347.6
+``m_axis_tdata[255]``  587.4           586.7           278.7           278.9
+``m_axis_tvalid``      733.1           732.1           345.2           345.3
+``m_axis_tlast``       726.7           725.8           344.7           344.8
+``m_axis_tuser[0]``    717.7           716.9           341.5           341.6
+``status_corr_valid``  732.7           731.9           365.4           365.7
+``status_error[0]``    658.2           657.4           313.5           313.6
+``scan_out[0]``        722.6           722.0           377.5           377.8
+``scan_out[4]``        665.4           652.4           323.4           318.2
 =====================  ==============  ==============  ==============  ==============
 
 The output figures are clock to output. The view and flat timing agree
-within 2.5 ps at every port compared (``scan_out[4]`` at SS, through slice
-0's view), and within 0.9 ps at every other port. Note that the views' setup
+within 1 ps at every port of the top's own registers. Through slice 0's view
+they differ by up to 13.0 ps (``scan_out[4]`` at SS) and 9.6 ps
+(``scan_in[4]``), and at ``scan_en`` by 8.3 ps, where the view is the
+earlier or the tighter, since release 2.0's chains start and end deeper
+inside the slice. Note that the views' setup
 and hold checks already hold the derates, while their clock-to-output and
 clock tree arcs do not. A timer must therefore apply the 5% derates to the
 views' arcs as to its own cells. Without them the top's clock to output is up
-to 31.1 ps early at SS and 17.7 ps late at FF (``status_corr_valid``).
+to 35.0 ps early at SS and 19.8 ps late at FF (``m_axis_tvalid``, ``scan_out[0]``).
 
 Slice budgets
 -------------
@@ -239,21 +245,34 @@ driving each input and 10 fF on each output.
 
 The slack is the worst over the paths through the interface's pins of all
 eight slices, in flat timing of both levels' routed netlists with their SPEF
-in the func mode (``make top-flat``, run record *Release 1.2*).
-Over all paths flat timing leaves 17.3 ps of setup slack at SS and 7.8 ps of
-hold slack at FF.
+in the func mode (``make top-flat``, run record *Release 2.0*).
+Over all paths flat timing leaves 7.3 ps of setup slack at SS and 9.0 ps of
+hold slack at FF. The worst setup is the func-mode path from a top
+``scan_in`` port into a slice's chain, whose first flip-flop the tree walk
+puts up to the far side of the slice (the chains end beside their scan
+outputs, but start where their stretch of the walk starts). Release 2.0's
+bar of +10 ps for flat setup is missed by that path and stands in
+``signoff/pending``.
+
+Flat timing reads the flow's own parasitics, the SPEF that the routed-repair
+stage of each level extracts with the platform's rules, while sign-off
+extracts each level again with its own. The flow's capacitances run 3 to 7%
+above sign-off's (16.4 against 15.3 fF at the output of an AO32x1 on a long
+net of release 1.3), so the flat figures are the more conservative: on the
+routed top of release 2.0 sign-off reads +24.4 ps of setup at SS where the
+flow's own timing, on its parasitics, reads about +20 ps.
 
 ================================  ======  =====  ======================  =================  =================
 interface                         pins    dir.   budget (ps)             setup slack at SS  hold slack at FF
 ================================  ======  =====  ======================  =================  =================
-``lane_``                         34      in     input delay 0 to 300    501.3 ps           52.0 ps
-``pulse_``                        36      in     input delay 0 to 300    571.1 ps           38.8 ps
-``rot_``                          17      in     input delay 0 to 300    564.4 ps           49.7 ps
-``corr_rd_addr``, ``corr_rd_en``  6       in     input delay 0 to 300    534.7 ps           53.7 ps
-``corr_sum``, ``corr_valid``      47      out    output delay 0 to 300   550.8 ps           18.6 ps
-``out_``                          33      out    output delay 0 to 300   542.4 ps           24.0 ps
-``scan_in``                       4       in     input delay 0 to 300    127.5 ps           46.0 ps
-``scan_out``                      4       out    output delay 0 to 300   39.9 ps            77.4 ps
+``lane_``                         34      in     input delay 0 to 300    327.9 ps           49.5 ps
+``pulse_``                        36      in     input delay 0 to 300    515.0 ps           52.1 ps
+``rot_``                          17      in     input delay 0 to 300    437.3 ps           46.1 ps
+``corr_rd_addr``, ``corr_rd_en``  6       in     input delay 0 to 300    458.7 ps           43.9 ps
+``corr_sum``, ``corr_valid``      47      out    output delay 0 to 300   495.3 ps           14.3 ps
+``out_``                          33      out    output delay 0 to 300   603.6 ps           13.7 ps
+``scan_in``                       4       in     input delay 0 to 300    7.3 ps             44.4 ps
+``scan_out``                      4       out    output delay 0 to 300   37.2 ps            84.0 ps
 ================================  ======  =====  ======================  =================  =================
 
 Every functional crossing is a single register-to-register path, from the
@@ -313,9 +332,10 @@ release 1.2 where it was. At its commit, ``make eco-handoff`` writes its views t
 from the changed layout, and the LEF and the slice's views are those of
 release 1.2. The masks that change are M2 to M5 and V1 to V4, listed shape
 by shape in ``aps_masks.rst`` beside the views (``runs/aps_eco_masks.rst``).
-The port figures above are release 1.2's. The change adds no port path, and
-sign-off of release 1.3 gives setup +24.2 ps at SS and hold +7.7 ps at FF
-inside the top (run record *Status clear by a metal-only change*).
+The change added no port path, and sign-off of release 1.3 gave setup
++24.2 ps at SS and hold +7.7 ps at FF inside the top (run record *Status
+clear by a metal-only change*). The port figures above are release 2.0's,
+whose sources hold the same clear.
 
 Views
 -----
@@ -387,14 +407,17 @@ Not checked
   overstated.
 - The memories are empty cells in the GDS, since the platform holds no
   layout for them.
-- Sign-off's DRC ran on sampled windows, 236 of the top's 1,176 and 36 of the
-  slice's 120.
+- Sign-off's DRC ran on the windows that it samples on a die of this size,
+  at the top and in the slice.
 - Each SPEF holds the one RC corner of the kit's rules, so no RC spread
   between corners is in the views.
 - The SDC names one reference register for all corners, where sign-off
   chooses one at each corner. The budgets then move by the spread of the
-  port registers about the mean arrival, which the sign-off runs put at
-  6.8 ps at the top and 6.7 ps in the slice.
+  port registers about the mean arrival, which the sign-off runs of release
+  2.0 put at 36.7 ps at the top and 16.0 ps in the slice.
+- ``scan_en`` is held constant in both of sign-off's modes, so its fall
+  before the capture edge after a shift, to the clock gates' test enables
+  and the SE pins, is timed only in the flow's own mode, where it is free.
 - The read-back reads no GDS. The bounding box of each level's GDS, read once
   in KLayout, is its outline.
 - The views of the top hold no on-chip variation beyond the 5% derates.

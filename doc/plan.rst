@@ -468,16 +468,15 @@ register of both levels.
 
 In the slice, ``clk`` enters in the middle of the port edge. A root buffer
 beside the pin drives the register tree, which the tree builder makes in
-five levels of LVT buffers (BUFx4 to BUFx12), its clock gates included, with
-a skew limit of 30 ps and a slew aim of 48 ps at SS (80% of sign-off's
-60 ps at TT). Each memory takes its clock from the ``clk`` pin's net, ahead
+four levels of LVT buffers (BUFx4 to BUFx12), its clock gates included, with
+a skew limit of 30 ps, built to sign-off's slew limit of 60 ps at SS, which
+reads about 40 ps at TT where the limit applies. Each memory takes its clock from the ``clk`` pin's net, ahead
 of the root buffer, through a buffer of its own beside its clock pin. The
-memories then lead the registers that drive their address, data and write
-enable by 33 ps (the register file, derates included) to 147 ps (the odd
-accumulator), which pays for their 50 ps of hold at every corner. Their read
-data, registered before use, gains as much, and the memory inputs give it
-up out of most of a period (worst setup into a memory pin +153.9 ps in flat
-timing at SS).
+memories' clock pins are then reached at 105 to 129 ps at SS against 192 ps
+for the registers on the mean, which pays for most of their 50 ps of hold at
+every corner (42 hold buffers remain at their pins). Their read data,
+registered before use, gains as much, and the memory inputs give it up out
+of most of a period.
 
 At the top, ``clk`` enters on the north edge in the middle of the die
 (x = 241 um) and runs down the central channel between slices 1 and 2 to the
@@ -489,15 +488,19 @@ levels. The slices' registers sit behind the slice's own insertion, which
 the slice's timing view gives as the clock tree delay of its ``clk`` pin,
 and the builder reaches each slice's pin that much before the top's
 registers. The launch and return registers beside a slice and the slice's
-port registers are so clocked together, with about 199 ps of common path.
+port registers are so clocked together, with a common path through the
+tree's upper levels.
 
-=============================================  ============  ============
-figure (func mode, routed layouts)             SS            FF
-=============================================  ============  ============
-slice insertion to its registers, mean         217 ps        about 125 ps
-slice ``clk`` pins at the top                  235 to 245 ps 142 to 152 ps
-top registers, mean                            428 ps        252 ps
-=============================================  ============  ============
+=============================================  ==============  ================
+figure (func mode)                             SS, routed      FF, after tree
+=============================================  ==============  ================
+slice insertion to its registers               192 ps (mean)   not measured
+slice ``clk`` pins at the top                  229 to 237 ps   141 to 151 ps
+top registers                                  395 ps (mean)   242 ps (mean)
+=============================================  ==============  ================
+
+The SS figures are the routed layouts' (``make slice-power-split``, ``make
+top-power-split``), the FF figures the top's tree stage's own estimate.
 
 The budget is a slice insertion of at most 220 ps at SS, the tree's own skew
 within 30 ps at each level, and the port registers within 44.4 ps of the
@@ -555,34 +558,36 @@ registers. The rules are these:
 - No latency, pipeline edge or throughput changes (bank latency 13, spread 0,
   loop latency 27, 1.0 samples per lane per cycle in the workload).
 
-========================  ===============================  ========================================  =====  =====
-slice gate                enable                           registers                                 bits   duty
-========================  ===============================  ========================================  =====  =====
-``u_pipeline_gate``       ``valid_5`` to ``valid_10``      mixer, products and sums, ``rotated``,     1,387  0.853
-                                                           ``stored``, ``accumulated``,
-                                                           ``word_7`` to ``word_11``, the previous
-                                                           pulse's ``pair`` and ``even_sample``
-                                                           (load)
-``u_pulse_gate``          word 0 at the pins or in         coefficient and flag copies, stages 5     144    0.058
-                          stages 5 to 7, ``reset``         to 8
-``u_filter.u_output_gate``  a dump or ``presummed_valid``  ``presummed``, ``out_sample`` (load)      64     0.191
-``u_block_gate``          last word of a block,            ``block_sum``, ``block_index``,           118    0.209
-                          ``corr_read_done``,              ``phase``, ``corr_block``,
-                          ``rot_valid``, ``corr_rd_en``    ``corr_sum`` (load)
-``u_phase.u_phase_gate``  ``phase_valid``, busy,           conversion ``x``, ``y``, ``z``, the       120    0.475
-                          ``finished``, ``block_end``,     converted and active pairs (load)
-                          ``reset``
-three ``u_hold_gate``     a write that waits               write buffers, as in release 1.3          344    0.008
-========================  ===============================  ========================================  =====  =====
+===========================  =================================  ======================================  =====  =====
+slice gate                   enable                             registers                               bits   duty
+===========================  =================================  ======================================  =====  =====
+``u_pipeline_gate``          ``valid_5`` to ``valid_10``        mixer, products and sums, ``rotated``,  1,323  0.853
+                                                                ``stored``, ``accumulated``,
+                                                                ``word_7`` to ``word_11``,
+                                                                ``even_sample`` (load)
+``u_hold_gate``              a write that waits, in any of      the three write buffers' held words     344    0.023
+                             the three write buffers            and addresses (load)
+``u_pulse_gate``             word 0 at the pins or in stages    coefficient and flag copies, stages 5   144    0.058
+                             5 to 7, ``reset``                  to 8
+``u_block_gate``             last word of a block,              ``block_sum``, ``block_index``,         118    0.209
+                             ``corr_read_done``,                ``phase``, ``corr_block``,
+                             ``rot_valid``, ``corr_rd_en``      ``corr_sum`` (load)
+``u_filter.u_output_gate``   a dump or ``presummed_valid``      ``presummed``, ``out_sample`` (load)    64     0.191
+``u_phase.u_result_gate``    ``finished``, ``block_end``,       the converted and active pairs (load)   64     0.110
+                             ``reset``
+``u_previous.u_pair_gate``   ``read_done``                      the previous pulse's ``pair``           64     0.417
+``u_phase.u_iteration_gate`` ``phase_valid``, busy              the conversion's ``x``, ``y``, ``z``    56     0.365
+===========================  =================================  ======================================  =====  =====
 
 *Duty* is the share of cycles in which the gated clock rises in the workload,
 and (load) marks registers that keep their own condition. The ``pulse_``
 inputs are held for the whole corrected pulse (interface note, Slice ports),
 so their copies shift only while word 0 passes from the pins to stage 8, at
-the edges at which a line that always shifts would. The phase conversion's
-three gates of release 1.3 become one, and the previous-pulse pair and the
-even word move to the pipeline gate, which frees the gates for the pulse
-line and the output registers. The slice keeps 78 flip-flops and its 32
+the edges at which a line that always shifts would. The three write buffers of
+release 1.3 share one gate, and a held word reloads itself through its
+memory port's data select. The even word moves to the pipeline gate, the
+phase conversion's results share a gate, and the gates so freed serve the
+pulse line, the output registers and the block's registers. The slice keeps 78 flip-flops and its 32
 spares on the ungated clock (the valid chain and other one-bit controls,
 ``word_6``, the filter's tap flags, the conversion's step, ``sample_5``).
 
@@ -633,9 +638,9 @@ The counts are from synthesis, before the spare flip-flops come in. Each
 gate's enable is formed in the cycle before the edge at which its registers
 load, from the condition that makes their user valid one edge later, so a
 register read in the cycle after its gate opens holds the new value. The
-enables meet their gating checks at SS with at least 183.7 ps in the slice
-(the phase gate) in flat timing, and shift opens every gate, so a chain that
-crosses gated leaves shifts at every edge. The saving against release 1.3,
+enables meet their gating checks at SS in sign-off at both levels, and shift
+opens every gate, so a chain that crosses gated leaves shifts at every
+edge. The saving against release 1.3,
 measured on the routed layouts, is in the run record *Power recovery*.
 
 Slice port budgets

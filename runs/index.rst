@@ -205,3 +205,14 @@ view and so are estimates.
      - 0 (router and deck)
      - 53,222 top, 16,036 a slice
      - 8,709 top, 2,399 a slice
+   * - :doc:`019_release`
+     - both
+     - release 2.0, sign-off passed with the release bars; four bars of
+       release 2.0 missed and pending
+     - 0 (worst +24.4 top, +26.1 slice; +7.3 flat)
+     - 0
+     - +8.8 top, +11.2 slice (FF)
+     - none
+     - 0 (router and deck)
+     - 53,222 top, 16,036 a slice
+     - 8,709 top, 2,399 a slice

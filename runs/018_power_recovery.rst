@@ -94,6 +94,18 @@ hold buffers                                    300             283             
   register to register                          9               9               911             946
 ==============================================  ==============  ==============  ==============  ==============
 
+The scan chains of release 2.0, walked down the tree, cross these leaves
+(tree stage of each level):
+
+=========  ===========================  ===================================
+level      flip-flops a chain           clock leaves crossed a chain
+=========  ===========================  ===================================
+aps_slice  572, 572, 572, 571           35, 14, 14, 24 (release 1.3: 30,
+                                        29, 34, 30)
+aps        3,345, 3,345, 3,345, 3,344   224, 360, 239, 246 (release 1.3:
+                                        433, 481, 494, 410)
+=========  ===========================  ===================================
+
 Against the bars of release 2.0:
 
 - The top's power, 252.3 mW, meets its 252.8 mW. The top's own cells fell by

@@ -53,7 +53,11 @@ its insertion fell from 186 to 170 ps at SS (flow run ``q1`` against
 ``q0``); the slice's power fell from 29.90 to 29.77 mW and the clock slew in
 sign-off is 40.3 ps at TT. At the top, on the same placement, the hold
 buffers fell from 2,458 to 1,661, those at the output FIFO's entries from
-1,322 to 85, and the slew in sign-off is 37.6 ps at TT. Larger leaf clusters
+1,322 to 85, and the slew in sign-off is 37.6 ps at TT. The FIFO entries'
+gates clocked a level up as well gave 1,362 with the slew aim, but 2,525
+without it, so the move serves no cause of its own and was not kept; the
+difference lies at the ingress and the crossbar, where the repairs land
+otherwise. Larger leaf clusters
 and smaller feed buffers for the memories were tried in the slice and not
 kept (29.79 mW, and 522 hold buffers with BUFx4 feeds).
 

@@ -78,10 +78,23 @@ flip-flop is where its stretch of the walk starts, which can be across the
 slice from its ``scan_in`` pin. Every functional crossing of the slice
 boundary keeps 327.9 ps of setup or more at SS.
 
-After the release layouts we tried chains that also start beside their scan
-inputs, the flip-flop nearest each chain's scan input taken first. In flat
-timing of that trial the scan input path rose from +7.3 to +46.8 ps at SS,
-but the top, laid out again around the new slice, missed flat setup by
-10.1 ps on the path from the output FIFO's register to ``m_axis_tdata[160]``
-(hold buffers 277 a slice and 1,563 at the top). The trial is not in the
-release, and the change waits for a layout that closes both.
+After the release layouts we tried three ways to mend that path, each
+through the slice and the top to flat timing:
+
+==============================================  ==============  ==============  ==================
+trial                                           scan input      flat setup at   hold buffers,
+                                                path at SS      SS, worst       slice and top
+==============================================  ==============  ==============  ==================
+release 2.0                                     +7.3 ps         +7.3 ps         283, 1,661
+chains that also start beside their scan        +46.8 ps        -10.1 ps        277, 1,563
+inputs (the flip-flop nearest it first)         
+slice scan ports budgeted at 500 ps in func     +42.8 ps        +3.1 ps         n/a
+mode, as the top's scan pins deliver them
+both                                            +48.5 ps        -8.3 ps, hold   n/a
+                                                                -3.4 ps at FF
+==============================================  ==============  ==============  ==================
+
+Each mends the scan input path, and in each the top, laid out again around
+the new slice, then sets flat setup at its ``m_axis`` outputs (from the
+output FIFO's registers to the east edge). None is in the release, and the
+bar stands in ``signoff/pending``.

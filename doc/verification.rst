@@ -311,19 +311,21 @@ Known weaknesses
 - The clock gate and memory clock checks rest on zero-delay simulation.
   They say nothing of clock skew or of the gated clocks' timing, which are
   left to static timing.
-- A test enable stuck low goes unseen in the 161 clock gates whose enable
-  holds the reset, since the ``scan_en`` window lies inside a reset.
+- A test enable stuck low goes unseen in the clock gates whose enable holds
+  the reset, since the ``scan_en`` window lies inside a reset. Release 2.0
+  puts the reset into the enables of more gates, so more of them are
+  affected.
 - Gate-level runs are sign-off's: every run on the synthesized and the final
   netlist of each level, from three random starts and from all ones.
 - Shift mode is covered by the scan shift test alone. ``make slice-shift``
   and ``make top-shift`` flush a random stream through every chain of the
-  routed netlists: 564, 564, 564 and 563 flip-flops in each slice and 3,320,
-  3,320, 3,320 and 3,319 at the top, 31,319 in all. Capture with
+  routed netlists: 572, 572, 572 and 571 flip-flops in each slice and 3,345,
+  3,345, 3,345 and 3,344 at the top, 31,675 in all in release 2.0. Capture with
   ``scan_en`` low after a shift is not simulated. The test's clock starts
   high, so that the register file's write mask, which tie cells drive,
   settles at time 0 while the memory clocks are high. The test fails on any
   error that a memory model or the simulator reports, and on the routed
-  netlists of release 1.1 (``make signoff``) it reports none at either
+  netlists of release 2.0 (``make signoff``) it reports none at either
   level. With the clock
   starting low, the register file's clock check fails once in the slice and
   eight times at the top, and so does the test.

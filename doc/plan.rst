@@ -558,26 +558,26 @@ registers. The rules are these:
 - No latency, pipeline edge or throughput changes (bank latency 13, spread 0,
   loop latency 27, 1.0 samples per lane per cycle in the workload).
 
-===========================  =================================  ======================================  =====  =====
-slice gate                   enable                             registers                               bits   duty
-===========================  =================================  ======================================  =====  =====
-``u_pipeline_gate``          ``valid_5`` to ``valid_10``        mixer, products and sums, ``rotated``,  1,323  0.853
-                                                                ``stored``, ``accumulated``,
-                                                                ``word_7`` to ``word_11``,
-                                                                ``even_sample`` (load)
-``u_hold_gate``              a write that waits, in any of      the three write buffers' held words     344    0.023
-                             the three write buffers            and addresses (load)
-``u_pulse_gate``             word 0 at the pins or in stages    coefficient and flag copies, stages 5   144    0.058
-                             5 to 7, ``reset``                  to 8
-``u_block_gate``             last word of a block,              ``block_sum``, ``block_index``,         118    0.209
-                             ``corr_read_done``,                ``phase``, ``corr_block``,
-                             ``rot_valid``, ``corr_rd_en``      ``corr_sum`` (load)
-``u_filter.u_output_gate``   a dump or ``presummed_valid``      ``presummed``, ``out_sample`` (load)    64     0.191
-``u_phase.u_result_gate``    ``finished``, ``block_end``,       the converted and active pairs (load)   64     0.110
-                             ``reset``
-``u_previous.u_pair_gate``   ``read_done``                      the previous pulse's ``pair``           64     0.417
-``u_phase.u_iteration_gate`` ``phase_valid``, busy              the conversion's ``x``, ``y``, ``z``    56     0.365
-===========================  =================================  ======================================  =====  =====
+==============================  ===================================  ========================================  =======  =====
+slice gate                      enable                               registers                                 bits     duty
+==============================  ===================================  ========================================  =======  =====
+``u_pipeline_gate``             ``valid_5`` to ``valid_10``          mixer, products and sums, ``rotated``,    1,323    0.853
+                                                                     ``stored``, ``accumulated``,
+                                                                     ``word_7`` to ``word_11``,
+                                                                     ``even_sample`` (load)
+``u_hold_gate``                 a write that waits, in any of        the three write buffers' held words       344      0.023
+                                the three write buffers              and addresses (load)
+``u_pulse_gate``                word 0 at the pins or in stages      coefficient and flag copies, stages 5     144      0.058
+                                5 to 7, ``reset``                    to 8
+``u_block_gate``                last word of a block,                ``block_sum``, ``block_index``,           118      0.209
+                                ``corr_read_done``,                  ``phase``, ``corr_block``,
+                                ``rot_valid``, ``corr_rd_en``        ``corr_sum`` (load)
+``u_filter.u_output_gate``      a dump or ``presummed_valid``        ``presummed``, ``out_sample`` (load)      64       0.191
+``u_phase.u_result_gate``       ``finished``, ``block_end``,         the converted and active pairs (load)     64       0.110
+                                ``reset``
+``u_previous.u_pair_gate``      ``read_done``                        the previous pulse's ``pair``             64       0.417
+``u_phase.u_iteration_gate``    ``phase_valid``, busy                the conversion's ``x``, ``y``, ``z``      56       0.365
+==============================  ===================================  ========================================  =======  =====
 
 *Duty* is the share of cycles in which the gated clock rises in the workload,
 and (load) marks registers that keep their own condition. The ``pulse_``

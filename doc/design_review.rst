@@ -222,10 +222,10 @@ record.
        for the odd accumulator, but only about 33 ps, derates included, for
        the register file.
      - low
-     - The specification gives the lead of each memory, and the setup into
-       the memory pins (worst +153.9 ps flat at SS) and the hold at the
-       register file (+26.1 ps flat at FF over its 50 ps) are read on each
-       layout.
+     - The specification gives the memories' clock arrival against the
+       registers' on the routed slice (105 to 129 ps against 192 ps at SS),
+       and the hold that the lead leaves is repaired on each layout (42
+       buffers at the memory pins in release 2.0).
      - flat timing of both levels (``make top-flat``)
    * - C3
      - The plan called 30 ps sign-off's limit on the port registers' spread

@@ -67,7 +67,12 @@ report_clock_skew -digits 1
 
 # SLICE BOUNDARY
 # The worst slack of the paths through each interface's pins of all eight slices. Every
-# crossing runs from a register on one side to a register on the other.
+# crossing runs from a register on one side to a register on the other. In the func mode
+# the constraints take scan_in's setup off, so a setup path there means they were not read.
+set setup_untimed {}
+if {$mode eq "func"} {
+    set setup_untimed {scan_in}
+}
 foreach {interface pins} {
     lane {lane_valid lane_first lane_sample*} pulse {pulse_*} rot {rot_*} corr_rd {corr_rd_*}
     corr_sum {corr_sum* corr_valid} out {out_*} scan_in {scan_in*} scan_out {scan_out*}
@@ -83,11 +88,22 @@ foreach {interface pins} {
     }
     set late [lindex [find_timing_paths -path_delay max -through $through -sort_by_slack] 0]
     set early [lindex [find_timing_paths -path_delay min -through $through -sort_by_slack] 0]
-    if {$late eq "" || $early eq ""} {
-        error "flat: no timed path through the $interface interface"
+    if {$early eq ""} {
+        error "flat: no timed hold path through the $interface interface"
+    }
+    set hold [sta::time_sta_ui [$early slack]]
+    if {$interface in $setup_untimed} {
+        if {$late ne ""} {
+            error "flat: a setup path through the $interface interface in the $mode mode"
+        }
+        puts [format "flat: %s: boundary %s: setup not timed in this mode, hold %.1f ps" $run $interface $hold]
+        continue
+    }
+    if {$late eq ""} {
+        error "flat: no timed setup path through the $interface interface"
     }
     puts [format "flat: %s: boundary %s: setup %.1f ps, hold %.1f ps" $run $interface \
-        [sta::time_sta_ui [$late slack]] [sta::time_sta_ui [$early slack]]]
+        [sta::time_sta_ui [$late slack]] $hold]
 }
 
 set setup [worst_slack -max]

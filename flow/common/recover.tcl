@@ -265,10 +265,12 @@ proc recover_power {stage setup_margin hold_margin {setup_low {}}} {
         $setup_margin ps, $tries masters tried in [expr {[clock seconds] - $started}] s"
 
     # HOLD AFTER THE RECOVERY
+    # Repaired to the setup margin too, since at the default of 0 a hold cell took 19 ps of a
+    # path that the recovery had left at its margin.
     set hold [tcl::mathfunc::min {*}[lmap pair [dict values [corner_slacks $setup_low]] { lindex $pair 1 }]]
     if {$hold < $hold_margin} {
         puts [format "%s: recovery: hold %.1f ps, under the margin of %s ps, is repaired" $stage $hold $hold_margin]
-        repair_timing -hold -hold_margin $hold_margin
+        repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
     }
     report_slacks $stage "after recovery, before the route" [corner_slacks $setup_low]
 

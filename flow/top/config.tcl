@@ -104,7 +104,10 @@ set setup_margin 20
 set hold_margin 4
 
 # POWER RECOVERY
-set recover_setup_margin 22   ;# 20 ps at SS in sign-off, which has read setup no worse than the flow, and 2 ps for the reroute
+# The reroute after the recovery cost the long return-to-gather wires up to 13 ps, which the
+# rounds that give flavours back cannot take back from resized cells. The setup margin is set
+# above sign-off's 20 ps by that much.
+set recover_setup_margin 30
 set recover_hold_margin 7     ;# 5 ps at FF in sign-off, which read hold within 0.1 ps of the flow, and 2 ps for the reroute
 
 # FILL

@@ -3,6 +3,7 @@ source flow/top/checks.tcl
 source flow/common/scan_order.tcl
 source flow/common/eco.tcl
 source flow/common/early_clock.tcl
+source flow/top/trunk.tcl
 set_thread_count $thread_count
 
 # LIBRARIES AND PLACEMENT
@@ -19,12 +20,19 @@ set block [ord::get_db_block]
 # a half times the resistance of M5, on which the tree mostly runs.
 set_wire_rc -clock -layer $clock_wire_layer
 
+# TRUNK
+# Built by the builder alone, the tree reached the slices' clk pins through four buffers at
+# about 248 ps and held the top's registers back to 412 ps to meet the slices' registers. The
+# trunk reaches the pins through three at about 200 ps.
+build_clock_trunk
+detailed_placement
+
 # TREE
 # The slices' flip-flops sit behind their own tree, whose delay the slice's
 # views give as the clock tree path of the clk pin. The builder counts that
-# delay, so the slices' clk pins are reached earlier than the top's registers
-# by about that much, and the launch registers beside each slice see the
-# slice's flip-flops at their own time.
+# delay and balances the top's register tree to the slices' pins plus that
+# much, so the launch registers beside each slice see the slice's flip-flops
+# at their own time.
 estimate_parasitics -placement
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
     -max_skew $clock_max_skew -max_slew $clock_slew_aim

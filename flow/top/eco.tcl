@@ -1,6 +1,7 @@
 source flow/top/config.tcl
 source flow/top/checks.tcl
 source flow/common/eco.tcl
+source flow/top/trunk.tcl
 source flow/common/recover.tcl
 set_thread_count $thread_count
 
@@ -30,6 +31,7 @@ set hold [tcl::mathfunc::min {*}[lmap corner [dict keys $corners] { worst_slack 
 # Hold is repaired here alone, on extracted wires, to the margin of the configuration, and
 # setup only where it misses. The recovery below takes the slack that is left.
 set before [cell_snapshot]
+trunk_routing
 global_route -start_incremental
 remove_fillers
 if {$setup < 0 || $hold < $hold_margin} {

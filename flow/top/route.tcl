@@ -1,6 +1,7 @@
 source flow/top/config.tcl
 source flow/top/checks.tcl
 source flow/common/eco.tcl
+source flow/top/trunk.tcl
 set_thread_count $thread_count
 
 # LIBRARIES AND CLOCK TREE
@@ -16,6 +17,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 
 # GLOBAL ROUTE
+trunk_routing
 global_route -congestion_report_file $build/route_congestion.rpt -verbose
 write_guides $build/route.guide
 estimate_parasitics -global_routing

@@ -1,0 +1,115 @@
+# CLOCK TRUNK
+# The clock enters at the north pin above the central channel and runs down it on M7 to a root
+# buffer at the centre of the spine. From there one branch runs west and one east along the
+# spine on M6 to a buffer between the two columns of its half, which drives a buffer beside
+# each of the four slice clk pins of that half. The root also drives the top's own register
+# tree, which the builder makes below one buffer beside it and balances to the slices' pins
+# plus the insertion delay in their views.
+set trunk_root_cell BUFx24_ASAP7_75t_L
+set trunk_half_cell BUFx16f_ASAP7_75t_L
+set trunk_slice_cell BUFx12f_ASAP7_75t_L
+set trunk_register_cell BUFx16f_ASAP7_75t_L
+set trunk_layers M6-M7
+
+proc trunk_buffer {name master_name x y input_net} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $master_name]
+    set inst [odb::dbInst_create $block $master $name]
+    $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $input_net
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    [$inst findITerm Y] connect $net
+    set_dont_touch [get_cells $name]
+    return $net
+}
+
+proc build_clock_trunk {} {
+    set block [ord::get_db_block]
+    set micron [$block getDbUnitsPerMicron]
+    set port [$block findBTerm clk]
+    set clock_net [$port getNet]
+    set port_x [[[lindex [$port getBPins] 0] getBBox] xCenter]
+
+    # slice pins by column, and the spine between the rows
+    set columns {}
+    set upper_edges {}
+    set lower_edges {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set x [lindex [[$inst findITerm clk] getAvgXY] 1]
+        dict lappend columns $x $inst
+        if {[slice_index $inst] < 4} {
+            lappend upper_edges [[$inst getBBox] yMin]
+        } else {
+            lappend lower_edges [[$inst getBBox] yMax]
+        }
+    }
+    set column_xs [lsort -integer [dict keys $columns]]
+    if {[llength $column_xs] != 4 || [llength [concat {*}[dict values $columns]]] != 8} {
+        error "trunk: the slice clk pins stand in [llength $column_xs] columns, not 4 of two"
+    }
+    set spine_y [expr {([tcl::mathfunc::min {*}$upper_edges] + [tcl::mathfunc::max {*}$lower_edges]) / 2}]
+
+    set sinks {}
+    foreach iterm [$clock_net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend sinks $iterm
+            $iterm disconnect
+        }
+    }
+
+    # root and the top's register tree
+    set root_net [trunk_buffer clk_trunk_root $::trunk_root_cell $port_x $spine_y $clock_net]
+    set trunk_nets [list $clock_net $root_net]
+    set register_net [trunk_buffer clk_trunk_registers $::trunk_register_cell $port_x \
+        [expr {$spine_y - 2 * $micron}] $root_net]
+
+    # halves and slice pins
+    foreach {half first} {west 0 east 2} {
+        set pair [lrange $column_xs $first [expr {$first + 1}]]
+        set half_net [trunk_buffer clk_trunk_$half $::trunk_half_cell [expr {([lindex $pair 0] + [lindex $pair 1]) / 2}] \
+            $spine_y $root_net]
+        lappend trunk_nets $half_net
+        foreach x $pair {
+            foreach slice [dict get $columns $x] {
+                # inside the spine, 2 um from the pin
+                set pin_y [lindex [[$slice findITerm clk] getAvgXY] 2]
+                set inward [expr {$pin_y < $spine_y ? 1 : -1}]
+                set slice_net [trunk_buffer clk_trunk_slice_[slice_index $slice] $::trunk_slice_cell $x \
+                    [expr {$pin_y + $inward * 2 * $micron}] $half_net]
+                [$slice findITerm clk] connect $slice_net
+                lappend trunk_nets $slice_net
+            }
+        }
+    }
+
+    set registers 0
+    foreach iterm $sinks {
+        if {![[[$iterm getInst] getMaster] isBlock]} {
+            $iterm connect $register_net
+            incr registers
+        }
+    }
+    puts "trunk: 8 slice pins behind the trunk, $registers clock pins of the top on its register tree"
+
+    # The builder leaves the trunk's own nets as they are.
+    set_cts_config -skip_nets [get_nets [lmap net $trunk_nets { $net getName }]]
+}
+
+# The trunk's nets keep to the upper layers in every stage that routes.
+proc trunk_routing {} {
+    set block [ord::get_db_block]
+    set names [list [[[$block findBTerm clk] getNet] getName]]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[string match clk_trunk_* $name] && $name ne "clk_trunk_registers"} {
+            lappend names [[[$inst findITerm Y] getNet] getName]
+        }
+    }
+    if {[llength $names] != 12} {
+        error "trunk: [llength $names] trunk nets, not 12"
+    }
+    set_net_routing -layers $::trunk_layers [get_nets $names]
+}

@@ -5,18 +5,18 @@ aps,bench_cycles,3069
 aps,bench_falling_walk_idle_cycles,30
 aps,bench_lane_samples_per_cycle,1
 aps,bench_loop_latency_cycles,27
-aps,cell_area_um2,8709.36
+aps,cell_area_um2,8689.34
 aps,core_area_um2,21347.9
 aps,die_area_um2,115070
-aps,excepted_endpoints,0
-aps,exceptions,2
-aps,hold_slack_ns,0.008801
+aps,excepted_endpoints,36
+aps,exceptions,3
+aps,hold_slack_ns,0.011432
 aps,period_ns,0.888
-aps,power_mw,252.297
-aps,setup_slack_ns,0.02436
+aps,power_mw,252.634
+aps,setup_slack_ns,0.03344
 aps,synth_cells,34557
-aps,timed_endpoints,55912
-aps,wire_length_um,504331
+aps,timed_endpoints,55876
+aps,wire_length_um,503292
 aps_eco,bench_bank_latency_cycles,13
 aps_eco,bench_bank_latency_spread_cycles,0
 aps_eco,bench_cycles,3069
@@ -44,12 +44,12 @@ aps_slice,bench_loop_latency_cycles,27
 aps_slice,cell_area_um2,2398.56
 aps_slice,core_area_um2,10817.4
 aps_slice,die_area_um2,11273.7
-aps_slice,excepted_endpoints,0
-aps_slice,exceptions,2
+aps_slice,excepted_endpoints,4
+aps_slice,exceptions,3
 aps_slice,hold_slack_ns,0.011237
 aps_slice,period_ns,0.888
 aps_slice,power_mw,29.7681
 aps_slice,setup_slack_ns,0.026134
 aps_slice,synth_cells,14258
-aps_slice,timed_endpoints,10084
+aps_slice,timed_endpoints,10080
 aps_slice,wire_length_um,96413.1

@@ -1,6 +1,6 @@
 # CLOCK TRUNK
 # The clock enters at the north pin above the central channel and runs down it on M7 to a root
-# buffer at the centre of the spine. From there one branch runs west and one east along the
+# buffer at the channel's mouth. From there one branch runs west and one east along the
 # spine on M6 to a buffer between the two columns of its half, which drives a buffer beside
 # each of the four slice clk pins of that half. The root also drives the top's own register
 # tree, which the builder makes below one buffer beside it and balances to the slices' pins
@@ -50,7 +50,8 @@ proc build_clock_trunk {} {
     if {[llength $column_xs] != 4 || [llength [concat {*}[dict values $columns]]] != 8} {
         error "trunk: the slice clk pins stand in [llength $column_xs] columns, not 4 of two"
     }
-    set spine_y [expr {([tcl::mathfunc::min {*}$upper_edges] + [tcl::mathfunc::max {*}$lower_edges]) / 2}]
+    set spine_top [tcl::mathfunc::min {*}$upper_edges]
+    set spine_y [expr {($spine_top + [tcl::mathfunc::max {*}$lower_edges]) / 2}]
 
     set sinks {}
     foreach iterm [$clock_net getITerms] {
@@ -61,10 +62,13 @@ proc build_clock_trunk {} {
     }
 
     # root and the top's register tree
-    set root_net [trunk_buffer clk_trunk_root $::trunk_root_cell $port_x $spine_y $clock_net]
+    # The root stands at the channel's mouth, since no cell may stand in the channel and the
+    # port's wire down to the centre of the spine gave 61 ps of slew at SS.
+    set root_y [expr {$spine_top - 2 * $micron}]
+    set root_net [trunk_buffer clk_trunk_root $::trunk_root_cell $port_x $root_y $clock_net]
     set trunk_nets [list $clock_net $root_net]
     set register_net [trunk_buffer clk_trunk_registers $::trunk_register_cell $port_x \
-        [expr {$spine_y - 2 * $micron}] $root_net]
+        [expr {$root_y - 2 * $micron}] $root_net]
 
     # halves and slice pins
     foreach {half first} {west 0 east 2} {

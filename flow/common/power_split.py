@@ -8,16 +8,18 @@ import sys
 import tomllib
 
 TOLERANCE_MW = 0.01
-# The layout tool's timer and sign-off's read one layout's worst slacks this close: on release
-# 2.0's routed top, after the power recovery, 18.3 and 24.4 ps. The instance table, which must
-# match the database cell for cell, is the stricter check of the inputs.
+# The layout tool's timer and sign-off's read the slack at sign-off's worst end of one layout
+# this close. Their worst slacks over all paths can lie at different ends: on the top with the
+# clock trunk, 17.9 ps (a slice's scan_out path through its view) against sign-off's 33.4 ps.
+# The instance table, which must match the database cell for cell, is the stricter check of the
+# inputs.
 SLACK_TOLERANCE_PS = 8.0
 POWER_COLUMNS = ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"]
 FACT_FIELDS = {
-    "level": 2, "slack": 2, "cell": 5, "pair": 5, "sink": 8, "tree": 4, "net": 2,
+    "level": 2, "slack": 2, "endpoint": 4, "cell": 5, "pair": 5, "sink": 8, "tree": 4, "net": 2,
     "hold": 5, "end": 9, "end_of_facts": 0,
 }
-REQUIRED_FACTS = {"SS": ["slack", "cell", "pair", "sink", "tree", "net"], "FF": ["slack", "hold"]}
+REQUIRED_FACTS = {"SS": ["slack", "endpoint", "cell", "pair", "sink", "tree", "net"], "FF": ["slack", "endpoint", "hold"]}
 HOLD_CLASSES = [
     ("scan", "scan inputs"), ("port", "port inputs"), ("memory", "memory pins"), ("slice", "slice pins"),
     ("output", "output ports"), ("register", "other (register to register)"),
@@ -149,9 +151,16 @@ def main():
         own = number(value, options.facts)
         theirs = 1000 * figure(report, report_path, f"{check}_slack_func_{corner}_ns")
         lines.append(f"timing: worst {check} at {corner} (func) {own:.1f} ps, sign-off {theirs:.1f} ps")
-        if abs(own - theirs) > SLACK_TOLERANCE_PS:
-            fail(f"the {corner} session reads a worst {check} slack of {own:.2f} ps and sign-off "
-                 f"{theirs:.2f} ps: the layout, parasitics or views are not those that sign-off timed")
+        side, end, own_end, their_end = facts["endpoint"][0]
+        own_end = number(own_end, options.facts)
+        their_end = number(their_end, options.facts)
+        if abs(their_end - theirs) > 0.05:
+            fail(f"sign-off's table gives {their_end:.2f} ps at its worst {check} end and its report "
+                 f"{theirs:.2f} ps")
+        lines.append(f"timing: at sign-off's worst {check} end {end}, {own_end:.1f} ps, sign-off {their_end:.1f} ps")
+        if abs(own_end - their_end) > SLACK_TOLERANCE_PS:
+            fail(f"the {corner} session reads {own_end:.2f} ps at {end} and sign-off "
+                 f"{their_end:.2f} ps: the layout, parasitics or views are not those that sign-off timed")
 
     # CELLS AGAINST THE POWER TABLE
     cells = {}

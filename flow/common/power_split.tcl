@@ -84,6 +84,43 @@ fact level $level $corner
 fact slack [expr {$corner eq "FF" ? "hold" : "setup"}] \
     [format %.4f [expr {1000 * [worst_slack [expr {$corner eq "FF" ? "-min" : "-max"}]]}]]
 
+# SIGN-OFF'S WORST END
+# Timed here as well. The two timers can differ on paths through a slice's view, so the worst
+# of all paths may lie elsewhere in each, but at one end they must agree.
+set side [expr {$corner eq "FF" ? "min" : "max"}]
+set table $signoff_dir/timing/func/$corner/sta.tsv
+if {![file exists $table]} {
+    error "power split: $table is missing"
+}
+set worst_end ""
+set file [open $table]
+while {[gets $file line] >= 0} {
+    set fields [split $line \t]
+    if {[lindex $fields 0] ne "slack" || [lindex $fields 1] ne $side} continue
+    set value [lindex $fields 4]
+    if {![string is double -strict $value]} {
+        error "power split: unparsed line in $table: $line"
+    }
+    if {$worst_end eq "" || $value < $worst_theirs} {
+        set worst_end [lindex $fields 5]
+        set worst_theirs $value
+    }
+}
+close $file
+if {$worst_end eq ""} {
+    error "power split: no $side slack in $table"
+}
+if {[string first / $worst_end] >= 0} {
+    set end_object [get_pins $worst_end]
+} else {
+    set end_object [get_ports $worst_end]
+}
+set end_path [lindex [find_timing_paths -path_delay $side -to $end_object -group_path_count 1] 0]
+if {$end_path eq ""} {
+    error "power split: no $side path to $worst_end"
+}
+fact endpoint $side $worst_end [ps [$end_path slack]] [format %.4f [expr {1000 * $worst_theirs}]]
+
 # CLOCK TREE
 # From the clock port through buffers, inverters and clock gates to the pins that take the clock,
 # with the number of cells passed on the way.

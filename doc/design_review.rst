@@ -6,9 +6,11 @@ through it. Each row gives the failing case, its severity, the fix and the
 test or run that covers it. Rows S1 and S2 come from a second reading of the
 plan, rows O1 to O4 from the review of the 2:1 floorplan of release 1.1,
 before its first layout, rows P1 to P7 from the review of the spare-cell
-plan of release 1.2, and rows C1 to C7 from the review of the clock
+plan of release 1.2, rows C1 to C7 from the review of the clock
 distribution and clock gating plan of release 2.0, before its layouts of
-record.
+record, and rows T1 to T6 from the review of the top's clock trunk and of
+the func mode's exception on ``scan_in``, which came after release 2.0's
+first build.
 
 .. list-table::
    :header-rows: 1
@@ -268,3 +270,70 @@ record.
        test covers the capture after shift. Stated under what was not
        checked in the integration note.
      - flow timing with ``scan_en`` free (``flow/top/cts.tcl``)
+   * - T1
+     - The top's registers are balanced to the slice pins plus the clock
+       tree delay of the slice's view (about 161 ps at SS), while the slice's
+       own routed insertion reads 192 ps. Worked with the view's and the
+       slice's figures scaled to FF, paths from the top into a slice would
+       miss hold by 13 to 16 ps in flat timing, and slice-to-top setup would
+       lose 32 ps of the top's 300 ps.
+     - high (as raised)
+     - None needed. The slice's own sign-off drives its ``clk`` from a
+       BUFx4, and the view is written without a driver, as the trunk's
+       BUFx12f drives it. Flat timing of the routed layouts, which times the
+       slices through their own netlists and SPEF, reads hold at FF of
+       33.0 ps (``lane_``), 46.4 ps (``scan_in``) and at least 16.9 ps at
+       every interface, and setup at SS of 318.2 ps or more at every
+       functional interface.
+     - flat timing of both levels (``make top-flat``)
+   * - T2
+     - The budgets of 300 ps and 561 ps leave nothing for the 5% derates on
+       the clock paths that the top's registers and the slices do not share
+       below the root (about 21 ps at SS).
+     - medium (as raised)
+     - None needed. Every crossing is one register-to-register path, and
+       flat timing carries the derates on both sides of it, with 318.2 ps or
+       more of setup at SS at the functional interfaces.
+     - flat timing of both levels (``make top-flat``)
+   * - T3
+     - The trunk's long wires are not shown to keep the tree's slew. With
+       the root at the centre of the spine, its input read 61 ps at SS on
+       the port's 119 um wire.
+     - medium
+     - The root stands at the channel's mouth, which shortens the port's
+       wire to 98 um (59 ps at SS, 45 ps at TT). The half buffers' inputs,
+       at the end of 148 um branches, read 78 to 83 ps at SS (72 to 77 ps
+       at TT) and stay over the 60 ps that the builder keeps: the kit's next wire width (0.16 um on M6 and M7) was tried and
+       raised the root's output to 66 ps and its input to 75 ps at SS while
+       the branches fell only to 75 and 76 ps, so it was not kept (run
+       record *Clock trunk*). Sign-off's limit of 60 ps at TT on the
+       registers' clock pins is met, and the slice pins read 37 ps at SS.
+     - sign-off ``clocks``; trunk slews in run record *Clock trunk*
+   * - T4
+     - The slice may deliver ``scan_out`` 300 ps before its next edge, while
+       the top's func-mode output delay of 445 ps needs it at the port much
+       earlier, so a slice that meets its own budget can miss at the top.
+     - low
+     - None in the budgets. The chains end beside their scan outputs, and
+       flat timing reads 21.3 ps of setup at SS on the ``scan_out``
+       interface.
+     - flat timing of both levels (``make top-flat``)
+   * - T5
+     - ``scan_en`` is constant in both of sign-off's modes, so its paths to
+       the SE pins and the gates' test enables are timed in neither.
+     - low
+     - As row C7.
+     - flow timing with ``scan_en`` free (``flow/top/cts.tcl``)
+   * - T6
+     - The exception on ``scan_in`` rests on each level's proof, but at the
+       top the slices are boxes, so a netlist that drove a slice's
+       ``scan_en`` pin from anything but the ``scan_en`` port would pass
+       both proofs.
+     - low
+     - None needed. The top's RTL connects every slice's ``scan_en`` and
+       ``scan_in`` pins to the top's ports, and the top's proof compares the
+       slices' input pins, so such a netlist fails it. Sign-off lists the
+       func mode's ``scan_in`` as a static crossing with its reason, which
+       it prints as not verified.
+     - equivalence of the routed top against the RTL (``make top-equiv``);
+       sign-off ``crossings``

@@ -10,10 +10,10 @@ and ``build/handoff/aps_slice/``, reads every one of them back and compares
 the top's timing view with flat timing.
 
 The layouts are those of release 2.0, with clock gating, a new clock tree and
-scan order, and a power recovery after routing (run record *Power
-recovery*). Unless a table names another source, the figures come from the
-routed layouts of the run record *Release 2.0*, taken through ``make
-handoff``.
+scan order, a power recovery after routing (run record *Power recovery*) and
+the top's clock trunk (run record *Clock trunk*). Unless a table names
+another source, the figures come from the routed layouts of the run record
+*Release 2.0, second build*, taken through ``make handoff``.
 
 Outline and pins
 ----------------
@@ -117,22 +117,23 @@ Clock
 -----
 
 ``clk`` is the only clock, 888 ps in function and 5 ns in shift. It enters at
-the north edge in the middle of the spine, where the top's tree starts. The
-views give the insertion delay from the pin to the sinks of the tree as
+the north edge above the central channel, and a trunk carries it to the
+slices' pins and to the root of the top's register tree (specification,
+Clock distribution). The views give the insertion delay from the pin to the sinks of the tree as
 their clock tree paths, for a rising edge that is sharp at the pin and
 without derates. An edge of 20 ps adds 3 to 6 ps, the most at SS.
 
 =======  ====================  ====================
 corner   aps (ps)              aps_slice (ps)
 =======  ====================  ====================
-SS       268.3 to 458.8        73.1 to 213.2
-TT       204.8 to 344.5        59.8 to 167.6
-FF       168.5 to 284.3        51.9 to 139.6
+SS       225.5 to 332.1        73.1 to 163.9
+TT       181.5 to 255.3        59.8 to 126.1
+FF       156.3 to 215.8        51.9 to 105.4
 =======  ====================  ====================
 
-The top's tree reaches each slice's ``clk`` pin early by about the slice's
-own insertion delay: at SS the slices' pins at 229 to 237 ps and the top's
-registers at 395 ps on the mean, with the slice's own tree at 192 ps on the
+The trunk reaches each slice's ``clk`` pin early by about the slice's own
+insertion delay: at SS the slices' pins at 187.9 to 190.2 ps and the top's
+registers at 350.8 ps on the mean, with the slice's own tree at 192 ps on the
 mean (``make top-power-split``, ``make slice-power-split``). The lowest
 figures of the slice's view are its memories, which are clocked ahead of its
 tree.
@@ -158,8 +159,8 @@ clock arrival at the level's own registers, with a setup uncertainty of
 
 The handed-off SDC gives every port delay with ``-reference_pin`` to the
 register whose clock arrival is nearest the mean at all three corners
-(``u_tracker.g_row[0].pending_even[11]$_SDFF_PP0_/CLK`` at the top and
-``u_mixer.u_product_i.first_sum_held[19]$_DFF_P_/CLK`` in the slice), so the
+(``u_gather.g_rate[22].rate[7]$_SDFF_PP0_/CLK`` at the top and
+``u_filter.u_even_buffer.held_data[36]$_DFF_P_/CLK`` in the slice), so the
 budgets follow the tree in a timer that reads the routed netlist and its
 SPEF. Timed so, with the slices' views, the top's ports keep these margins in
 the func mode (the read-back of ``make handoff``):
@@ -167,14 +168,14 @@ the func mode (the read-back of ``make handoff``):
 =========================  =====================================  =====================================
 ports                      setup slack at SS                      hold slack at FF
 =========================  =====================================  =====================================
-``s_axis_`` inputs         122.4 ps (``s_axis_tvalid``)           16.0 ps (``s_axis_tdata[116]``)
-``m_axis_tready``          31.7 ps                                27.8 ps
-``rst_n``                  270.8 ps                               27.6 ps
-``scan_in``                22.0 ps (``scan_in[30]``)              32.8 ps (``scan_in[0]``)
-``s_axis_tready``          49.5 ps                                106.7 ps
-``m_axis_`` outputs        18.3 ps (``m_axis_tdata[7]``)          32.4 ps (``m_axis_tdata[237]``)
-``status_`` outputs        20.0 ps (``status_corr_valid``)        63.0 ps (``status_error[2]``)
-``scan_out``               16.2 ps (``scan_out[24]``)             52.9 ps (``scan_out[3]``)
+``s_axis_`` inputs         142.3 ps (``s_axis_tvalid``)           13.1 ps (``s_axis_tuser[1]``)
+``m_axis_tready``          31.0 ps                                26.9 ps
+``rst_n``                  288.4 ps                               21.9 ps
+``scan_in``                not timed in this mode                 24.2 ps (``scan_in[0]``)
+``s_axis_tready``          84.4 ps                                94.2 ps
+``m_axis_`` outputs        24.6 ps (``m_axis_tvalid``)            47.3 ps (``m_axis_tdata[237]``)
+``status_`` outputs        24.6 ps (``status_corr_block[1]``)     70.4 ps (``status_error[2]``)
+``scan_out``               17.2 ps (``scan_out[31]``)             57.4 ps (``scan_out[3]``)
 =========================  =====================================  =====================================
 
 The slice's ports, timed the same way on its own netlist, keep at least
@@ -192,44 +193,44 @@ constraints (``flow/handoff/compare_views.tcl``, in ``make handoff``).
 input                  setup at SS,    setup at SS,    hold at FF,     hold at FF,
                        view (ps)       flat (ps)       view (ps)       flat (ps)
 =====================  ==============  ==============  ==============  ==============
-``s_axis_tdata[0]``    -135.4          -135.4          158.8           158.8
-``s_axis_tdata[255]``  -140.2          -140.2          160.7           160.7
-``s_axis_tvalid``      -4.4            -4.4            140.9           140.9
-``s_axis_tlast``       -152.9          -152.9          163.3           163.3
-``s_axis_tuser[1]``    -153.4          -153.4          163.7           163.7
-``m_axis_tready``      72.7            72.7            166.8           166.7
-``rst_n``              -177.4          -177.4          169.0           169.0
-``scan_en``            847.6           855.8           134.6           134.6
-``scan_in[0]``         -134.4          -134.4          156.8           156.8
-``scan_in[4]``         -91.9           -82.3           150.0           143.9
+``s_axis_tdata[0]``    -141.9          -141.9          155.2           155.2
+``s_axis_tdata[255]``  -131.5          -131.5          150.5           150.5
+``s_axis_tvalid``      21.2            21.1            113.0           113.0
+``s_axis_tlast``       -141.9          -141.9          153.4           153.4
+``s_axis_tuser[1]``    -153.2          -153.2          157.8           157.8
+``m_axis_tready``      113.7           113.7           151.1           151.1
+``rst_n``              -143.0          -143.0          155.5           155.5
+``scan_en``            892.3           899.1           116.6           116.6
+``scan_in[0]``         -126.0          -126.0          147.1           147.1
+``scan_in[4]``         -49.1           -42.5           132.8           129.3
 =====================  ==============  ==============  ==============  ==============
 
 =====================  ==============  ==============  ==============  ==============
 output                 latest at SS,   latest at SS,   earliest at     earliest at
                        view (ps)       flat (ps)       FF, view (ps)   FF, flat (ps)
 =====================  ==============  ==============  ==============  ==============
-``s_axis_tready``      703.2           702.4           335.9           336.0
-``m_axis_tdata[0]``    728.5           727.8           347.6           347.6
-``m_axis_tdata[255]``  587.4           586.7           278.7           278.9
-``m_axis_tvalid``      733.1           732.1           345.2           345.3
-``m_axis_tlast``       726.7           725.8           344.7           344.8
-``m_axis_tuser[0]``    717.7           716.9           341.5           341.6
-``status_corr_valid``  732.7           731.9           365.4           365.7
-``status_error[0]``    658.2           657.4           313.5           313.6
-``scan_out[0]``        722.6           722.0           377.5           377.8
-``scan_out[4]``        665.4           652.4           323.4           318.2
+``s_axis_tready``      627.0           626.5           302.8           303.0
+``m_axis_tdata[0]``    684.1           682.9           332.3           332.4
+``m_axis_tdata[255]``  546.1           545.8           269.1           269.3
+``m_axis_tvalid``      694.2           693.2           336.3           336.4
+``m_axis_tlast``       653.6           652.7           319.4           319.5
+``m_axis_tuser[0]``    674.7           673.6           326.1           326.2
+``status_corr_valid``  671.1           670.1           336.4           336.5
+``status_error[0]``    587.3           586.9           285.2           285.3
+``scan_out[0]``        679.9           678.9           350.4           350.5
+``scan_out[4]``        609.1           599.7           304.8           301.8
 =====================  ==============  ==============  ==============  ==============
 
 The output figures are clock to output. The view and flat timing agree
-within 1 ps at every port of the top's own registers. Through slice 0's view
-they differ by up to 13.0 ps (``scan_out[4]`` at SS) and 9.6 ps
-(``scan_in[4]``), and at ``scan_en`` by 8.3 ps, where the view is the
+within 1.2 ps at every port of the top's own registers. Through slice 0's
+view they differ by up to 9.3 ps (``scan_out[4]`` at SS) and 6.6 ps
+(``scan_in[4]``), and at ``scan_en`` by 6.7 ps, where the view is the
 earlier or the tighter, since release 2.0's chains start and end deeper
 inside the slice. Note that the views' setup
 and hold checks already hold the derates, while their clock-to-output and
 clock tree arcs do not. A timer must therefore apply the 5% derates to the
 views' arcs as to its own cells. Without them the top's clock to output is up
-to 35.0 ps early at SS and 19.8 ps late at FF (``m_axis_tvalid``, ``scan_out[0]``).
+to 33.1 ps early at SS and 18.5 ps late at FF (``m_axis_tvalid``, ``scan_out[0]``).
 
 Slice budgets
 -------------
@@ -245,34 +246,32 @@ driving each input and 10 fF on each output.
 
 The slack is the worst over the paths through the interface's pins of all
 eight slices, in flat timing of both levels' routed netlists with their SPEF
-in the func mode (``make top-flat``, run record *Release 2.0*).
-Over all paths flat timing leaves 7.3 ps of setup slack at SS and 9.0 ps of
-hold slack at FF. The worst setup is the func-mode path from a top
-``scan_in`` port into a slice's chain, whose first flip-flop the tree walk
-puts up to the far side of the slice (the chains end beside their scan
-outputs, but start where their stretch of the walk starts). Release 2.0's
-bar of +10 ps for flat setup is missed by that path and stands in
-``signoff/pending``.
+in the func mode (``make top-flat``, run record *Release 2.0, second
+build*). Over all paths flat timing leaves 13.6 ps of setup slack at SS (at
+``m_axis_tvalid``) and 11.5 ps of hold slack at FF. The setup of paths from
+``scan_in`` is not timed in the func mode (Scan); in release 2.0's first
+build such a path, into a slice's chain whose first flip-flop the tree walk
+puts up to the far side of the slice, set flat setup at +7.3 ps.
 
 Flat timing reads the flow's own parasitics, the SPEF that the routed-repair
 stage of each level extracts with the platform's rules, while sign-off
 extracts each level again with its own. The flow's capacitances run 3 to 7%
 above sign-off's (16.4 against 15.3 fF at the output of an AO32x1 on a long
 net of release 1.3), so the flat figures are the more conservative: on the
-routed top of release 2.0 sign-off reads +24.4 ps of setup at SS where the
-flow's own timing, on its parasitics, reads about +20 ps.
+routed top of release 2.0's second build sign-off reads +33.4 ps of setup
+at SS where the flow's own timing, on its parasitics, reads +23.0 ps.
 
 ================================  ======  =====  ======================  =================  =================
 interface                         pins    dir.   budget (ps)             setup slack at SS  hold slack at FF
 ================================  ======  =====  ======================  =================  =================
-``lane_``                         34      in     input delay 0 to 300    327.9 ps           49.5 ps
-``pulse_``                        36      in     input delay 0 to 300    515.0 ps           52.1 ps
-``rot_``                          17      in     input delay 0 to 300    437.3 ps           46.1 ps
-``corr_rd_addr``, ``corr_rd_en``  6       in     input delay 0 to 300    458.7 ps           43.9 ps
-``corr_sum``, ``corr_valid``      47      out    output delay 0 to 300   495.3 ps           14.3 ps
-``out_``                          33      out    output delay 0 to 300   603.6 ps           13.7 ps
-``scan_in``                       4       in     input delay 0 to 300    7.3 ps             44.4 ps
-``scan_out``                      4       out    output delay 0 to 300   37.2 ps            84.0 ps
+``lane_``                         34      in     input delay 0 to 300    318.2 ps           33.0 ps
+``pulse_``                        36      in     input delay 0 to 300    479.3 ps           43.0 ps
+``rot_``                          17      in     input delay 0 to 300    433.7 ps           38.8 ps
+``corr_rd_addr``, ``corr_rd_en``  6       in     input delay 0 to 300    441.7 ps           41.1 ps
+``corr_sum``, ``corr_valid``      47      out    output delay 0 to 300   499.4 ps           21.7 ps
+``out_``                          33      out    output delay 0 to 300   601.3 ps           16.9 ps
+``scan_in``                       4       in     input delay 0 to 300    not timed (func)   46.4 ps
+``scan_out``                      4       out    output delay 0 to 300   21.3 ps            82.4 ps
 ================================  ======  =====  ======================  =================  =================
 
 Every functional crossing is a single register-to-register path, from the
@@ -293,19 +292,26 @@ Every flip-flop is a mux-D scan flip-flop with an inverted output only. The
 =================  ===========  ================================  ==========================================
 chains             held by      flip-flops                        port edges
 =================  ===========  ================================  ==========================================
-0 to 3             the top      3,350, 3,350, 3,350, 3,349        in on the west, out on the east
+0 to 3             the top      3,345, 3,345, 3,345, 3,344        in on the west, out on the east
 4 + 4s to 7 + 4s   slice s      572, 572, 572, 571                west for slices 0, 1, 4 and 5, east for
                                                                   slices 2, 3, 6 and 7
 =================  ===========  ================================  ==========================================
 
 Each flip-flop inverts, so the chains of odd length (3 and 7 + 4s) return
 the complement of what is shifted in. ``make top-shift`` on the routed
-netlists flushed all 36 chains, 31,695 flip-flops, and passed.
+netlists flushed all 36 chains, 31,675 flip-flops, and passed.
 
 ``scan_en`` enters at the north edge beside ``clk``. Both modes of the SDC
 hold it constant (0 in func, 1 in shift), so only the views time its
 changes. They were written with it free and ask for the setup and hold given
 under Port timing, for which the shift period leaves ample room.
+
+In the func mode the setup of paths from ``scan_in`` is not timed at either
+level, because ``scan_en`` low deselects every SI pin. The equivalence proofs
+of both levels hold ``scan_en`` at 0 against RTL that never reads
+``scan_in``, so in that mode no register and no output but ``scan_out``
+depends on it. Its hold is timed in both modes, and its setup in the shift
+mode.
 
 Spare cells
 -----------

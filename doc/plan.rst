@@ -478,25 +478,34 @@ every corner (42 hold buffers remain at their pins). Their read data,
 registered before use, gains as much, and the memory inputs give it up out
 of most of a period.
 
-At the top, ``clk`` enters on the north edge in the middle of the die
-(x = 241 um) and runs down the central channel between slices 1 and 2 to the
-root buffer at the centre of the spine. The tree's upper levels run west
-and east along the spine to a buffer at each column of slices, which feeds
-the ``clk`` pins of the upper and the lower slice of that column, three
-levels below the port. The top's own registers hang on the same upper
-levels. The slices' registers sit behind the slice's own insertion, which
-the slice's timing view gives as the clock tree delay of its ``clk`` pin,
-and the builder reaches each slice's pin that much before the top's
-registers. The launch and return registers beside a slice and the slice's
-port registers are so clocked together, with a common path through the
-tree's upper levels.
+At the top, ``clk`` enters on the north edge above the central channel
+(x = 241.07 um) and is carried by a trunk that the flow draws before the
+tree is built (``flow/top/trunk.tcl``):
+
+- the port's wire runs down the channel on M7 to the root, a BUFx24 at the
+  centre of the spine (y = 119.34 um, halfway between the rows);
+- the root drives one branch west and one east along the spine on M6, each
+  to a BUFx16f midway between the two columns of its half (x = 113.63 and
+  356.82 um), and a BUFx16f beside itself that is the root of the top's
+  register tree;
+- each half's buffer drives a BUFx12f in the spine, 2 um from each of the
+  four slice ``clk`` pins of that half, so that every slice pin is three
+  cells below the port on a path of the same shape.
+
+The builder leaves the trunk as drawn and builds the top's register tree,
+its 227 clock gates included, below its buffer. The slices' registers sit
+behind the slice's own insertion, which the slice's timing view gives as
+the clock tree delay of its ``clk`` pin, and the builder balances the top's
+registers to the slice pins' arrival plus that delay. The launch and return
+registers beside a slice and the slice's port registers are so clocked
+together, with a common path through the root.
 
 =============================================  ==============  ================
 figure (func mode)                             SS, routed      FF, after tree
 =============================================  ==============  ================
 slice insertion to its registers               192 ps (mean)   not measured
-slice ``clk`` pins at the top                  229 to 237 ps   141 to 151 ps
-top registers                                  395 ps (mean)   242 ps (mean)
+slice ``clk`` pins at the top                  188 to 190 ps   132 to 136 ps
+top registers                                  351 ps (mean)   217 ps (mean)
 =============================================  ==============  ================
 
 The SS figures are the routed layouts' (``make slice-power-split``, ``make
@@ -505,10 +514,13 @@ top-power-split``), the FF figures the top's tree stage's own estimate.
 The budget is a slice insertion of at most 220 ps at SS, the tree's own skew
 within 30 ps at each level, and the port registers within 44.4 ps of the
 mean arrival (5% of the period, sign-off's limit). The top's insertion
-follows from the slices': the slices' pins cannot be reached much before
-200 ps, and the top's registers must then wait for the slice's own tree.
-Larger buffers and larger leaf clusters did not lower it (run record
-*Clock tree, scan order and hold repair*).
+follows from the slices': each buffer costs 40 to 70 ps at SS, so the slice
+pins, three cells below the port, are reached at about 190 ps, and the top's
+registers wait for the slice's own tree after that. Built by the builder
+alone, the tree reached the pins through four buffers at 232 ps and held the
+top's registers back to 395 ps, with 117 ps of skew between them by the
+timer, against 97 ps now. The tree, trunk included, has 1,385 buffers
+where it had 1,261 (run record *Clock trunk*).
 
 At the top the ``s_axis`` input registers and their skid copies are behind
 two clock gates that the builder reaches as it reaches any register, so the

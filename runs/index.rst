@@ -216,3 +216,14 @@ view and so are estimates.
      - 0 (router and deck)
      - 53,222 top, 16,036 a slice
      - 8,709 top, 2,399 a slice
+   * - :doc:`020_clock_trunk`
+     - ``aps``
+     - a drawn clock trunk to the slice pins, five variants at the tree
+       stage, three routed; sign-off's record runs passed
+     - 0 (worst +33.4, sign-off; +23.0 flow)
+     - 0
+     - +11.4 (FF, sign-off)
+     - none
+     - 0 (router and deck)
+     - 52,836
+     - 8,689

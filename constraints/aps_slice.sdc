@@ -64,13 +64,6 @@ set test_inputs [get_ports {rst_n scan_en scan_in*}]
 set_input_delay {*}$outside -max $input_max $test_inputs
 set_input_delay {*}$outside -min 0 $test_inputs
 
-if {$mode eq "func"} {
-    # scan_in reaches only the SI pins of scan flip-flops, which scan_en low deselects, so its
-    # setup is not timed in this mode. The equivalence proofs of both levels hold scan_en at 0
-    # against RTL that never reads scan_in. Its hold stays timed, as in shift.
-    set_false_path -setup -from [get_ports scan_in*]
-}
-
 set test_outputs [get_ports {scan_out*}]
 set_output_delay {*}$outside -max $output_max $test_outputs
 set_output_delay {*}$outside -min 0 $test_outputs

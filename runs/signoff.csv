@@ -44,12 +44,12 @@ aps_slice,bench_loop_latency_cycles,27
 aps_slice,cell_area_um2,2398.56
 aps_slice,core_area_um2,10817.4
 aps_slice,die_area_um2,11273.7
-aps_slice,excepted_endpoints,4
-aps_slice,exceptions,3
+aps_slice,excepted_endpoints,0
+aps_slice,exceptions,2
 aps_slice,hold_slack_ns,0.011237
 aps_slice,period_ns,0.888
 aps_slice,power_mw,29.7681
 aps_slice,setup_slack_ns,0.026134
 aps_slice,synth_cells,14258
-aps_slice,timed_endpoints,10080
+aps_slice,timed_endpoints,10084
 aps_slice,wire_length_um,96413.1

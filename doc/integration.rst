@@ -306,12 +306,13 @@ hold it constant (0 in func, 1 in shift), so only the views time its
 changes. They were written with it free and ask for the setup and hold given
 under Port timing, for which the shift period leaves ample room.
 
-In the func mode the setup of paths from ``scan_in`` is not timed at either
-level, because ``scan_en`` low deselects every SI pin. The equivalence proofs
-of both levels hold ``scan_en`` at 0 against RTL that never reads
-``scan_in``, so in that mode no register and no output but ``scan_out``
-depends on it. Its hold is timed in both modes, and its setup in the shift
-mode.
+In the func mode the top does not time the setup of paths from ``scan_in``,
+because ``scan_en`` low deselects every SI pin. The equivalence proofs of
+both levels hold ``scan_en`` at 0 against RTL that never reads ``scan_in``,
+so in that mode no register and no output but ``scan_out`` depends on it.
+Its hold is timed in both modes, and its setup in the shift mode. The slice
+keeps timing it against its own budget, since its chains are stitched after
+placement, and on a placed slice the exception would match no path.
 
 Spare cells
 -----------

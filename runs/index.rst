@@ -227,3 +227,14 @@ view and so are estimates.
      - 0 (router and deck)
      - 52,836
      - 8,689
+   * - :doc:`021_release`
+     - both
+     - release 2.0, second build, sign-off passed with the release bars;
+       two of the slice's bars missed and pending
+     - 0 (worst +33.4 top, +26.1 slice; +13.6 flat)
+     - 0
+     - +11.4 top, +11.2 slice (FF)
+     - none
+     - 0 (router and deck)
+     - 52,836 top, 16,036 a slice
+     - 8,689 top, 2,399 a slice

@@ -1,8 +1,9 @@
 Release 2.0
 ===========
 
-Release 2.0 is built from commit 44dec19. It is a new base: release 1.3's
-status clear in the sources, the registers that hold for many cycles behind
+Release 2.0's first build is commit 44dec19. The release now stands at
+commit ea61f2b (run record *Release 2.0, second build*). It is a new
+base: release 1.3's status clear in the sources, the registers that hold for many cycles behind
 clock gates, both levels laid out again with the clock tree, scan order and
 hold repair of run record *Clock tree, scan order and hold repair*, and the
 power recovery of run record *Power recovery*. ``make record`` wrote

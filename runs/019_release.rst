@@ -2,17 +2,17 @@ Release 2.0
 ===========
 
 Release 2.0's first build is commit 44dec19. The release now stands at
-commit ea61f2b (run record *Release 2.0, second build*). It is a new
-base: release 1.3's status clear in the sources, the registers that hold for many cycles behind
-clock gates, both levels laid out again with the clock tree, scan order and
-hold repair of run record *Clock tree, scan order and hold repair*, and the
-power recovery of run record *Power recovery*. ``make record`` wrote
-``runs/signoff.csv`` from a whole sign-off run of each level (both SIGNOFF
-PASS). ``make signoff`` in a clean checkout of the commit, with an empty
-home folder, then rebuilt both levels from their sources to the same DEF
-bytes as those record runs, signed them off and ran the project's checks and
-the hand-off (47 minutes). The release runs used the same layouts with their
-own output folders.
+commit ea61f2b (run record *Release 2.0, second build*). It is a new base:
+release 1.3's status clear in the sources, the registers that hold for many
+cycles behind clock gates, both levels laid out again with the clock tree,
+scan order and hold repair of run record *Clock tree, scan order and hold
+repair*, and the power recovery of run record *Power recovery*. ``make
+record`` wrote ``runs/signoff.csv`` from a whole sign-off run of each level
+(both SIGNOFF PASS). ``make signoff`` in a clean checkout of the commit,
+with an empty home folder, then rebuilt both levels from their sources to
+the same DEF bytes as those record runs, signed them off and ran the
+project's checks and the hand-off (47 minutes). The release runs used the
+same layouts with their own output folders.
 
 ``make signoff``
 ----------------

@@ -9,7 +9,7 @@ return registers beside the same edge, and leaves at the spine's east end.
 The sizes below are derived in the specification (Floorplan) and measured on
 the routed layouts of release 2.0, whose floorplans are those of release 1.2
 with spare cells at both levels (run records *Spare cells* and *Release
-2.0*).
+2.0, second build*).
 
 .. image:: ../runs/aps_final.png
    :width: 640
@@ -74,11 +74,11 @@ top's cell area. Global routing of the routed top counts the nets at three
 cuts, against the tracks of each layer that the rails and straps leave free
 (``build/aps/route.log``)::
 
-    route: spine cut west (x = 120.5 um): M2 167 of 1038 (16%) M4 261 of 967 (27%) M6 155 of 636 (24%), 583 nets
-    route: spine cut centre (x = 241.1 um): M2 283 of 1038 (27%) M4 348 of 967 (36%) M6 216 of 636 (34%), 847 nets
-    route: spine cut east (x = 361.6 um): M2 323 of 1038 (31%) M4 425 of 967 (44%) M6 252 of 636 (40%), 1000 nets
+    route: spine cut west (x = 120.5 um): M2 158 of 1038 (15%) M4 249 of 967 (26%) M6 158 of 636 (25%), 565 nets
+    route: spine cut centre (x = 241.1 um): M2 345 of 1038 (33%) M4 363 of 967 (38%) M6 208 of 636 (33%), 916 nets
+    route: spine cut east (x = 361.6 um): M2 271 of 1038 (26%) M4 376 of 967 (39%) M6 220 of 636 (35%), 867 nets
 
-The fullest layer at any cut is M4 at 44%, and global routing ended with no
+The fullest layer at any cut is M4 at 39%, and global routing ended with no
 overflow. Spines of 164 and 180 rows were tried too (*Top at the 2:1
 outline*). The lower one kept a track of overflow and lost setup, and the
 higher one gained setup but needed more hold buffers than release 1.1
@@ -111,19 +111,19 @@ runs from y = 96.12 to 142.56 um.
 ==================  ======  ====================  ====================
 unit                cells   x (um)                centre (um)
 ==================  ======  ====================  ====================
-ingress             523     1.0 to 41.1           21.9, 119.1
-configuration       334     52.4 to 99.2          78.2, 118.5
-schedule            286     62.8 to 93.5          78.9, 117.4
-crossbar            1,335   25.5 to 117.5         75.7, 121.6
-sequencer           236     50.9 to 225.3         112.4, 112.3
-tracker             3,077   141.2 to 267.8        214.7, 120.0
-gather              1,057   273.8 to 444.1        336.4, 118.4
-output FIFO         5,217   299.5 to 460.6        381.8, 119.4
+ingress             523     1.0 to 46.5           24.0, 120.3
+configuration       319     60.2 to 93.3          76.0, 119.4
+schedule            287     62.3 to 88.1          75.5, 120.8
+crossbar            1,334   26.2 to 121.0         75.1, 117.7
+sequencer           218     86.1 to 209.7         115.9, 122.1
+tracker             3,087   139.8 to 263.6        189.8, 119.9
+gather              1,060   233.5 to 437.0        327.3, 121.3
+output FIFO         5,217   297.5 to 458.2        379.4, 119.3
 ==================  ======  ====================  ====================
 
 Each lane's launch and return registers (178, in ``g_lane[k].u_port``) are held
 in a band of 16 rows beside the slice's port edge, at y = 138.2 to 141.2 um for
-the upper row and 97.5 to 100.2 um for the lower row, within the slice's
+the upper row and 97.2 to 100.2 um for the lower row, within the slice's
 width. The pipeline therefore runs from the west end (input register,
 sequencer and crossbar) through the lane launch registers beside each slice,
 and back from the return registers to the tracker in the centre and the gather

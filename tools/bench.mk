@@ -48,7 +48,7 @@ bench-build: $(BENCH_VERILATOR)/V$(BENCH_TOP)
 
 $(BENCH_VERILATOR)/V$(BENCH_TOP): $(BENCH_TB) $(BENCH_RTL)
 	mkdir -p $(BENCH_VERILATOR)
-	verilator --binary --timing -j $(BENCH_THREADS) --timescale 1ns/1ps -Wno-fatal \
+	verilator --binary --timing -j $(BENCH_THREADS) --timescale 1ns/1ps -Wno-fatal --assert \
 	  --x-initial unique --x-assign unique \
 	  --top-module $(BENCH_TOP) -Mdir $(BENCH_VERILATOR) +incdir+rtl/common \
 	  $(BENCH_TB) $(BENCH_RTL) > $(BENCH_VERILATOR)/build.log 2>&1 \

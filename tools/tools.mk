@@ -23,6 +23,12 @@ prove_slice = dir=$$(realpath -m $(3)) && rm -rf $$dir && mkdir -p $$dir/in && \
   $(SYNTH) tools/equiv_slice.tcl $$dir/in $(4) > $$dir/reference.log 2>&1 && \
   cd $$dir && $(EQUIVALENCE) --config in/job.yaml > equiv.log 2>&1 || (tail -5 $$dir/*.log; exit 1)
 
+# TIMER AS SIGN-OFF'S
+# Sourced by a measuring session that compares its timer with sign-off's: the layout tool
+# delays a gate whose inputs carry one signal as if they switched together, sign-off's timer
+# one input at a time.
+SIGNOFF_TIMER_HOOK := tools/signoff_timer.tcl
+
 # VIEWS
 # $(call read_layout,SCRIPT,LOG): a script that reads a DEF, such as a check or a picture.
 read_layout = QT_QPA_PLATFORM=offscreen $(VIEWER) -no_splash -exit -threads $(THREADS) $(1) > $(2) 2>&1 || (tail -20 $(2); exit 1)

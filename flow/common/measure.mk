@@ -8,11 +8,12 @@ TOP_SPLIT_SIGNOFF ?= build/signoff/aps
 TOP_SPLIT_DB ?= $(TOP)/final.odb
 TOP_SPLIT_OUT ?= $(TOP)
 TOP_SPLIT_SLICE_REPORT ?= $(SLICE_SPLIT_SIGNOFF)/report.json
+TOP_SPLIT_SLICE_LIMITS ?= signoff/aps_slice.limits.toml
 TOP_SPLIT_ABSTRACT ?= $(TOP_ABSTRACT)
 
 # $(call split_session,LEVEL,SIGNOFF,DATABASE,OUT,CORNER): one corner's session of the layout tool.
 split_session = MEASURE_LEVEL=$(1) MEASURE_SIGNOFF=$(2) MEASURE_DB=$(3) MEASURE_OUT=$(4)/power_split \
-  MEASURE_CORNER=$(5) MEASURE_ABSTRACT=$(TOP_SPLIT_ABSTRACT) \
+  MEASURE_CORNER=$(5) MEASURE_ABSTRACT=$(TOP_SPLIT_ABSTRACT) MEASURE_TIMER_HOOK=$(SIGNOFF_TIMER_HOOK) \
   $(call layout_stage,flow/common/power_split.tcl,$(4)/power_split/$(5).log)
 
 .PHONY: slice-power-split top-power-split
@@ -30,7 +31,7 @@ top-power-split:
 	$(call split_session,aps,$(TOP_SPLIT_SIGNOFF),$(TOP_SPLIT_DB),$(TOP_SPLIT_OUT),FF)
 	$(call split_session,aps,$(TOP_SPLIT_SIGNOFF),$(TOP_SPLIT_DB),$(TOP_SPLIT_OUT),SS)
 	python3 flow/common/power_split.py --level aps --signoff $(TOP_SPLIT_SIGNOFF) --database $(TOP_SPLIT_DB) \
-	  --slice-report $(TOP_SPLIT_SLICE_REPORT) --abstract $(TOP_SPLIT_ABSTRACT) \
+	  --slice-report $(TOP_SPLIT_SLICE_REPORT) --slice-limits $(TOP_SPLIT_SLICE_LIMITS) --abstract $(TOP_SPLIT_ABSTRACT) \
 	  --facts $(TOP_SPLIT_OUT)/power_split --out $(TOP_SPLIT_OUT)/power_split.rpt
 
 # POWER RECOVERY ESTIMATE

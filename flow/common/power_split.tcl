@@ -65,11 +65,39 @@ if {[$block getName] ne $level} {
 # The func mode's constraints as sign-off read them back at this corner, in ns and fF. The SDC
 # itself would pick its reference register for the port budgets anew, and the layout tool's
 # helper picks another one than sign-off's timer, which moves every port path.
+# Output delays with a -reference_pin are held back and set again below, once the clock reaches
+# the reference.
 set_cmd_units -time ns -capacitance fF -resistance kohm
-read_sdc $constraints
+set file [open $constraints]
+set text [read $file]
+close $file
+set kept {}
+set held {}
+set command {}
+foreach line [split $text \n] {
+    append command $line \n
+    if {![info complete $command]} continue
+    if {[regexp {^\s*set_output_delay\s} $command] && [string first -reference_pin $command] >= 0} {
+        lappend held $command
+    } else {
+        append kept $command
+    }
+    set command {}
+}
+file mkdir $out_dir
+set file [open $out_dir/$corner.sdc w]
+puts -nonewline $file $kept
+close $file
+read_sdc $out_dir/$corner.sdc
 read_spef $spef
 
-file mkdir $out_dir
+# TIMER
+# Set as sign-off's, which times each input of a gate alone where two inputs carry one signal.
+if {![info exists ::env(MEASURE_TIMER_HOOK)] || ![file exists $::env(MEASURE_TIMER_HOOK)]} {
+    error "power split: MEASURE_TIMER_HOOK names no file"
+}
+source $::env(MEASURE_TIMER_HOOK)
+
 set facts [open $out_dir/$corner.tsv w]
 proc fact {args} {
     puts $::facts [join $args \t]
@@ -80,19 +108,92 @@ proc ps {seconds} {
 proc bare {name} {
     string map {\\ {}} $name
 }
+proc arrival {pin side} {
+    set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise $side]
+    if {$path eq "NULL" || $path eq ""} {
+        error "power split: no clock reaches [get_full_name $pin]"
+    }
+    $path arrival
+}
+
+# OUTPUT DELAYS FROM A REFERENCE PIN
+# Sign-off's timer adds the reference's clock arrival on the data's own side (late for setup,
+# early for hold) and gives no common path credit. This timer takes the other side, as for a
+# capture register, with the credit, which put the two 8 to 40 ps apart at release 2.0's output
+# ports. Each delay is set here against the clock's edge, with sign-off's arrival taken off.
+set reader [interp create -safe]
+foreach kind {ports pins clocks} {
+    $reader eval [list proc get_$kind {name args} "list $kind \$name"]
+}
+$reader eval {
+    set delays {}
+    proc set_output_delay {args} { lappend ::delays $args }
+}
+foreach command $held {
+    $reader eval $command
+}
+set references {}
+foreach arguments [$reader eval {set delays}] {
+    set sides {}
+    set value {}
+    set clock {}
+    set reference {}
+    set ports {}
+    for {set at 0} {$at < [llength $arguments]} {incr at} {
+        set word [lindex $arguments $at]
+        switch -- $word {
+            -max - -min { lappend sides [string range $word 1 end] }
+            -add_delay {}
+            -clock { set clock [lindex $arguments [incr at] 1] }
+            -reference_pin { set reference [lindex $arguments [incr at] 1] }
+            default {
+                if {[string is double -strict $word]} {
+                    set value $word
+                } elseif {[lindex $word 0] eq "ports"} {
+                    lappend ports [lindex $word 1]
+                } else {
+                    error "power split: unparsed output delay in $constraints: $arguments"
+                }
+            }
+        }
+    }
+    if {$value eq "" || $clock eq "" || $reference eq "" || ![llength $ports]} {
+        error "power split: unparsed output delay in $constraints: $arguments"
+    }
+    if {![llength $sides]} {
+        set sides {min max}
+    }
+    foreach side $sides {
+        if {![dict exists $references $reference $side]} {
+            dict set references $reference $side [list [arrival [get_pins $reference] $side] 0]
+        }
+        lassign [dict get $references $reference $side] seconds count
+        dict set references $reference $side [list $seconds [incr count [llength $ports]]]
+        set_output_delay [expr {$value - 1e9 * $seconds}] -clock [get_clocks $clock] -$side -add_delay \
+            [get_ports $ports]
+    }
+}
+interp delete $reader
+
 fact level $level $corner
+dict for {reference sides} $references {
+    dict for {side entry} $sides {
+        fact reference [bare $reference] $side [ps [lindex $entry 0]] [lindex $entry 1]
+    }
+}
 fact slack [expr {$corner eq "FF" ? "hold" : "setup"}] \
     [format %.4f [expr {1000 * [worst_slack [expr {$corner eq "FF" ? "-min" : "-max"}]]}]]
 
 # SIGN-OFF'S WORST END
-# Timed here as well. The two timers can differ on paths through a slice's view, so the worst
-# of all paths may lie elsewhere in each, but at one end they must agree.
+# Timed here as well. The worst of all paths may lie elsewhere in each timer, since this one
+# slows a gate whose inputs carry one signal, as if they switched together.
 set side [expr {$corner eq "FF" ? "min" : "max"}]
 set table $signoff_dir/timing/func/$corner/sta.tsv
 if {![file exists $table]} {
     error "power split: $table is missing"
 }
 set worst_end ""
+set their_ports {}
 set file [open $table]
 while {[gets $file line] >= 0} {
     set fields [split $line \t]
@@ -104,6 +205,12 @@ while {[gets $file line] >= 0} {
     if {$worst_end eq "" || $value < $worst_theirs} {
         set worst_end [lindex $fields 5]
         set worst_theirs $value
+    }
+    if {[lindex $fields 3] eq "1"} {
+        set port [lindex $fields 5]
+        if {![dict exists $their_ports $port] || $value < [dict get $their_ports $port]} {
+            dict set their_ports $port $value
+        }
     }
 }
 close $file
@@ -120,6 +227,30 @@ if {$end_path eq ""} {
     error "power split: no $side path to $worst_end"
 }
 fact endpoint $side $worst_end [ps [$end_path slack]] [format %.4f [expr {1000 * $worst_theirs}]]
+
+# OUTPUT PORTS
+# Their paths are compared one by one.
+set own_ports {}
+foreach end [find_timing_paths -path_delay $side -to [all_outputs] -group_path_count 1000000 -endpoint_path_count 1] {
+    set port [bare [get_full_name [$end pin]]]
+    if {![dict exists $own_ports $port] || [$end slack] < [dict get $own_ports $port]} {
+        dict set own_ports $port [$end slack]
+    }
+}
+if {![dict size $their_ports]} {
+    error "power split: $table has no output port for $side"
+}
+foreach port [lsort [dict keys $their_ports]] {
+    if {![dict exists $own_ports $port]} {
+        error "power split: sign-off times output $port for $side and this timer does not"
+    }
+    fact port $port [ps [dict get $own_ports $port]] [format %.4f [expr {1000 * [dict get $their_ports $port]}]]
+}
+foreach port [dict keys $own_ports] {
+    if {![dict exists $their_ports $port]} {
+        error "power split: this timer times output $port for $side and sign-off does not"
+    }
+}
 
 # CLOCK TREE
 # From the clock port through buffers, inverters and clock gates to the pins that take the clock,
@@ -172,13 +303,6 @@ proc sta_pin {iterm} {
         error "power split: the timer has no pin [$iterm getName]"
     }
     return $pin
-}
-proc arrival {pin side} {
-    set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise $side]
-    if {$path eq "NULL" || $path eq ""} {
-        error "power split: no clock reaches [get_full_name $pin]"
-    }
-    $path arrival
 }
 
 # CELLS BY GROUP

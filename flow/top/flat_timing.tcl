@@ -106,6 +106,176 @@ foreach {interface pins} {
         [sta::time_sta_ui [$late slack]] $hold]
 }
 
+# LAUNCH INTO THE SLICES
+# At the fast corner, the earliest arrival at each input group of the slices, from which
+# their minimum input delays are set. It counts from the mean clock arrival at that slice's
+# flip-flops, formed as the slice's constraints form it: the midpoint of each clock pin's
+# early and late rising arrival, averaged over the slice, memories and clock gates left out.
+# A hierarchical pin has no arrival of its own, so each pin is read at its earliest load
+# inside the slice.
+proc rising_arrival {pin side} {
+    set times {}
+    set paths [[lindex [$pin vertices] 0] path_iterator rise $side]
+    while {[$paths has_next]} {
+        set path [$paths next]
+        if {[string match "* clk ^ (clock *" [$path tag]]} {
+            lappend times [$path arrival]
+        }
+    }
+    $paths finish
+    if {![llength $times]} {
+        error "flat: no $side clock arrival at [get_full_name $pin]"
+    }
+    return [sta::time_sta_ui [tcl::mathfunc::$side {*}$times]]
+}
+
+# {state path}: timed with the earliest path to a load inside the slice, or constant,
+# unconnected or untimed.
+proc slice_pin_arrival {slice pin} {
+    set loads {}
+    set pins [$pin connected_pin_iterator]
+    while {[$pins has_next]} {
+        set other [$pins next]
+        if {[$other is_leaf] && [$other is_load] && [string match $slice/* [get_full_name $other]]} {
+            lappend loads $other
+        }
+    }
+    $pins finish
+    if {![llength $loads]} {
+        return {unconnected {}}
+    }
+    set state constant
+    set earliest {}
+    foreach load $loads {
+        if {[sta::pin_sim_logic_value $load] in {0 1}} continue
+        set state untimed
+        set path [sta::vertex_worst_arrival_path [lindex [$load vertices] 0] min]
+        if {$path eq "NULL" || ![string match "* clk ^ *" [$path tag]]} continue
+        if {$earliest eq "" || [$path arrival] < [$earliest arrival]} {
+            set earliest $path
+        }
+    }
+    if {$earliest ne ""} {
+        return [list timed $earliest]
+    }
+    return [list $state {}]
+}
+
+if {$corner eq "fast"} {
+    set label "launch [dict get $corners $corner] $mode"
+
+    # mean clock arrival of each slice
+    set sums {}
+    set counts {}
+    foreach slice $slices {
+        dict set sums $slice 0.0
+        dict set counts $slice 0
+    }
+    foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
+        set cell [$pin instance]
+        set slice [lindex [split [get_full_name $cell] /] 0]
+        if {$slice ni $slices || [get_property $cell ref_name] in $memories} continue
+        set outputs [get_pins -quiet -of_objects $cell -filter "direction == output"]
+        if {1 in [lmap output $outputs { sta::is_clock $output }]} continue
+        set midpoint [expr {([rising_arrival $pin min] + [rising_arrival $pin max]) / 2}]
+        dict set sums $slice [expr {[dict get $sums $slice] + $midpoint}]
+        dict incr counts $slice
+    }
+    set means {}
+    foreach slice $slices {
+        if {[dict get $counts $slice] == 0} {
+            error "flat: no flip-flops in $slice"
+        }
+        dict set means $slice [expr {[dict get $sums $slice] / [dict get $counts $slice]}]
+    }
+    puts [format "flat: %s: mean clock arrival %s ps over %s flip-flops a slice" $label \
+        [join [lmap slice $slices { format %.1f [dict get $means $slice] }]] \
+        [join [lsort -unique [dict values $counts]] " or "]]
+
+    # The top's input delays count from the early clock arrival at its reference register.
+    set at [lsearch -exact $outside -reference_pin]
+    if {$at < 0} {
+        error "flat: the top's input delays have no reference register"
+    }
+    set reference [lindex $outside $at+1]
+
+    foreach {group patterns} {
+        lane_ {lane_valid lane_first lane_sample*} pulse_ {pulse_*} rot_ {rot_*}
+        corr_rd_ {corr_rd_en corr_rd_addr*} rst_n {rst_n} scan_en {scan_en} scan_in {scan_in*}
+    } {
+        set through {}
+        set states {}
+        set fastest {}
+        foreach slice $slices {
+            foreach pattern $patterns {
+                set pins [get_pins -quiet $slice/$pattern]
+                if {![llength $pins]} {
+                    error "flat: no pin $slice/$pattern in the $group group"
+                }
+                foreach pin $pins {
+                    lappend through $pin
+                    lassign [slice_pin_arrival $slice $pin] state path
+                    dict incr states $state
+                    if {$state ne "timed"} continue
+                    set arrival [expr {[sta::time_sta_ui [$path arrival]] - [dict get $means $slice]}]
+                    if {$fastest eq "" || $arrival < [lindex $fastest 0]} {
+                        set fastest [list $arrival $slice $pin $path]
+                    }
+                }
+            }
+        }
+        set total [llength $through]
+        set others [join [lmap state {constant unconnected untimed} {
+            if {![dict exists $states $state]} continue
+            format "%d %s" [dict get $states $state] $state
+        }] ", "]
+
+        # A group that case analysis holds in this mode has nothing to time.
+        if {$fastest eq ""} {
+            if {$states ne [list constant $total]} {
+                error "flat: no timed arrival at the $group pins ($others)"
+            }
+            puts "flat: $label $group held constant at all $total pins"
+            continue
+        }
+
+        set hold_path [lindex [find_timing_paths -path_delay min -through $through -sort_by_slack] 0]
+        if {$hold_path eq ""} {
+            error "flat: no timed hold path through the $group pins"
+        }
+
+        # parts of the fastest bit
+        lassign $fastest arrival slice pin path
+        set mean [dict get $means $slice]
+        set start [$path start_path]
+        set start_pin [$start pin]
+        set at_start [sta::time_sta_ui [$start arrival]]
+        if {[$start_pin is_top_level_port]} {
+            set source "port [get_full_name $start_pin]"
+            set launch_clock [rising_arrival $reference min]
+            set output_part "input delay"
+        } else {
+            set source [get_full_name [$start_pin instance]]
+            set names [lmap point [$path pins] { get_full_name $point }]
+            set clock_pin [lindex [$path pins] [lsearch -exact $names [get_full_name $start_pin]]+1]
+            if {![get_property $clock_pin is_register_clock]} {
+                error "flat: [get_full_name $start_pin] is launched from no clock pin"
+            }
+            set launch_clock [rising_arrival $clock_pin min]
+            set output_part "clock to output"
+        }
+        set timed_note "[dict get $states timed] of $total pins timed"
+        if {$others ne ""} {
+            append timed_note ", $others"
+        }
+        puts [format "flat: %s %s fastest %.1f ps (%s from %s: clock %.1f, %s %.1f, wire %.1f), hold %.1f ps, %s" \
+            $label $group $arrival [get_full_name $pin] $source [expr {$launch_clock - $mean}] \
+            $output_part [expr {$at_start - $launch_clock}] \
+            [expr {[sta::time_sta_ui [$path arrival]] - $at_start}] \
+            [sta::time_sta_ui [$hold_path slack]] $timed_note]
+    }
+}
+
 set setup [worst_slack -max]
 set hold [worst_slack -min]
 set setup_total [total_negative_slack -max]

@@ -12,8 +12,10 @@ SLICE_SYNTH_SCRIPT := tools/synth_slice.tcl
 synthesize_slice = $(SYNTH) $(SLICE_SYNTH_SCRIPT) $(1) $(2) > $(3) 2>&1 || (tail -20 $(3); exit 1)
 
 # LAYOUT
-# $(call layout_stage,SCRIPT,LOG): one stage of the layout, which stops at the first error.
-layout_stage = $(LAYOUT) -no_splash -exit -threads $(THREADS) $(1) > $(2) 2>&1 || (tail -20 $(2); exit 1)
+# $(call layout_stage,SCRIPT,LOG): one stage of the layout, which stops at the first error. The
+# stages that repair hold source LAYOUT_HOOKS for the tool's own options.
+LAYOUT_HOOKS := tools/layout_hooks.tcl
+layout_stage = LAYOUT_HOOKS=$(LAYOUT_HOOKS) $(LAYOUT) -no_splash -exit -threads $(THREADS) $(1) > $(2) 2>&1 || (tail -20 $(2); exit 1)
 
 # EQUIVALENCE
 # $(call prove_slice,NETLIST,STAGES,DIR,RTL_FILES): the netlist against the RTL. The checker

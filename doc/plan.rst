@@ -472,6 +472,8 @@ four levels of LVT buffers (BUFx4 to BUFx12), its clock gates included, with
 a skew limit of 30 ps, built to sign-off's slew limit of 60 ps at SS, which
 reads about 40 ps at TT where the limit applies. Each memory takes its clock from the ``clk`` pin's net, ahead
 of the root buffer, through a buffer of its own beside its clock pin. The
+correlation store takes its clock in the same way through its gate, which
+stands beside its clock pins in place of the buffer. The
 memories' clock pins are then reached at 105 to 129 ps at SS against 192 ps
 for the registers on the mean, which pays for most of their 50 ps of hold at
 every corner (42 hold buffers remain at their pins). Their read data,
@@ -566,7 +568,10 @@ registers. The rules are these:
   condition (a multiplexer a bit). A register that is read only in the cycle
   after its own condition loads at every edge of the shared clock.
 - Where the registers behind a gate have a synchronous reset, the enable
-  includes ``reset``. The memories are never gated.
+  includes ``reset``.
+- A memory's clock rises at every edge at which one of its inputs changes or
+  is taken. The registers that drive a gated memory load only with their own
+  condition, and the gate's enable is the OR of these conditions.
 - No latency, pipeline edge or throughput changes (bank latency 13, spread 0,
   loop latency 27, 1.0 samples per lane per cycle in the workload).
 
@@ -582,13 +587,16 @@ slice gate                      enable                               registers  
 ``u_pulse_gate``                word 0 at the pins or in stages      coefficient and flag copies, stages 5     144      0.058
                                 5 to 7, ``reset``                    to 8
 ``u_block_gate``                last word of a block,                ``block_sum``, ``block_index``,           118      0.209
-                                ``corr_read_done``,                  ``phase``, ``corr_block``,
-                                ``rot_valid``, ``corr_rd_en``        ``corr_sum`` (load)
+                                ``corr_read_done``,                  ``corr_block``, ``corr_sum`` (load),
+                                ``rot_valid``, ``corr_rd_en``        ``phase``
 ``u_filter.u_output_gate``      a dump or ``presummed_valid``        ``presummed``, ``out_sample`` (load)      64       0.191
-``u_phase.u_result_gate``       ``finished``, ``block_end``,         the converted and active pairs (load)     64       0.110
+``u_phase.u_phase_gate``        ``phase_valid``, busy,               the conversion's ``x``, ``y``, ``z``,     120      0.475
+                                ``finished``, ``block_end``,         the converted and active pairs (load)
                                 ``reset``
 ``u_previous.u_pair_gate``      ``read_done``                        the previous pulse's ``pair``             64       0.417
-``u_phase.u_iteration_gate``    ``phase_valid``, busy                the conversion's ``x``, ``y``, ``z``      56       0.365
+``u_correlator.u_store_gate``   last word of a block,                the correlation store's ``rclk`` and      2 pins   0.162
+                                ``block_done``, ``corr_rd_en``,      ``wclk``
+                                ``corr_read``
 ==============================  ===================================  ========================================  =======  =====
 
 *Duty* is the share of cycles in which the gated clock rises in the workload,
@@ -602,6 +610,49 @@ phase conversion's results share a gate, and the gates so freed serve the
 pulse line, the output registers and the block's registers. The slice keeps 78 flip-flops and its 32
 spares on the ungated clock (the valid chain and other one-bit controls,
 ``word_6``, the filter's tap flags, the conversion's step, ``sample_5``).
+
+Memory clocks
+^^^^^^^^^^^^^
+
+The kit's views of the three memory types price every edge of every clock
+pin, rising and falling, at 1.345 pJ, whatever the enables. An ungated clock
+pin so takes 3.03 mW at 1.125 GHz, and the slice's five pins took 15.2 mW of
+its 29.77 mW in release 2.0 (run record *Memory clock gates*). Release 2.1
+puts the correlation store behind a gate of its own. The store is written and
+read once a block, and its two clocks ran at every edge.
+
+======================  ==================  ===========================  ==========================================  =====
+memory pin              gate                release 2.0                  enable in release 2.1                       duty
+======================  ==================  ===========================  ==========================================  =====
+store ``rclk``,         ``u_store_gate``    every edge, 6.06 mW          last word of a block, ``block_done``,       0.162
+``wclk``                                                                 ``corr_rd_en``, ``corr_read``
+previous pulse ``clk``  none                every edge, 3.04 mW          not gated                                   1
+even words ``clk``      none                every edge, 3.04 mW          not gated                                   1
+odd words ``clk``       none                every edge, 3.04 mW          not gated                                   1
+======================  ==================  ===========================  ==========================================  =====
+
+The store's inputs are driven by ``block_sum`` and ``block_index``, which
+load at the block's last word, by ``block_done``, which is high in the next
+cycle and writes, by ``corr_block``, which loads with ``corr_rd_en``, and by
+``corr_read``, which is high in the next cycle and reads. The gate opens for
+each of these edges, so the store's clock rises at every edge at which one of
+its inputs changes or is taken, whatever state scan or reset leaves. Reset
+changes only ``block_done`` and ``corr_read``, and only from high, when they
+open the gate themselves, so the enable needs no ``reset``. The
+models check this, since an input that moves while its clock is low fails
+their clock check. A read is taken in the cycle in which the gate opens for
+``corr_read``, and a write in the cycle in which it opens for
+``block_done``, which is the last edge before the gate closes again. The
+gate's freed place comes from the phase conversion, whose iteration and
+result registers now share one gate. The result registers keep their load
+conditions, and an iteration at a step of zero shifts by nothing and adds no
+angle, so ``x``, ``y`` and ``z`` hold without one.
+
+The single-port memories stay ungated. At the workload their ports are busy
+at every edge of a pulse and idle in about 15% of the cycles (the pipeline
+gate's duty of 0.853), so a gate would save about 0.45 mW each. Each would
+need a gate beside it, to keep the lead below, and so three more groups
+merged elsewhere.
 
 At the top, the 16 gates of the coefficient table (one a word, each open in
 0.5% of the cycles) give way to the shadow registers' gate, with the words'
@@ -660,13 +711,43 @@ Slice port budgets
 
 Every slice port has a register beside its pin, and the top has its launch or
 return register in a band beside the slice's port edge, so each crossing is a
-single register-to-register path. Of the 861 ps left by the period after the
-setup uncertainty, the top takes 300 ps (the launch register's clock to
-output of 60 to 90 ps at SS and its wire to the pin) and the slice keeps
-561 ps from its pin to its register. The budgets are 300 ps of input and
-output delay, counted from the mean clock arrival at the slice's port
-registers, with a minimum of 0 so that each level meets hold at its pins on
-its own.
+single register-to-register path. The scan inputs and ``scan_en`` are the
+exception, since they come straight from the top's ports. Of the 861 ps left
+by the period after the setup uncertainty, the top takes 300 ps (the launch
+register's clock to output of 60 to 90 ps at SS and its wire to the pin) and
+the slice keeps 561 ps from its pin to its register. The budgets are 300 ps
+of input and output delay, counted from the clock arrival at the slice's
+register nearest the mean (sign-off's reference register), and its early
+arrival for the minimum.
+
+The minimum input delays come from the top's fastest launch into each group
+at FF. Flat timing of release 2.0's routed layouts gives it against the mean
+clock arrival at that slice's flip-flops (``make top-flat``, lines ``flat:
+launch``), and the same figure in both modes. The slice's reference register
+is clocked 8.1 ps before the mean at FF on the early side, and the pin's
+first load is 0.6 ps inside, so a launch counts 7.5 ps more in the slice's
+constraints. We keep 4 ps below that, which the rebuilt top must not lose,
+and round down.
+
+==========  ===================  =========  ===========  ===========  =======
+group       fastest bit          launch vs  in the       minimum      release
+                                 mean (FF)  constraints  input delay  2.0
+==========  ===================  =========  ===========  ===========  =======
+``lane_``   ``lane_sample[25]``  14.1 ps    21.6 ps      17 ps        0
+``pulse_``  ``pulse_coef_a[9]``  14.3 ps    21.8 ps      17 ps        0
+``rot_``    ``rot_phase[5]``     10.6 ps    18.1 ps      14 ps        0
+``corr_``   ``corr_rd_addr[3]``  10.3 ps    17.8 ps      13 ps        0
+``rst_n``   ``rst_n``            18.7 ps    26.2 ps      22 ps        0
+``scan_``   top port             none       none         0            0
+==========  ===================  =========  ===========  ===========  =======
+
+Each launch is the top register's clock 21 to 28 ps ahead of the slice's mean
+(the early derate against a midpoint), its clock to output of 28 to 30 ps and
+8.5 to 11.2 ps of wire. The scan inputs have no launch register at the top, and
+a minimum above 0 would only move their hold buffers into the top. The outputs
+keep a minimum of 0. The top's sign-off against the slice's view, and flat
+timing at FF in both modes, check the split. The top keeps at least the 4 ps
+beyond the slice's own hold margin at each of these pins.
 
 Floorplan
 ---------

@@ -57,6 +57,54 @@ proc clock_ahead {inst pins} {
     puts "cts: [$inst getName] clocked by [$buffer getName] from [$::feed getName]"
 }
 
+# A memory behind a clock gate keeps its lead the same way: the gate moves beside the memory's
+# clock pins, takes its clock from the port's net and drives the pins itself, and the builder's
+# buffers below it fall away.
+proc clock_gate_of {iterm} {
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+        set driver NULL
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} {
+                set driver [$other getInst]
+            }
+        }
+        if {$driver eq "NULL"} {
+            return NULL
+        }
+        set cell [[$driver getMaster] getName]
+        if {[string match ICG* $cell]} {
+            return $driver
+        }
+        if {![regexp {^BUF} $cell] || [$driver getITerms] eq ""} {
+            return NULL
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return NULL
+}
+
+# The gate drives the memory's clock pins, 25 fF each, so it takes the strongest gate of the
+# tree's Vt, where synthesis left the smallest.
+set gate_ahead_master [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_L]
+
+proc gate_ahead {gate inst pins} {
+    $gate swapMaster $::gate_ahead_master
+    set clock_pin [$gate findITerm CLK]
+    $clock_pin disconnect
+    $clock_pin connect $::feed
+    set gated [[$gate findITerm GCLK] getNet]
+    foreach pin $pins {
+        set iterm [$inst findITerm $pin]
+        $iterm disconnect
+        $iterm connect $gated
+        lassign [$iterm getAvgXY] found x y
+    }
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+    puts "cts: [$inst getName] clocked by the gate [$gate getName] from [$::feed getName]"
+}
+
 set moved {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -67,7 +115,15 @@ foreach inst [$block getInsts] {
     }
 }
 foreach {inst pins} $moved {
-    clock_ahead $inst $pins
+    set gates [lsort -unique [lmap pin $pins {clock_gate_of [$inst findITerm $pin]}]]
+    if {[llength $gates] > 1} {
+        error "cts: the clock pins of [$inst getName] come from different sources"
+    }
+    if {$gates eq "NULL"} {
+        clock_ahead $inst $pins
+    } else {
+        gate_ahead $gates $inst $pins
+    }
 }
 remove_unloaded_cells cts
 global_connect

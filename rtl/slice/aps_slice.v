@@ -62,13 +62,15 @@ module aps_slice (
         sample_5 <= lane_sample;
     end
 
-    // A phase or a block address is used only in the cycle after its valid, so both
-    // registers may load at any edge of the block clock.
+    // A phase is used only in the cycle after its valid, so it may load at any edge of the
+    // block clock. The block address drives the store and loads with its request.
     wire block_clk;
 
     always @(posedge block_clk) begin
         phase <= rot_phase;
-        corr_block <= corr_rd_addr;
+        if (corr_rd_en) begin
+            corr_block <= corr_rd_addr;
+        end
     end
 
     // WORD COUNT
@@ -292,12 +294,14 @@ module aps_slice (
         .pipeline_clk (pipeline_clk),
         .block_clk    (block_clk),
         .reset        (reset),
+        .test_enable  (scan_en),
         .valid_10     (valid_10),
         .word_10      (word_10[3:0]),
         .valid_11     (valid_11),
         .word_11      (word_11),
         .current      (rotated_8),
         .previous     (previous_8),
+        .read_request (corr_rd_en),
         .read_enable  (corr_read),
         .read_block   (corr_block),
         .read_sum     (corr_read_data),

@@ -4,12 +4,14 @@ module aps_slice_correlator (
     input  wire        pipeline_clk,    // runs while a word is in stages 5 to 10
     input  wire        block_clk,       // runs at least at every block's last word
     input  wire        reset,
+    input  wire        test_enable,
     input  wire        valid_10,
     input  wire [3:0]  word_10,
     input  wire        valid_11,
     input  wire [8:0]  word_11,
     input  wire [31:0] current,
     input  wire [31:0] previous,
+    input  wire        read_request,    // corr_rd_en at the pin, a cycle ahead of read_enable
     input  wire        read_enable,
     input  wire [4:0]  read_block,
     output wire [45:0] read_sum,
@@ -61,8 +63,8 @@ module aps_slice_correlator (
     end
 
     // BLOCK SUM
-    // The sum and its index are used only in the cycle after the block's last word, so
-    // they load at every edge of the block clock.
+    // The sum and its index load only at the block's last word, because they drive the
+    // store, whose clock is closed at the other edges of the block clock.
     reg [45:0] block_sum;
     reg [4:0]  block_index;
     reg        block_done;
@@ -78,13 +80,29 @@ module aps_slice_correlator (
     end
 
     always @(posedge block_clk) begin
-        block_sum <= {accumulator_q, accumulator_i};
-        block_index <= word_11[8:4];
+        if (block_last) begin
+            block_sum <= {accumulator_q, accumulator_i};
+            block_index <= word_11[8:4];
+        end
     end
+
+    // STORE CLOCK
+    // The store is written and read once a block, but its view prices every clock edge. Its
+    // clock rises at each edge at which an input of the store changes or is taken: the
+    // block's last word and its write, the read request and its read. Reset changes only
+    // block_done and read_enable, and only from high, when they open the gate themselves.
+    wire store_clk;
+
+    aps_clock_gate u_store_gate (
+        .clk         (clk),
+        .enable      (block_last | block_done | read_request | read_enable),
+        .test_enable (test_enable),
+        .gated_clk   (store_clk)
+    );
 
     // CORRELATION STORE
     aps_ram_corr u_ram (
-        .clk           (clk),
+        .clk           (store_clk),
         .read_enable   (read_enable),
         .read_address  (read_block),
         .read_data     (read_sum),

@@ -107,16 +107,21 @@ module aps_slice_phase (
     wire signed [17:0] y_next = turn_odd ? y_middle - x_middle_shifted : y_middle + x_middle_shifted;
     wire signed [17:0] z_next = turn_odd ? z_middle + angle_odd : z_middle - angle_odd;
 
-    wire iteration_clk;
+    // PHASE CLOCK
+    // The iterations and the converted and active pairs share one gate, so that the
+    // correlation store can have a gate of its own. The pairs keep their load conditions.
+    // Once step is zero every shift and angle is zero, so an iteration leaves x, y and z
+    // as they are while the gate runs for the pairs.
+    wire phase_clk;
 
-    aps_clock_gate u_iteration_gate (
+    aps_clock_gate u_phase_gate (
         .clk         (clk),
-        .enable      (phase_valid | busy),
+        .enable      (phase_valid | busy | finished | block_end | reset),
         .test_enable (test_enable),
-        .gated_clk   (iteration_clk)
+        .gated_clk   (phase_clk)
     );
 
-    always @(posedge iteration_clk) begin
+    always @(posedge phase_clk) begin
         if (phase_valid) begin
             x <= start_x;
             y <= start_y;
@@ -172,16 +177,8 @@ module aps_slice_phase (
     // becomes active for the first word of the next block.
     reg signed [15:0] cosine_converted;
     reg signed [15:0] sine_converted;
-    wire              result_clk;
 
-    aps_clock_gate u_result_gate (
-        .clk         (clk),
-        .enable      (finished | block_end | reset),
-        .test_enable (test_enable),
-        .gated_clk   (result_clk)
-    );
-
-    always @(posedge result_clk) begin
+    always @(posedge phase_clk) begin
         if (reset) begin
             cosine_converted <= RESET_COSINE;
             sine_converted <= RESET_SINE;
@@ -191,7 +188,7 @@ module aps_slice_phase (
         end
     end
 
-    always @(posedge result_clk) begin
+    always @(posedge phase_clk) begin
         if (reset) begin
             cosine <= RESET_COSINE;
             sine <= RESET_SINE;

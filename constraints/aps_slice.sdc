@@ -40,15 +40,24 @@ set outside [at_mean_arrival clk]
 set input_max 300
 set output_max 300
 
-# lane, pulse and phase inputs from the launch register
-set lane_inputs [get_ports {lane_* pulse_* rot_*}]
+# The minimum input delays are the top's fastest launch into each group at FF, counted from the
+# reference register's early arrival, less 4 ps, so that the top keeps them when it is rebuilt.
+# Scan inputs come straight from the top's ports, whose own minimum is 0.
+
+# lane and pulse inputs from the launch register
+set lane_inputs [get_ports {lane_* pulse_*}]
 set_input_delay {*}$outside -max $input_max $lane_inputs
-set_input_delay {*}$outside -min 0 $lane_inputs
+set_input_delay {*}$outside -min 17 $lane_inputs
+
+# phase broadcast
+set phase_inputs [get_ports {rot_*}]
+set_input_delay {*}$outside -max $input_max $phase_inputs
+set_input_delay {*}$outside -min 13 $phase_inputs
 
 # correlation store read
 set corr_inputs [get_ports {corr_rd_*}]
 set_input_delay {*}$outside -max $input_max $corr_inputs
-set_input_delay {*}$outside -min 0 $corr_inputs
+set_input_delay {*}$outside -min 13 $corr_inputs
 
 set corr_outputs [get_ports {corr_sum* corr_valid}]
 set_output_delay {*}$outside -max $output_max $corr_outputs
@@ -59,8 +68,13 @@ set sample_outputs [get_ports {out_*}]
 set_output_delay {*}$outside -max $output_max $sample_outputs
 set_output_delay {*}$outside -min 0 $sample_outputs
 
-# reset and scan
-set test_inputs [get_ports {rst_n scan_en scan_in*}]
+# reset from the top's reset pipeline
+set reset_input [get_ports rst_n]
+set_input_delay {*}$outside -max $input_max $reset_input
+set_input_delay {*}$outside -min 22 $reset_input
+
+# scan
+set test_inputs [get_ports {scan_en scan_in*}]
 set_input_delay {*}$outside -max $input_max $test_inputs
 set_input_delay {*}$outside -min 0 $test_inputs
 

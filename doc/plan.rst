@@ -529,11 +529,15 @@ two clock gates that the builder reaches as it reaches any register, so the
 gated clock came 31 ps after the mean arrival from which the inputs count.
 Each of these gates takes its clock from the net one level above its leaf.
 An input with no minimum delay still needs about 27 ps at FF for the
-derates, the uncertainty and the hold time, so each input bit keeps one or
-two hold buffers. Hold is repaired once, on the extracted wires of the
-routed layout, to 6 ps beyond the uncertainty in the slice and 4 ps at the
-top. Repaired also on the estimates after the tree and on global routes, it
-over-fixed the input registers' paths by tens of ps.
+derates, the uncertainty and the hold time, so the top's input bits keep one
+or two hold buffers, and the slice's inputs count from the top's launch
+(Slice port budgets). Hold is repaired once, on the extracted wires of the
+routed layout, to 9 ps beyond the uncertainty in the slice and 7 ps at the
+top, and the repair leaves every end that meets the margin as it is. The
+default repair also padded ends that met it, which in release 2.0 took 283
+buffers a slice at a margin of 6 ps. Repaired also on the estimates after
+the tree and on global routes, it over-fixed the input registers' paths by
+tens of ps.
 
 The scan flip-flops of a level are ordered by a walk down the built tree,
 each buffer's branches taken from west to east, and cut into four chains of
@@ -727,7 +731,8 @@ launch``), and the same figure in both modes. The slice's reference register
 is clocked 8.1 ps before the mean at FF on the early side, and the pin's
 first load is 0.6 ps inside, so a launch counts 7.5 ps more in the slice's
 constraints. We keep 4 ps below that, which the rebuilt top must not lose,
-and round down.
+and round down. At ``rot_phase[5]`` the pin's first load lies 0.7 ps further
+inside than the conversion takes, so ``rot_`` gets 13 ps.
 
 ==========  ===================  =========  ===========  ===========  =======
 group       fastest bit          launch vs  in the       minimum      release
@@ -735,7 +740,7 @@ group       fastest bit          launch vs  in the       minimum      release
 ==========  ===================  =========  ===========  ===========  =======
 ``lane_``   ``lane_sample[25]``  14.1 ps    21.6 ps      17 ps        0
 ``pulse_``  ``pulse_coef_a[9]``  14.3 ps    21.8 ps      17 ps        0
-``rot_``    ``rot_phase[5]``     10.6 ps    18.1 ps      14 ps        0
+``rot_``    ``rot_phase[5]``     10.6 ps    18.1 ps      13 ps        0
 ``corr_``   ``corr_rd_addr[3]``  10.3 ps    17.8 ps      13 ps        0
 ``rst_n``   ``rst_n``            18.7 ps    26.2 ps      22 ps        0
 ``scan_``   top port             none       none         0            0
@@ -746,8 +751,11 @@ Each launch is the top register's clock 21 to 28 ps ahead of the slice's mean
 8.5 to 11.2 ps of wire. The scan inputs have no launch register at the top, and
 a minimum above 0 would only move their hold buffers into the top. The outputs
 keep a minimum of 0. The top's sign-off against the slice's view, and flat
-timing at FF in both modes, check the split. The top keeps at least the 4 ps
-beyond the slice's own hold margin at each of these pins.
+timing at FF in both modes, check the split. In flat timing the top keeps at
+least 4 ps beyond the slice's own hold slack at each of these pins. The top's
+sign-off reads the slice through its timing view, which at these pins gives
+2 to 9 ps less than flat timing, so there the slice's hold margin of 9 ps
+(Clock distribution) and the top's own repair carry the rest.
 
 Floorplan
 ---------

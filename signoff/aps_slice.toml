@@ -18,22 +18,75 @@ sdc = ["constraints/aps_slice.sdc"]
 # Every slice port has a register beside its pin and the top has its launch or
 # return register beside the slice's port edge. The top takes 300 ps of each
 # crossing, which leaves the slice 561 ps inside the 888 ps period less the
-# 27 ps setup uncertainty.
+# 27 ps setup uncertainty. The minimum input delays are the top's fastest
+# launch into each group at FF less 4 ps, the same in both modes, and the
+# scan inputs come straight from the top's ports with a minimum of 0.
+
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.0, 0.300]
+input_ns = [0.022, 0.300]
 output_ns = [0.0, 0.300]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
 
 [[timing.port]]
+name = "lane_*"
+modes = ["func"]
+input_ns = [0.017, 0.300]
+
+[[timing.port]]
+name = "pulse_*"
+modes = ["func"]
+input_ns = [0.017, 0.300]
+
+[[timing.port]]
+name = "rot_*"
+modes = ["func"]
+input_ns = [0.013, 0.300]
+
+[[timing.port]]
+name = "corr_rd_*"
+modes = ["func"]
+input_ns = [0.013, 0.300]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.300]
+
+[[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [0.0, 0.300]
+input_ns = [0.022, 0.300]
 output_ns = [0.0, 0.300]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
+
+[[timing.port]]
+name = "lane_*"
+modes = ["shift"]
+input_ns = [0.017, 0.300]
+
+[[timing.port]]
+name = "pulse_*"
+modes = ["shift"]
+input_ns = [0.017, 0.300]
+
+[[timing.port]]
+name = "rot_*"
+modes = ["shift"]
+input_ns = [0.013, 0.300]
+
+[[timing.port]]
+name = "corr_rd_*"
+modes = ["shift"]
+input_ns = [0.013, 0.300]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 0.300]
 
 [[macro]]
 name = "fakeram_256x64"

@@ -270,7 +270,7 @@ proc recover_power {stage setup_margin hold_margin {setup_low {}}} {
     set hold [tcl::mathfunc::min {*}[lmap pair [dict values [corner_slacks $setup_low]] { lindex $pair 1 }]]
     if {$hold < $hold_margin} {
         puts [format "%s: recovery: hold %.1f ps, under the margin of %s ps, is repaired" $stage $hold $hold_margin]
-        repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+        repair_hold $hold_margin -setup_margin $setup_margin
     }
     report_slacks $stage "after recovery, before the route" [corner_slacks $setup_low]
 

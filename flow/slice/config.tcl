@@ -117,15 +117,17 @@ set clock_max_skew 30
 set clock_slew_aim 60
 
 # REPAIR
-# Hold is repaired once, on the extracted wires of the routed slice, to 6 ps beyond the 8 ps of
-# uncertainty, since flat timing across both levels reads hold inside a slice 4 to 6 ps worse
-# than the slice alone. A margin of 10 ps left sign-off at +12.1 ps and cost 1,482 hold buffers.
-set hold_margin 6
+# Hold is repaired once, on the extracted wires of the routed slice, to 9 ps beyond the 8 ps of
+# uncertainty: sign-off's 5 ps and 4 ps for flat timing across both levels, which has read hold
+# inside a slice up to 6 ps worse than the slice alone. Ends that meet the margin are left as they
+# are, where the default repair padded them as well and left the slice at +11.2 ps with 283
+# buffers.
+set hold_margin 9
 set setup_margin 5
 
 # POWER RECOVERY
 set recover_setup_margin 22   ;# 20 ps at SS in sign-off, which read 5.8 ps more than the flow on release 1.3, and 2 ps for the reroute
-set recover_hold_margin 8     ;# the repair's 6 ps and 2 ps for the reroute after it (6.1 ps fell to 5.9)
+set recover_hold_margin 11    ;# the repair's 9 ps and 2 ps for the reroute after it (6.1 ps fell to 5.9 in release 2.0)
 
 # FILL
 # The placer fills each gap with cells of its neighbours' Vt, so every flavour's set is given.

@@ -1,6 +1,7 @@
 source flow/slice/config.tcl
 source flow/common/eco.tcl
 source flow/common/recover.tcl
+source $::env(LAYOUT_HOOKS)
 set ::clock_tree_built 1
 open_stage route corners
 set_propagated_clock [all_clocks]
@@ -15,7 +16,7 @@ global_route -start_incremental
 remove_fillers
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 
 # POWER RECOVERY
 set recovery [recover_power eco $recover_setup_margin $recover_hold_margin]

@@ -94,14 +94,15 @@ set clock_max_skew 30
 set clock_slew_aim 60
 
 # REPAIR
-# Hold is repaired to 4 ps beyond the 8 ps of uncertainty, once, on the extracted wires of the
-# routed top. Repaired also after the tree and on global routes, release 1.3 took 3,139 buffers,
+# Hold is repaired to 7 ps beyond the 8 ps of uncertainty, once, on the extracted wires of the
+# routed top: sign-off's 5 ps and 2 ps for the reroute. Ends that meet the margin are left as
+# they are, where the default repair to 4 ps padded them as well and left the top at +11.4 ps. Repaired also after the tree and on global routes, release 1.3 took 3,139 buffers,
 # and the input registers' paths came out tens of ps past the margin.
 # On the 2:1 outline the tracker stands in a lower, longer stretch of the spine, and its
 # product and angle paths came out 11 ps tighter. Setup is repaired to 20 ps, which gained
 # 3 ps there.
 set setup_margin 20
-set hold_margin 4
+set hold_margin 7
 
 # POWER RECOVERY
 # The reroute after the recovery cost the long return-to-gather wires up to 13 ps, which the

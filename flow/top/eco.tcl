@@ -3,6 +3,7 @@ source flow/top/checks.tcl
 source flow/common/eco.tcl
 source flow/top/trunk.tcl
 source flow/common/recover.tcl
+source $::env(LAYOUT_HOOKS)
 set_thread_count $thread_count
 
 # LIBRARIES AND ROUTED DESIGN
@@ -39,7 +40,7 @@ if {$setup < 0 || $hold < $hold_margin} {
     set_case_analysis 0 [get_ports scan_en]
     repair_timing -setup -setup_margin 0
     unset_case_analysis [get_ports scan_en]
-    repair_timing -hold -hold_margin $hold_margin
+    repair_hold $hold_margin
 } else {
     puts "eco: no misses on extracted wires"
 }

@@ -8,9 +8,11 @@ plan, rows O1 to O4 from the review of the 2:1 floorplan of release 1.1,
 before its first layout, rows P1 to P7 from the review of the spare-cell
 plan of release 1.2, rows C1 to C7 from the review of the clock
 distribution and clock gating plan of release 2.0, before its layouts of
-record, and rows T1 to T6 from the review of the top's clock trunk and of
+record, rows T1 to T6 from the review of the top's clock trunk and of
 the func mode's exception on ``scan_in``, which came after release 2.0's
-first build.
+first build, and rows M1 to M5 from the review of release 2.1's memory
+clock gate and derived minimum input delays, before its first layout of
+record.
 
 .. list-table::
    :header-rows: 1
@@ -337,3 +339,52 @@ first build.
        it prints as not verified.
      - equivalence of the routed top against the RTL (``make top-equiv``);
        sign-off ``crossings``
+   * - M1
+     - Sign-off's port entries for the slice ask every input's ``-min`` to be
+       at most 0, so the derived minimum input delays fail its ``sdc`` check
+       (``input_delay``) in both modes.
+     - high
+     - The port entries follow the derived minima by group: 22 ps for all
+       inputs, 17 ps for ``lane_`` and ``pulse_``, 13 ps for ``rot_`` and
+       ``corr_rd_``, and 0 for the scan ports.
+     - sign-off ``sdc`` of the slice, both modes
+   * - M2
+     - Moved beside the store, the gate kept the smallest size that
+       synthesis gave it (ICGx2) and drove the store's two 25 fF clock pins
+       at 310 ps of slew at SS. The store was clocked at 199 to 226 ps, after
+       the registers' mean, in place of about 70 ps ahead, and its inputs
+       took 155 hold buffers against 42. Sign-off's slew check reads only
+       the flip-flops' clock pins.
+     - high
+     - The moved gate takes ICGx8DC, which reads 64 ps of slew at SS and
+       43 ps at TT, as the lead buffers do. No check of the project's reads
+       the slew at the memories' clock pins (open).
+     - memory clock pins' arrival and hold buffers by class in the power
+       split (run record *Memory clock gates*)
+   * - M3
+     - The interface note said that ``corr_rd_en`` reaches two clock gates
+       beside the pins. It now also reaches the store's gate, 94 um away.
+     - low
+     - Interface note and specification updated. The enable's path meets
+       its gating check with 136 ps at SS.
+     - sign-off ``slack`` (clock gating checks)
+   * - M4
+     - The minimum of ``rot_`` kept only 3.4 ps below the launch in flat
+       timing at ``rot_phase[5]``, where the first load lies 0.7 ps further
+       inside than the conversion takes. Through the slice's view the top
+       reads 2 to 9 ps less than flat timing at these pins, so a slice at
+       zero hold slack there would fail the top's sign-off.
+     - medium
+     - ``rot_`` gets 13 ps. The slice repairs hold to 9 ps, which keeps the
+       top's view positive, and the specification says where the 4 ps are
+       kept. No check compares the flat launch figures with the minima
+       (open).
+     - the top's sign-off against the slice's view and flat timing at FF,
+       both modes (run record *Memory clock gates*)
+   * - M5
+     - ``reset`` in the store's enable opens the gate only where
+       ``block_done`` or ``corr_read`` already does, so no test can fail
+       without it.
+     - low
+     - The term is dropped.
+     - testbench with assertions on (``make bench``, ``make bench-random``)

@@ -95,8 +95,9 @@ Slice ports
 Every input and output of ``aps_slice`` is registered next to its pin, and
 all lie on one edge. ``lane_valid``, ``lane_first``, ``rot_valid`` and
 ``corr_rd_en`` also reach the enables of two clock gates beside the pins,
-which latch them, so each crossing is still one path from the top's launch
-register.
+and ``corr_rd_en`` that of the correlation store's gate beside the store.
+The gates latch them, so each crossing is still one path from the top's
+launch register.
 
 =========================  =====  ======  ===================================================
 port                       width  dir     meaning

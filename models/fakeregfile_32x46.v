@@ -29,14 +29,20 @@ module fakeregfile_32x46 (
 
     // CLOCK CHECK
     // Registers on the rising edge drive every input, so an input that moves while its clock is
-    // low means that the clock is inverted. The zero-delay reads would be the same, half a cycle
-    // later, so nothing else shows it.
+    // low means that the clock is inverted, or gated shut at an edge that loads one. The
+    // zero-delay reads would be the same, half a cycle later, so nothing else shows it. The
+    // check starts after time 0, when the tied inputs take their values and a gated clock is
+    // still unknown.
     always @(ren_in or raddr_in) begin
-        read_inputs_after_rising_edge : assert (rclk === 1'b1);
+        if ($time > 0) begin
+            read_inputs_after_rising_edge : assert (rclk === 1'b1);
+        end
     end
 
     always @(wen_in or waddr_in or wdata_in or wmask_in) begin
-        write_inputs_after_rising_edge : assert (wclk === 1'b1);
+        if ($time > 0) begin
+            write_inputs_after_rising_edge : assert (wclk === 1'b1);
+        end
     end
 
     // PROBE

@@ -45,13 +45,16 @@ read_sdc $slice_sdc_file
 source $platform_dir/setRC.tcl
 
 # CLOCK TREE
+# Before the tree the port's net reaches registers and memories. After it, the net holds the
+# root and the cells ahead of it, the memories' lead buffers and the store's clock gate.
 set tree_built 1
 foreach iterm [[[$block findBTerm clk] getNet] getITerms] {
     set master [[$iterm getInst] getMaster]
-    if {[$master isSequential] || [$master isBlock]} {
+    if {([$master isSequential] && ![string match ICG* [$master getName]]) || [$master isBlock]} {
         set tree_built 0
     }
 }
+puts "abstract: clock tree [expr {$tree_built ? {built, clocks propagated} : {not built, clocks ideal}}]"
 if {$tree_built} {
     set_propagated_clock [all_clocks]
 }

@@ -41,15 +41,15 @@ aps_slice,bench_cycles,3069
 aps_slice,bench_falling_walk_idle_cycles,30
 aps_slice,bench_lane_samples_per_cycle,1
 aps_slice,bench_loop_latency_cycles,27
-aps_slice,cell_area_um2,2398.56
+aps_slice,cell_area_um2,2379.81
 aps_slice,core_area_um2,10817.4
 aps_slice,die_area_um2,11273.7
 aps_slice,excepted_endpoints,0
 aps_slice,exceptions,2
-aps_slice,hold_slack_ns,0.011237
+aps_slice,hold_slack_ns,0.006069
 aps_slice,period_ns,0.888
-aps_slice,power_mw,29.7681
-aps_slice,setup_slack_ns,0.026134
-aps_slice,synth_cells,14258
+aps_slice,power_mw,24.73
+aps_slice,setup_slack_ns,0.026335
+aps_slice,synth_cells,14315
 aps_slice,timed_endpoints,10084
-aps_slice,wire_length_um,96413.1
+aps_slice,wire_length_um,99084.3

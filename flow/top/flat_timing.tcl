@@ -44,10 +44,23 @@ read_verilog $top_netlist
 link_design aps
 
 # CONSTRAINTS
-set ::env(SIGNOFF_MODE) $mode
-set ::clock_tree_built 1
-read_sdc $sdc_file
+# The top's constraints as its sign-off read them back in this mode and corner. Read afresh, the
+# SDC would pick the register that its port budgets count from among the slices' flip-flops as
+# well, 11 ps earlier at FF than the top's own, and time the top's ports in another frame.
+set signoff_sdc [input_file FLAT_SIGNOFF_SDC \
+    build/signoff/aps/timing/$mode/[dict get {slow SS fast FF} $corner]/effective.sdc]
+set_cmd_units -time ns -capacitance fF -resistance kohm
+read_sdc $signoff_sdc
+set_cmd_units -time ps -capacitance fF -resistance kohm
 set_propagated_clock [all_clocks]
+set file [open $signoff_sdc]
+set text [read $file]
+close $file
+if {![regexp {set_input_delay [^\n]* -min [^\n]*-reference_pin \[get_pins \{([^\}]+)\}\] \[get_ports \{scan_in} \
+        $text -> reference_name]} {
+    error "flat: $signoff_sdc gives the scan inputs no reference register"
+}
+set outside [list -clock clk -reference_pin [get_pins $reference_name]]
 
 # PARASITICS
 read_spef $top_spef

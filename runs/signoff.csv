@@ -5,18 +5,18 @@ aps,bench_cycles,3069
 aps,bench_falling_walk_idle_cycles,30
 aps,bench_lane_samples_per_cycle,1
 aps,bench_loop_latency_cycles,27
-aps,cell_area_um2,8689.34
+aps,cell_area_um2,8482.4
 aps,core_area_um2,21347.9
 aps,die_area_um2,115070
 aps,excepted_endpoints,36
 aps,exceptions,3
-aps,hold_slack_ns,0.011432
+aps,hold_slack_ns,0.005434
 aps,period_ns,0.888
-aps,power_mw,252.634
-aps,setup_slack_ns,0.03344
-aps,synth_cells,34557
+aps,power_mw,211.221
+aps,setup_slack_ns,0.035294
+aps,synth_cells,34627
 aps,timed_endpoints,55876
-aps,wire_length_um,503292
+aps,wire_length_um,489035
 aps_eco,bench_bank_latency_cycles,13
 aps_eco,bench_bank_latency_spread_cycles,0
 aps_eco,bench_cycles,3069

@@ -237,42 +237,51 @@ Slice budgets
 
 Every slice is built to the same port budgets in both modes (the
 specification, Slice port budgets). An input may arrive up to 300 ps after
-the mean clock arrival at the slice's port registers, and an output must be
-ready 300 ps before the next edge, each with a minimum of 0 so that each
-level meets hold at its pins on its own. Of the 888 ps period, 27 ps go to
+the clock arrival at the slice's register nearest the mean, and an output
+must be ready 300 ps before the next edge. Of the 888 ps period, 27 ps go to
 setup uncertainty and 300 ps to the top, and the slice keeps 561 ps between
-its pin and its register. The slice is timed with a ``BUFx4_ASAP7_75t_L``
-driving each input and 10 fF on each output.
+its pin and its register. The inputs' minimum delays are the top's fastest
+launch into each group at FF less 4 ps, counted from that register's early
+arrival, and the outputs' minimum is 0. The slice is timed with a
+``BUFx4_ASAP7_75t_L`` driving each input and 10 fF on each output.
 
 The slack is the worst over the paths through the interface's pins of all
 eight slices, in flat timing of both levels' routed netlists with their SPEF
-in the func mode (``make top-flat``, run record *Release 2.0, second
-build*). Over all paths flat timing leaves 13.6 ps of setup slack at SS (at
-``m_axis_tvalid``) and 11.5 ps of hold slack at FF. The setup of paths from
-``scan_in`` is not timed in the func mode (Scan); in release 2.0's first
-build such a path, into a slice's chain whose first flip-flop the tree walk
-puts up to the far side of the slice, set flat setup at +7.3 ps.
+in the func mode (``make top-flat``, run record *Memory clock gates*). Over
+all paths flat timing leaves 21.0 ps of setup slack at SS (inside a slice,
+from the mixer to the correlator) and 6.7 ps of hold slack at FF (in the
+top's crossbar). The setup of paths from ``scan_in`` is not timed in the
+func mode (Scan). Flat timing reads the top's constraints as the top's
+sign-off read them back, so that the top's port budgets count from the same
+register.
 
 Flat timing reads the flow's own parasitics, the SPEF that the routed-repair
 stage of each level extracts with the platform's rules, while sign-off
 extracts each level again with its own. The flow's capacitances run 3 to 7%
 above sign-off's (16.4 against 15.3 fF at the output of an AO32x1 on a long
-net of release 1.3), so the flat figures are the more conservative: on the
-routed top of release 2.0's second build sign-off reads +33.4 ps of setup
-at SS where the flow's own timing, on its parasitics, reads +23.0 ps.
+net of release 1.3), so the flat setup figures are the more conservative.
 
 ================================  ======  =====  ======================  =================  =================
 interface                         pins    dir.   budget (ps)             setup slack at SS  hold slack at FF
 ================================  ======  =====  ======================  =================  =================
-``lane_``                         34      in     input delay 0 to 300    318.2 ps           33.0 ps
-``pulse_``                        36      in     input delay 0 to 300    479.3 ps           43.0 ps
-``rot_``                          17      in     input delay 0 to 300    433.7 ps           38.8 ps
-``corr_rd_addr``, ``corr_rd_en``  6       in     input delay 0 to 300    441.7 ps           41.1 ps
-``corr_sum``, ``corr_valid``      47      out    output delay 0 to 300   499.4 ps           21.7 ps
-``out_``                          33      out    output delay 0 to 300   601.3 ps           16.9 ps
-``scan_in``                       4       in     input delay 0 to 300    not timed (func)   46.4 ps
-``scan_out``                      4       out    output delay 0 to 300   21.3 ps            82.4 ps
+``lane_``                         34      in     input delay 17 to 300   333.6 ps           19.2 ps
+``pulse_``                        36      in     input delay 17 to 300   578.9 ps           18.1 ps
+``rot_``                          17      in     input delay 13 to 300   423.5 ps           17.0 ps
+``corr_rd_addr``, ``corr_rd_en``  6       in     input delay 13 to 300   285.4 ps           18.9 ps
+``corr_sum``, ``corr_valid``      47      out    output delay 0 to 300   567.2 ps           11.5 ps
+``out_``                          33      out    output delay 0 to 300   592.4 ps           17.8 ps
+``rst_n``                         1       in     input delay 22 to 300   not listed         14.3 ps
+``scan_in``                       4       in     input delay 0 to 300    not timed (func)   31.9 ps
+``scan_out``                      4       out    output delay 0 to 300   32.9 ps            81.0 ps
 ================================  ======  =====  ======================  =================  =================
+
+Of the 4 ps kept below the launch, the rebuilt top keeps 5.4 ps at
+``lane_``, 6.7 ps at ``pulse_``, 4.4 ps at ``rot_``, 7.8 ps at ``corr_rd_``
+and 3.3 ps at ``rst_n``. These count the launch in this slice's frame, whose
+reference register is clocked early at 108.2 ps against a mean of 118.5 ps
+at FF, 9.7 ps more than the flat figure once the pin's first load is taken
+off. Every boundary meets hold in flat timing by 11.5 ps or more, and the
+slice's own margin of 9 ps stands on top of these.
 
 Every functional crossing is a single register-to-register path, from the
 top's launch register in the band beside the slice's port edge to the

@@ -468,15 +468,15 @@ register of both levels.
 
 In the slice, ``clk`` enters in the middle of the port edge. A root buffer
 beside the pin drives the register tree, which the tree builder makes in
-four levels of LVT buffers (BUFx4 to BUFx12), its clock gates included, with
+four to five levels of LVT buffers (BUFx4 to BUFx12), its clock gates included, with
 a skew limit of 30 ps, built to sign-off's slew limit of 60 ps at SS, which
 reads about 40 ps at TT where the limit applies. Each memory takes its clock from the ``clk`` pin's net, ahead
 of the root buffer, through a buffer of its own beside its clock pin. The
 correlation store takes its clock in the same way through its gate, which
 stands beside its clock pins in place of the buffer. The
-memories' clock pins are then reached at 105 to 129 ps at SS against 192 ps
-for the registers on the mean, which pays for most of their 50 ps of hold at
-every corner (42 hold buffers remain at their pins). Their read data,
+memories' clock pins are then reached at 121 to 127 ps at SS against 208 ps
+for the registers on the mean, which pays for their 50 ps of hold at every
+corner (no hold buffer remains at their pins). Their read data,
 registered before use, gains as much, and the memory inputs give it up out
 of most of a period.
 
@@ -485,10 +485,11 @@ At the top, ``clk`` enters on the north edge above the central channel
 tree is built (``flow/top/trunk.tcl``):
 
 - the port's wire runs down the channel on M7 to the root, a BUFx24 at the
-  centre of the spine (y = 119.34 um, halfway between the rows);
+  channel's mouth, 2 um inside the spine's top edge;
 - the root drives one branch west and one east along the spine on M6, each
-  to a BUFx16f midway between the two columns of its half (x = 113.63 and
-  356.82 um), and a BUFx16f beside itself that is the root of the top's
+  to a BUFx16f on the spine's centre line (y = 119.34 um), midway between
+  the two columns of its half (x = 113.63 and 356.82 um), and a BUFx16f
+  beside itself that is the root of the top's
   register tree;
 - each half's buffer drives a BUFx12f in the spine, 2 um from each of the
   four slice ``clk`` pins of that half, so that every slice pin is three
@@ -505,9 +506,9 @@ together, with a common path through the root.
 =============================================  ==============  ================
 figure (func mode)                             SS, routed      FF, after tree
 =============================================  ==============  ================
-slice insertion to its registers               192 ps (mean)   not measured
-slice ``clk`` pins at the top                  188 to 190 ps   132 to 136 ps
-top registers                                  351 ps (mean)   217 ps (mean)
+slice insertion to its registers               208 ps (mean)   not measured
+slice ``clk`` pins at the top                  187 to 190 ps   134 to 137 ps
+top registers                                  371 ps (mean)   233 ps (mean)
 =============================================  ==============  ================
 
 The SS figures are the routed layouts' (``make slice-power-split``, ``make
@@ -521,8 +522,12 @@ pins, three cells below the port, are reached at about 190 ps, and the top's
 registers wait for the slice's own tree after that. Built by the builder
 alone, the tree reached the pins through four buffers at 232 ps and held the
 top's registers back to 395 ps, with 117 ps of skew between them by the
-timer, against 97 ps now. The tree, trunk included, has 1,385 buffers
-where it had 1,261 (run record *Clock trunk*).
+timer, against 94 ps now. The tree, trunk included, has 738 buffers, where
+release 2.0's had 1,385 and the builder's own 1,261 (run records *Clock
+trunk* and *Memory clock gates*). The trunk's two branches reach the half
+buffers with 78 to 83 ps of slew at SS, which their own wire sets. A
+repeater midway cured it but moved the slice pins 8.5 ps later against the
+top's registers, and was not kept.
 
 At the top the ``s_axis`` input registers and their skid copies are behind
 two clock gates that the builder reaches as it reaches any register, so the
@@ -598,7 +603,7 @@ slice gate                      enable                               registers  
                                 ``finished``, ``block_end``,         the converted and active pairs (load)
                                 ``reset``
 ``u_previous.u_pair_gate``      ``read_done``                        the previous pulse's ``pair``             64       0.417
-``u_correlator.u_store_gate``   last word of a block,                the correlation store's ``rclk`` and      2 pins   0.162
+``u_correlator.u_store_gate``   last word of a block,                the correlation store's ``rclk`` and      2 pins   0.156
                                 ``block_done``, ``corr_rd_en``,      ``wclk``
                                 ``corr_read``
 ==============================  ===================================  ========================================  =======  =====
@@ -620,7 +625,7 @@ Memory clocks
 
 The kit's views of the three memory types price every edge of every clock
 pin, rising and falling, at 1.345 pJ, whatever the enables. An ungated clock
-pin so takes 3.03 mW at 1.125 GHz, and the slice's five pins took 15.2 mW of
+pin so takes 3.03 mW at 1.125 GHz, and the slice's five pins took 15.15 mW of
 its 29.77 mW in release 2.0 (run record *Memory clock gates*). Release 2.1
 puts the correlation store behind a gate of its own. The store is written and
 read once a block, and its two clocks ran at every edge.
@@ -628,11 +633,11 @@ read once a block, and its two clocks ran at every edge.
 ======================  ==================  ===========================  ==========================================  =====
 memory pin              gate                release 2.0                  enable in release 2.1                       duty
 ======================  ==================  ===========================  ==========================================  =====
-store ``rclk``,         ``u_store_gate``    every edge, 6.06 mW          last word of a block, ``block_done``,       0.162
+store ``rclk``,         ``u_store_gate``    every edge, 3.03 mW each     last word of a block, ``block_done``,       0.156
 ``wclk``                                                                 ``corr_rd_en``, ``corr_read``
-previous pulse ``clk``  none                every edge, 3.04 mW          not gated                                   1
-even words ``clk``      none                every edge, 3.04 mW          not gated                                   1
-odd words ``clk``       none                every edge, 3.04 mW          not gated                                   1
+previous pulse ``clk``  none                every edge, 3.03 mW          not gated                                   1
+even words ``clk``      none                every edge, 3.03 mW          not gated                                   1
+odd words ``clk``       none                every edge, 3.03 mW          not gated                                   1
 ======================  ==================  ===========================  ==========================================  =====
 
 The store's inputs are driven by ``block_sum`` and ``block_index``, which
@@ -652,7 +657,8 @@ result registers now share one gate. The result registers keep their load
 conditions, and an iteration at a step of zero shifts by nothing and adds no
 angle, so ``x``, ``y`` and ``z`` hold without one.
 
-The single-port memories stay ungated. At the workload their ports are busy
+In release 2.1 the store's pins take 0.47 mW each, and the five 10.04 mW of
+the slice's 24.73 mW. The single-port memories stay ungated. At the workload their ports are busy
 at every edge of a pulse and idle in about 15% of the cycles (the pipeline
 gate's duty of 0.853), so a gate would save about 0.45 mW each. Each would
 need a gate beside it, to keep the lead below, and so three more groups
@@ -976,7 +982,10 @@ built again from them. Releases 1.3 and 1.2 rebuild from their own commits.
 Release 2.0 changes the RTL after freeze once more, to save power: the power
 split of release 1.3 puts the clock network first outside the memories, and
 the registers that hold their value for many cycles go behind clock gates
-(Clock gating).
+(Clock gating). Release 2.1 changes it again, for the power split of release
+2.0, which gives the correlation store's two clock pins 6.06 mW of the
+slice's 29.77 mW for a store written and read once a block: the store's
+clocks go behind a gate of their own (Memory clocks).
 
 The slice's core follows from 56% utilisation of its memories and its routed
 cells, as derived under the floorplan, and the routed slice of release 1.2

@@ -252,6 +252,33 @@ correctness rests on its form and on the memory schedule's assertions, not
 on a run: a copy in which the held word took the new write at every edge of
 the shared clock passed every run.
 
+Release 2.1
+~~~~~~~~~~~
+
+Release 2.1 puts the correlation store's clocks behind a gate of its own and
+merges the phase conversion's two gates (specification, Memory clocks), so
+the testbench's census of 227 and 8 gates holds. The testbench is now built
+with assertions on, so that the memory models' clock checks and the gate
+wrapper's own check stop a run. A copy whose store enable lacks the block's
+last word fails the ``workload`` run in the store model's clock check. Every
+run passes at both levels, as do the runs from random start states, the
+four-state runs, the phase conversion's own testbench and the scan shift of
+both levels' routed netlists. Sign-off's function checks:
+
+=========  ===================  ===================  ===============  ===============
+level      lines                branches             mutants, all     mutants, control
+=========  ===================  ===================  ===============  ===============
+aps_slice  100% (256 of 256)    100% (102 of 102)    28 of 30         19 of 20
+aps        100% (842 of 842)    100% (372 of 372)    29 of 30         20 of 20
+=========  ===================  ===================  ===============  ===============
+
+The survivors are four of release 2.0's five, with the same reasons: the
+shifter bit and ``finished`` stuck at 1 in the slice, the pipeline gate's
+enable stuck at 1 (control), and lane 5's decimation clamp at the top. No
+mutant of the store's enable was drawn. One that drops ``block_last`` or
+``corr_rd_en`` from it would pass sign-off's runs, which are built without
+assertions, and fail the project's own (``make bench``).
+
 Equivalence
 -----------
 

@@ -238,3 +238,15 @@ view and so are estimates.
      - 0 (router and deck)
      - 52,836 top, 16,036 a slice
      - 8,689 top, 2,399 a slice
+   * - :doc:`022_memory_clock_gates`
+     - both
+     - release 2.1's layouts: the correlation store behind its own gate,
+       the slice's input minima from the top's launch, hold repaired only
+       where it misses; sign-off's record runs passed
+     - 0 (worst +26.3 slice, +35.3 top; +21.0 flat)
+     - 0
+     - +6.1 slice, +5.4 top (FF, sign-off)
+     - none
+     - 0 (router and deck)
+     - 51,352 top, 15,761 a slice
+     - 8,482 top, 2,380 a slice

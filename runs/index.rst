@@ -250,3 +250,14 @@ view and so are estimates.
      - 0 (router and deck)
      - 51,352 top, 15,761 a slice
      - 8,482 top, 2,380 a slice
+   * - :doc:`023_release`
+     - both
+     - release 2.1, sign-off passed with the release bars; every bar of
+       release 2.1 met
+     - 0 (worst +26.3 slice, +35.3 top; +21.0 flat)
+     - 0
+     - +6.1 slice, +5.4 top (FF)
+     - none
+     - 0 (router and deck)
+     - 51,352 top, 15,761 a slice
+     - 8,482 top, 2,380 a slice

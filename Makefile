@@ -24,7 +24,7 @@ ci: function bench-random bench-phase slice-place slice-check slice-equiv slice-
 # the top reads the routed slice's views.
 .PHONY: signoff
 signoff:
-	$(MAKE) slice-signoff slice-check-final slice-shift
+	$(MAKE) slice-signoff slice-check-final slice-memory-clocks slice-shift
 	$(MAKE) TOP_SLICE_DB=$(SLICE)/final.odb top-signoff top-flat top-shift top-equiv
 	$(MAKE) bench-four-state bench-random
 	$(MAKE) handoff
@@ -89,6 +89,16 @@ slice-signoff: $(SLICE)/final.def $(SLICE)/final.gds
 
 slice-check-final: $(SLICE)/final.def
 	CHECK_DEF=$(SLICE)/final.def $(call read_layout,tests/check_floorplan.tcl,$(SLICE)/check_final.log)
+
+# The memories' clock pins against the registers' mean and sign-off's slew limit, on sign-off's
+# own extraction of each corner.
+.PHONY: slice-memory-clocks
+slice-memory-clocks: private THREADS := 4
+slice-memory-clocks: $(SLICE)/final.odb
+	for corner in SS TT FF; do \
+	  MEMORY_CLOCK_CORNER=$$corner $(call layout_stage,flow/slice/memory_clocks.tcl,$(SLICE)/memory_clocks_$$corner.log) || exit 1; \
+	  grep 'passed' $(SLICE)/memory_clocks_$$corner.log; \
+	done
 
 slice-final-picture: $(SLICE)/final.def
 	PICTURE_STAGE=final $(call read_layout,flow/slice/picture.tcl,$(SLICE)/final_picture.log)

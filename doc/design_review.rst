@@ -357,10 +357,10 @@ record.
        the flip-flops' clock pins.
      - high
      - The moved gate takes ICGx8DC, which reads 64 ps of slew at SS and
-       43 ps at TT, as the lead buffers do. No check of the project's reads
-       the slew at the memories' clock pins (open).
-     - memory clock pins' arrival and hold buffers by class in the power
-       split (run record *Memory clock gates*)
+       42 ps at TT, as the lead buffers do.
+     - ``make slice-memory-clocks`` (slew at TT and arrival against the
+       registers' mean at SS, TT and FF, in ``make signoff``); hold
+       buffers by class in the power split
    * - M3
      - The interface note said that ``corr_rd_en`` reaches two clock gates
        beside the pins. It now also reaches the store's gate, 94 um away.

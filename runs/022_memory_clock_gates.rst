@@ -198,6 +198,10 @@ drop, top (VDD, VSS)                        1.50%, 1.53%          1.24%, 1.27%
 synthesis cells, slice                      14,258                14,315
 ==========================================  ====================  ====================
 
-Not checked: the slew at the memories' clock pins is read by no check of the
-project's (sign-off's reads the flip-flops' pins), and no check compares the
-flat launch figures with the slice's minima.
+Not checked: no check compares the flat launch figures with the slice's
+minima. The slew at the memories' clock pins, which sign-off does not read
+(its check reads the flip-flops' pins), was read by no check of the
+project's in this build. ``make slice-memory-clocks`` reads it since, on
+this layout: at most 63.6 ps at SS, 42.4 ps at TT and 31.9 ps at FF, at the
+store's pins, with every memory clocked 85 to 91 ps ahead of the registers'
+mean at SS.

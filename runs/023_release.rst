@@ -79,6 +79,7 @@ samples a lane a cycle, bank latency 13 with a spread of 0, loop latency 27.
 The slice's utilisation is 55.8% (56.0%), since it has 197 fewer hold
 buffers.
 
-Not checked: the memories' clock pins' slew, which no check of the project's
-reads, and the flat launch figures against the slice's minima, which only
+Not checked in this build: the memories' clock pins' slew, which no check of
+the project's read at the commit (``make slice-memory-clocks`` reads it
+since), and the flat launch figures against the slice's minima, which only
 the boundaries' flat hold covers.

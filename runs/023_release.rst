@@ -79,6 +79,11 @@ samples a lane a cycle, bank latency 13 with a spread of 0, loop latency 27.
 The slice's utilisation is 55.8% (56.0%), since it has 197 fewer hold
 buffers.
 
+Commit 84bba62 adds the memory clock check (``make slice-memory-clocks``) to
+``make signoff``. ``make signoff`` of that commit in a clean checkout passed
+as well (42 minutes), with the same layouts and all five memory clock pins
+within their limits at each corner, and CI passed on it in 13.4 minutes.
+
 Not checked in this build: the memories' clock pins' slew, which no check of
 the project's read at the commit (``make slice-memory-clocks`` reads it
 since), and the flat launch figures against the slice's minima, which only

@@ -12,7 +12,7 @@ flat_timing = $(LAYOUT) -no_splash -exit -threads $(THREADS) $(1) > $(2) 2>&1
 # $(call workload_activity,FILE_LIST,SAIF,LOG): the testbench's workload run on the files listed,
 # with the switching activity of the design under test written as SAIF.
 workload_activity = $(SIMULATOR) sim -f $(1) --top aps_tb --timescale 1ns/1ps --threads $(THREADS) \
-  --build-threads $(THREADS) +test=workload +period_ns=0.888 --activity $(2) --activity-scope aps_tb.dut \
+  --build-threads $(THREADS) +test=workload +period_ns=0.800 --activity $(2) --activity-scope aps_tb.dut \
   > $(3) 2>&1 && grep -q '^BENCH PASS' $(3) || (tail -20 $(3); exit 1)
 
 # EQUIVALENCE OF THE TOP

@@ -35,6 +35,11 @@ set_memory_limit 16384
 read_rtl -top aps {*}$rtl_files
 read_sdc -read_dir /opt/signoff $sdc_file
 
+# MARGIN FOR LAYOUT
+# Synthesis keeps no margin of its own, and the top's logic lost 30 to 50 ps of clock skew and wire
+# after layout at 800 ps, so the late derate is 5% over the layout's 5% here.
+set_timing_derate -late 1.10
+
 synthesize -stages $out_dir/synth_stages
 
 # REPORTS

@@ -7,7 +7,7 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 }
 
 # CLOCK
-set period 888
+set period 800
 if {$mode eq "shift"} {
     set period 5000
 }

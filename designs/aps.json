@@ -36,8 +36,8 @@
  "clocks": [
   {
    "port": "clk",
-   "period_ns": 0.888,
-   "target_ns": 0.888
+   "period_ns": 0.800,
+   "target_ns": 0.800
   }
  ],
  "reset": {

@@ -9,10 +9,11 @@ ir_drop_pct = 2.0
 top_layer = "M7"
 top_supply_layer = "M9"
 
+# Functional clock: the 1.25 GHz speed grade of release 3.0 (releases 1.0 to 2.1: 0.888 ns)
 [[timing.clock]]
 name = "clk"
 modes = ["func"]
-period_ns = 0.888
+period_ns = 0.800
 uncertainty_ns = [0.008, 0.027]
 
 [[timing.clock]]

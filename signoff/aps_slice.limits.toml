@@ -12,10 +12,11 @@ top_supply_layer = "M6"
 [power]
 macro_mw = { fakeram_256x64 = 1.2, fakeram_256x128 = 2.0, fakeregfile_32x46 = 0.4 }
 
+# Functional clock: the 1.25 GHz speed grade of release 3.0 (releases 1.0 to 2.1: 0.888 ns)
 [[timing.clock]]
 name = "clk"
 modes = ["func"]
-period_ns = 0.888
+period_ns = 0.800
 uncertainty_ns = [0.008, 0.027]
 
 [[timing.clock]]

@@ -13,7 +13,7 @@ set inputs {s_axis_tdata[0] s_axis_tdata[255] s_axis_tvalid s_axis_tlast s_axis_
     m_axis_tready rst_n scan_en scan_in[0] scan_in[4]}
 set outputs {s_axis_tready m_axis_tdata[0] m_axis_tdata[255] m_axis_tvalid m_axis_tlast
     m_axis_tuser[0] status_corr_valid status_error[0] scan_out[0] scan_out[4]}
-set period 888
+set period 800
 
 # LIBRARIES OF ONE CORNER
 foreach lib [corner_libs $corner] {

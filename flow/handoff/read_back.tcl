@@ -259,7 +259,7 @@ if {$part eq "views"} {
 
         # Every input must meet a check and every output a clock arc, so no
         # endpoint stays untimed.
-        create_clock -name clk -period 888 [get_ports clk]
+        create_clock -name clk -period 800 [get_ports clk]
         set_input_delay 0 -clock clk [delete_from_list [all_inputs] [get_ports clk]]
         set_output_delay 0 -clock clk [all_outputs]
         checked {check_setup -verbose}
@@ -309,7 +309,7 @@ if {$part eq "views"} {
             fault "${level}_$mode.sdc depends on its surroundings: $line"
         }
     }
-    set expected [dict get {func {888 0} shift {5000 1}} $mode]
+    set expected [dict get {func {800 0} shift {5000 1}} $mode]
     if {![regexp {create_clock -name clk -period ([0-9.]+)} $text -> period] || $period != [lindex $expected 0]} {
         fault "${level}_$mode.sdc: clk is not [lindex $expected 0] ps"
     }

@@ -54,3 +54,44 @@ slice-power-estimate: $(SLICE)/final.def $(SLICE)/final.spef
 top-power-estimate: $(TOP)/final.def $(TOP)/final.spef $(TOP_VIEWS)
 	$(call estimate_session,aps,$(TOP_ESTIMATE_ACTIVITY),$(TOP)/recover.tsv,$(TOP)/power_estimate.log)
 	@grep '^estimate:' $(TOP)/power_estimate.log
+
+# ENDPOINT GROUPS
+# Every endpoint of a routed level below the margins (setup 10 ps at SS, hold 5 ps at FF), in both
+# modes, on sign-off's extraction, sorted into units and classes. Another layout is timed by
+# naming its database, sign-off folder and views, for example
+# SLICE_ENDPOINT_DB=other/final.odb SLICE_ENDPOINT_SIGNOFF=other/signoff.
+SLICE_ENDPOINT_DB ?= $(SLICE)/final.odb
+SLICE_ENDPOINT_SIGNOFF ?= build/signoff/aps_slice
+SLICE_ENDPOINT_OUT ?= $(SLICE)/endpoints
+TOP_ENDPOINT_DB ?= $(TOP)/final.odb
+TOP_ENDPOINT_SIGNOFF ?= build/signoff/aps
+TOP_ENDPOINT_VIEWS ?= $(TOP_ABSTRACT)
+TOP_ENDPOINT_OUT ?= $(TOP)/endpoints
+ENDPOINT_RUNS := SS-func SS-shift FF-func FF-shift
+
+# $(call endpoint_sessions,LEVEL,DATABASE,SIGNOFF,VIEWS,OUT)
+endpoint_sessions = @mkdir -p $(5); for run in $(ENDPOINT_RUNS); do \
+  ENDPOINT_LEVEL=$(1) ENDPOINT_DB=$(2) ENDPOINT_SIGNOFF=$(3) ENDPOINT_VIEWS=$(4) ENDPOINT_OUT=$(5) \
+  ENDPOINT_CORNER=$${run%-*} ENDPOINT_MODE=$${run\#*-} \
+  $(call layout_stage,flow/common/endpoint_level.tcl,$(5)/$(1)-$$run.log) || exit 1; done
+
+# $(call endpoint_tables,LEVEL,OUT): setup at SS and hold at FF of both modes.
+endpoint_tables = $(foreach mode,func shift,$(2)/$(1)-$(mode)-SS-setup.tsv $(2)/$(1)-$(mode)-FF-hold.tsv)
+
+.PHONY: slice-endpoints top-endpoints flat-endpoints
+slice-endpoints top-endpoints: private THREADS := 4
+
+slice-endpoints:
+	$(call endpoint_sessions,aps_slice,$(SLICE_ENDPOINT_DB),$(SLICE_ENDPOINT_SIGNOFF),none,$(SLICE_ENDPOINT_OUT))
+	python3 flow/common/endpoint_groups.py --level aps_slice --out $(SLICE_ENDPOINT_OUT)/groups.rpt \
+	  $(call endpoint_tables,aps_slice,$(SLICE_ENDPOINT_OUT))
+
+top-endpoints:
+	$(call endpoint_sessions,aps,$(TOP_ENDPOINT_DB),$(TOP_ENDPOINT_SIGNOFF),$(TOP_ENDPOINT_VIEWS),$(TOP_ENDPOINT_OUT))
+	python3 flow/common/endpoint_groups.py --level aps --out $(TOP_ENDPOINT_OUT)/groups.rpt \
+	  $(call endpoint_tables,aps,$(TOP_ENDPOINT_OUT))
+
+# The flat tables are written by top-flat.
+flat-endpoints:
+	python3 flow/common/endpoint_groups.py --level flat --out $(TOP)/endpoints/flat_groups.rpt \
+	  $(call endpoint_tables,flat,$(TOP)/endpoints)

@@ -78,6 +78,74 @@ report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -fields
 report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -fields {slew cap fanout} -digits 1
 report_clock_skew -digits 1
 
+# The earliest or latest rising clock arrival at a pin.
+proc rising_arrival {pin side} {
+    set times {}
+    set paths [[lindex [$pin vertices] 0] path_iterator rise $side]
+    while {[$paths has_next]} {
+        set path [$paths next]
+        if {[string match "* clk ^ (clock *" [$path tag]]} {
+            lappend times [$path arrival]
+        }
+    }
+    $paths finish
+    if {![llength $times]} {
+        error "flat: no $side clock arrival at [get_full_name $pin]"
+    }
+    return [sta::time_sta_ui [tcl::mathfunc::$side {*}$times]]
+}
+
+# The register from which the slice's input delays of one kind (-min or -max) count, as its
+# sign-off read them. Each slice has it under the same name.
+proc slice_reference_register {file_name kind} {
+    set file [open $file_name]
+    set text [read $file]
+    close $file
+    set names {}
+    set pattern [string map [list KIND $kind] {^set_input_delay [^\n]* KIND [^\n]*}]
+    foreach line [regexp -all -inline -line $pattern $text] {
+        if {[regexp {reference_pin \[get_pins \{([^\}]+)\}\]} $line -> name]} {
+            lappend names $name
+        }
+    }
+    set names [lsort -unique $names]
+    if {[llength $names] != 1} {
+        error "flat: $file_name gives [llength $names] reference registers for its $kind input delays"
+    }
+    return [lindex $names 0]
+}
+
+# The slice's input or output delays of one kind (-min or -max) on each port, in ps, as its
+# sign-off read them.
+proc slice_delays {file_name command kind} {
+    set file [open $file_name]
+    set text [read $file]
+    close $file
+    set delays {}
+    set pattern [string map [list COMMAND $command KIND $kind] \
+        {^COMMAND ([-0-9.e]+) [^\n]* KIND [^\n]*\[get_ports \{([^\}]+)\}\]$}]
+    foreach {line value port} [regexp -all -inline -line $pattern $text] {
+        dict set delays $port [expr {$value * 1000.0}]
+    }
+    if {![dict size $delays]} {
+        error "flat: $file_name has no $command $kind"
+    }
+    return $delays
+}
+
+# The largest or least value over the ports that match any of the patterns.
+proc group_delay {delays patterns choice} {
+    set values {}
+    foreach pattern $patterns {
+        set found [dict filter $delays key $pattern]
+        if {![dict size $found]} {
+            error "flat: no delay on $pattern"
+        }
+        lappend values {*}[dict values $found]
+    }
+    return [tcl::mathfunc::$choice {*}$values]
+}
+
 # SLICE BOUNDARY
 # The worst slack of the paths through each interface's pins of all eight slices. Every
 # crossing runs from a register on one side to a register on the other. In the func mode
@@ -85,6 +153,14 @@ report_clock_skew -digits 1
 set setup_untimed {}
 if {$mode eq "func"} {
     set setup_untimed {scan_in}
+}
+set period [sta::time_sta_ui [[get_clocks clk] period]]
+set setup_uncertainty 27.0
+if {$corner eq "slow" && $mode eq "func"} {
+    set slice_max_sdc [input_file FLAT_SLICE_SLOW_SDC build/signoff/aps_slice/timing/func/SS/effective.sdc]
+    set slice_max_reference [slice_reference_register $slice_max_sdc -max]
+    set slice_max_inputs [slice_delays $slice_max_sdc set_input_delay -max]
+    set slice_max_outputs [slice_delays $slice_max_sdc set_output_delay -max]
 }
 foreach {interface pins} {
     lane {lane_valid lane_first lane_sample*} pulse {pulse_*} rot {rot_*} corr_rd {corr_rd_*}
@@ -117,6 +193,48 @@ foreach {interface pins} {
     }
     puts [format "flat: %s: boundary %s: setup %.1f ps, hold %.1f ps" $run $interface \
         [sta::time_sta_ui [$late slack]] $hold]
+
+    # At the slow corner, the share of the worst crossing that the top takes, in the slice's own
+    # frame: an input's arrival at its first load inside the slice, and for an output the delay
+    # that the top leaves after the slice's last cell, each from the slice's reference register.
+    if {$corner eq "slow" && $mode eq "func" && $interface ni {scan_in scan_out}} {
+        set inside [lsearch -all -inline -regexp [lmap point [$late points] {
+            list [get_full_name [$point pin]] [sta::time_sta_ui [$point arrival]]
+        }] {^u_slice_[0-7]/}]
+        if {![llength $inside]} {
+            error "flat: the worst path through the $interface interface never enters a slice"
+        }
+        lassign [lindex $inside 0] first_pin first_arrival
+        lassign [lindex $inside end] last_pin last_arrival
+        set slice [lindex [split $first_pin /] 0]
+        set reference [rising_arrival [get_pins $slice/$slice_max_reference] max]
+        if {$interface in {corr_sum out}} {
+            set taken [expr {$period - $setup_uncertainty - ($last_arrival - $reference) \
+                - [sta::time_sta_ui [$late slack]]}]
+            set part "output delay"
+            set slice_budget [group_delay $slice_max_outputs $pins max]
+        } else {
+            set taken [expr {$first_arrival - $reference}]
+            set part "input delay"
+            set slice_budget [group_delay $slice_max_inputs $pins max]
+        }
+        puts [format "flat: %s: budget %s: the top takes %.1f ps as %s, against %.0f ps" \
+            $run $interface $taken $part $slice_budget]
+    }
+}
+
+# ENDPOINTS
+# Every endpoint below the margins, for flow/common/endpoint_groups.py.
+source flow/common/endpoints.tcl
+set endpoint_dir $build/endpoints
+if {[info exists ::env(FLAT_ENDPOINTS)]} {
+    set endpoint_dir $::env(FLAT_ENDPOINTS)
+}
+file mkdir $endpoint_dir
+if {$corner eq "slow"} {
+    write_endpoints max 10 $endpoint_dir/flat-$mode-SS-setup.tsv
+} else {
+    write_endpoints min 5 $endpoint_dir/flat-$mode-FF-hold.tsv
 }
 
 # LAUNCH INTO THE SLICES
@@ -126,21 +244,6 @@ foreach {interface pins} {
 # early and late rising arrival, averaged over the slice, memories and clock gates left out.
 # A hierarchical pin has no arrival of its own, so each pin is read at its earliest load
 # inside the slice.
-proc rising_arrival {pin side} {
-    set times {}
-    set paths [[lindex [$pin vertices] 0] path_iterator rise $side]
-    while {[$paths has_next]} {
-        set path [$paths next]
-        if {[string match "* clk ^ (clock *" [$path tag]]} {
-            lappend times [$path arrival]
-        }
-    }
-    $paths finish
-    if {![llength $times]} {
-        error "flat: no $side clock arrival at [get_full_name $pin]"
-    }
-    return [sta::time_sta_ui [tcl::mathfunc::$side {*}$times]]
-}
 
 # {state path}: timed with the earliest path to a load inside the slice, or constant,
 # unconnected or untimed.
@@ -174,8 +277,20 @@ proc slice_pin_arrival {slice pin} {
     return [list $state {}]
 }
 
+
+set launch_failures 0
 if {$corner eq "fast"} {
     set label "launch [dict get $corners $corner] $mode"
+    set slice_sdc [input_file FLAT_SLICE_SIGNOFF_SDC build/signoff/aps_slice/timing/$mode/FF/effective.sdc]
+    set slice_minima [slice_delays $slice_sdc set_input_delay -min]
+
+    # The slice's minimum input delays count from the early clock arrival at its reference
+    # register, which each slice has under the same name.
+    set slice_reference [slice_reference_register $slice_sdc -min]
+    set reference_early {}
+    foreach slice $slices {
+        dict set reference_early $slice [rising_arrival [get_pins $slice/$slice_reference] min]
+    }
 
     # mean clock arrival of each slice
     set sums {}
@@ -219,6 +334,7 @@ if {$corner eq "fast"} {
         set through {}
         set states {}
         set fastest {}
+        set earliest_in_constraints {}
         foreach slice $slices {
             foreach pattern $patterns {
                 set pins [get_pins -quiet $slice/$pattern]
@@ -231,6 +347,10 @@ if {$corner eq "fast"} {
                     dict incr states $state
                     if {$state ne "timed"} continue
                     set arrival [expr {[sta::time_sta_ui [$path arrival]] - [dict get $means $slice]}]
+                    set in_constraints [expr {[sta::time_sta_ui [$path arrival]] - [dict get $reference_early $slice]}]
+                    if {$earliest_in_constraints eq "" || $in_constraints < [lindex $earliest_in_constraints 0]} {
+                        set earliest_in_constraints [list $in_constraints [get_full_name $pin]]
+                    }
                     if {$fastest eq "" || $arrival < [lindex $fastest 0]} {
                         set fastest [list $arrival $slice $pin $path]
                     }
@@ -251,6 +371,8 @@ if {$corner eq "fast"} {
             puts "flat: $label $group held constant at all $total pins"
             continue
         }
+
+        set minimum [group_delay $slice_minima $patterns min]
 
         set hold_path [lindex [find_timing_paths -path_delay min -through $through -sort_by_slack] 0]
         if {$hold_path eq ""} {
@@ -286,6 +408,18 @@ if {$corner eq "fast"} {
             $output_part [expr {$at_start - $launch_clock}] \
             [expr {[sta::time_sta_ui [$path arrival]] - $at_start}] \
             [sta::time_sta_ui [$hold_path slack]] $timed_note]
+
+        # The launch must not come earlier than the slice was timed for. It is read at the pin's
+        # first load inside the slice, against the slice's reference register.
+        lassign $earliest_in_constraints in_constraints earliest_pin
+        if {$in_constraints < $minimum} {
+            puts [format "flat: %s %s earliest %.1f ps in the slice's constraints (%s) is below its minimum input delay of %.1f ps" \
+                $label $group $in_constraints $earliest_pin $minimum]
+            incr launch_failures
+        } else {
+            puts [format "flat: %s %s earliest %.1f ps in the slice's constraints (%s) against its minimum of %.1f ps: %.1f ps kept" \
+                $label $group $in_constraints $earliest_pin $minimum [expr {$in_constraints - $minimum}]]
+        }
     }
 }
 
@@ -297,5 +431,9 @@ puts [format "flat: %s: setup %.1f ps (tns %.1f), hold %.1f ps (tns %.1f)" \
     $run $setup $setup_total $hold $hold_total]
 if {$setup < 0 || $hold < 0} {
     puts "flat: $run: negative slack"
+    exit 1
+}
+if {$launch_failures} {
+    puts "flat: $run: $launch_failures input groups launched below the slice's minimum"
     exit 1
 }

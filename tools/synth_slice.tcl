@@ -21,6 +21,12 @@ set_reset_inputs rst_n
 read_rtl -top $design {*}$rtl_files
 read_sdc -read_dir /opt/signoff $sdc_file
 
+# MARGIN FOR LAYOUT
+# Synthesis keeps no margin of its own, and the slice's view asks for more than sign-off does:
+# its minimum period counts the derates on the whole clock path without the common path's
+# credit (30 ps at 800 ps). The late derate is 5% over the layout's 5% here.
+set_timing_derate -late 1.10
+
 synthesize -stages $out_dir/synth_stages
 
 # REPORTS

@@ -7,7 +7,7 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 }
 
 # CLOCK
-set period 888
+set period 800
 if {$mode eq "shift"} {
     set period 5000
 }
@@ -34,30 +34,36 @@ set_load 10 [all_outputs]
 # PORT BUDGETS
 # Every port has a register beside its pin on both sides of the boundary. The top is given 300 ps
 # from the edge at the registers to reach an input pin, and 300 ps from an output pin to its return
-# register, which leaves the slice 561 ps of the 861 ps inside each crossing.
+# register, which leaves the slice 473 ps of the 773 ps inside each crossing.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set input_max 300
 set output_max 300
 
-# The minimum input delays are the top's fastest launch into each group at FF, counted from the
-# reference register's early arrival, less 4 ps, so that the top keeps them when it is rebuilt.
+# The minimum input delays are the earliest launch into each group at FF over three tops laid out
+# at 800 ps, counted from the reference register's early arrival, less 6 ps, so that the top
+# keeps them when it is rebuilt.
 # Scan inputs come straight from the top's ports, whose own minimum is 0.
 
-# lane and pulse inputs from the launch register
-set lane_inputs [get_ports {lane_* pulse_*}]
+# lane inputs from the launch register
+set lane_inputs [get_ports {lane_*}]
 set_input_delay {*}$outside -max $input_max $lane_inputs
-set_input_delay {*}$outside -min 17 $lane_inputs
+set_input_delay {*}$outside -min 23 $lane_inputs
+
+# pulse control from the launch register
+set pulse_inputs [get_ports {pulse_*}]
+set_input_delay {*}$outside -max $input_max $pulse_inputs
+set_input_delay {*}$outside -min 24 $pulse_inputs
 
 # phase broadcast
 set phase_inputs [get_ports {rot_*}]
 set_input_delay {*}$outside -max $input_max $phase_inputs
-set_input_delay {*}$outside -min 13 $phase_inputs
+set_input_delay {*}$outside -min 19 $phase_inputs
 
 # correlation store read
 set corr_inputs [get_ports {corr_rd_*}]
 set_input_delay {*}$outside -max $input_max $corr_inputs
-set_input_delay {*}$outside -min 13 $corr_inputs
+set_input_delay {*}$outside -min 17 $corr_inputs
 
 set corr_outputs [get_ports {corr_sum* corr_valid}]
 set_output_delay {*}$outside -max $output_max $corr_outputs
@@ -71,15 +77,17 @@ set_output_delay {*}$outside -min 0 $sample_outputs
 # reset from the top's reset pipeline
 set reset_input [get_ports rst_n]
 set_input_delay {*}$outside -max $input_max $reset_input
-set_input_delay {*}$outside -min 22 $reset_input
+set_input_delay {*}$outside -min 27 $reset_input
 
 # scan
 set test_inputs [get_ports {scan_en scan_in*}]
 set_input_delay {*}$outside -max $input_max $test_inputs
 set_input_delay {*}$outside -min 0 $test_inputs
 
+# The scan outputs run across the top to its own scan_out ports, whose 445 ps of output delay the
+# func mode times too, so the top takes 620 ps of them.
 set test_outputs [get_ports {scan_out*}]
-set_output_delay {*}$outside -max $output_max $test_outputs
+set_output_delay {*}$outside -max 620 $test_outputs
 set_output_delay {*}$outside -min 0 $test_outputs
 
 # DERATES

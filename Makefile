@@ -116,8 +116,8 @@ scan_inputs := flow/slice/scan_swap.tcl flow/common/scan.tcl $(SLICE_SDC) $(SLIC
 place_inputs := flow/slice/place.tcl flow/common/spares.tcl $(SLICE_SDC) $(SLICE_CONFIG)
 abstract_inputs := flow/slice/abstract.tcl $(SLICE_SDC) $(SLICE_CONFIG)
 stitch_inputs := flow/slice/scan_stitch.tcl flow/common/scan.tcl $(SLICE_SDC) $(SLICE_CONFIG)
-cts_inputs := flow/slice/cts.tcl flow/common/scan_order.tcl flow/common/eco.tcl $(SLICE_SDC) $(SLICE_CONFIG)
-route_inputs := flow/slice/route.tcl flow/common/eco.tcl $(SLICE_SDC) $(SLICE_CONFIG)
+cts_inputs := flow/slice/cts.tcl flow/common/scan_order.tcl flow/common/eco.tcl $(LAYOUT_HOOKS) $(SLICE_SDC) $(SLICE_CONFIG)
+route_inputs := flow/slice/route.tcl flow/common/eco.tcl $(LAYOUT_HOOKS) $(SLICE_SDC) $(SLICE_CONFIG)
 final_inputs := flow/slice/eco.tcl flow/common/eco.tcl flow/common/recover.tcl flow/common/spares.tcl $(LAYOUT_HOOKS) $(SLICE_SDC) $(SLICE_CONFIG)
 gds_inputs := flow/common/gds.py
 

@@ -123,10 +123,18 @@ set clock_slew_aim 60
 # are, where the default repair padded them as well and left the slice at +11.2 ps with 283
 # buffers.
 set hold_margin 9
-set setup_margin 5
+
+# Setup is repaired to 35 ps. The top's sign-off holds the slice to the minimum period of its
+# timing view, which counts the derates on the whole clock path without the common path's
+# credit, about 30 ps more than the slice's own sign-off at 800 ps.
+set setup_margin 35
+
+# At the default price of area the repair stopped short of this margin with half the core's row
+# area free, so 1% of the period is worth 20% of area in every repair.
+set area_per_period 20
 
 # POWER RECOVERY
-set recover_setup_margin 22   ;# 20 ps at SS in sign-off, which read 5.8 ps more than the flow on release 1.3, and 2 ps for the reroute
+set recover_setup_margin 37   ;# the repair's 35 ps and 2 ps for the reroute
 set recover_hold_margin 11    ;# the repair's 9 ps and 2 ps for the reroute after it (6.1 ps fell to 5.9 in release 2.0)
 
 # FILL

@@ -1,7 +1,9 @@
 source flow/slice/config.tcl
 source flow/common/scan_order.tcl
 source flow/common/eco.tcl
+source $::env(LAYOUT_HOOKS)
 open_stage stitch corners
+price_timing $area_per_period
 check_macros
 
 # WIRES

@@ -4,6 +4,7 @@ source flow/common/recover.tcl
 source $::env(LAYOUT_HOOKS)
 set ::clock_tree_built 1
 open_stage route corners
+price_timing $area_per_period
 set_propagated_clock [all_clocks]
 
 # TIMING ON EXTRACTED WIRES

@@ -1,7 +1,9 @@
 source flow/slice/config.tcl
 source flow/common/eco.tcl
+source $::env(LAYOUT_HOOKS)
 set ::clock_tree_built 1
 open_stage cts corners
+price_timing $area_per_period
 set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer $clock_wire_layer
 set_wire_rc -signal -layers {M2 M3}

@@ -94,22 +94,27 @@ set clock_max_skew 30
 set clock_slew_aim 60
 
 # REPAIR
-# Hold is repaired to 7 ps beyond the 8 ps of uncertainty, once, on the extracted wires of the
-# routed top: sign-off's 5 ps and 2 ps for the reroute. Ends that meet the margin are left as
+# Hold is repaired to 10 ps beyond the 8 ps of uncertainty, once, on the extracted wires of the
+# routed top: sign-off's 5 ps, 2 ps for the reroute and 3 ps by which flat timing read the return
+# registers of the slices' outputs worse than the slice's view did at 800 ps. Ends that meet the margin are left as
 # they are, where the default repair to 4 ps padded them as well and left the top at +11.4 ps. Repaired also after the tree and on global routes, release 1.3 took 3,139 buffers,
 # and the input registers' paths came out tens of ps past the margin.
 # On the 2:1 outline the tracker stands in a lower, longer stretch of the spine, and its
 # product and angle paths came out 11 ps tighter. Setup is repaired to 20 ps, which gained
 # 3 ps there.
 set setup_margin 20
-set hold_margin 7
+
+# At the default price of area the repair left the tracker's paths 20 to 40 ps short at 800 ps
+# with the spine's rows more than half free, so 1% of the period is worth 20% of area.
+set area_per_period 20
+set hold_margin 10
 
 # POWER RECOVERY
 # The reroute after the recovery cost the long return-to-gather wires up to 13 ps, which the
 # rounds that give flavours back cannot take back from resized cells. The setup margin is set
 # above sign-off's 20 ps by that much.
 set recover_setup_margin 30
-set recover_hold_margin 7     ;# 5 ps at FF in sign-off, which read hold within 0.1 ps of the flow, and 2 ps for the reroute
+set recover_hold_margin 10    ;# as the repair
 
 # FILL
 set fill_cells {}

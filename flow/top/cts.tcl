@@ -4,11 +4,13 @@ source flow/common/scan_order.tcl
 source flow/common/eco.tcl
 source flow/common/early_clock.tcl
 source flow/top/trunk.tcl
+source $::env(LAYOUT_HOOKS)
 set_thread_count $thread_count
 
 # LIBRARIES AND PLACEMENT
 read_corner_libraries
 read_db $build/scan.odb
+price_timing $area_per_period
 read_constraints $sdc_file
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells

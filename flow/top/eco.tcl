@@ -9,6 +9,7 @@ set_thread_count $thread_count
 # LIBRARIES AND ROUTED DESIGN
 read_corner_libraries
 read_db $build/route.odb
+price_timing $area_per_period
 set ::clock_tree_built 1
 read_constraints $sdc_file
 set_propagated_clock [all_clocks]

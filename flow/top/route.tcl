@@ -2,11 +2,13 @@ source flow/top/config.tcl
 source flow/top/checks.tcl
 source flow/common/eco.tcl
 source flow/top/trunk.tcl
+source $::env(LAYOUT_HOOKS)
 set_thread_count $thread_count
 
 # LIBRARIES AND CLOCK TREE
 read_corner_libraries
 read_db $build/cts.odb
+price_timing $area_per_period
 set ::clock_tree_built 1
 read_constraints $sdc_file
 set_propagated_clock [all_clocks]

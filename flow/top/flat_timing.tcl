@@ -410,8 +410,11 @@ if {$corner eq "fast"} {
             [sta::time_sta_ui [$hold_path slack]] $timed_note]
 
         # The launch must not come earlier than the slice was timed for. It is read at the pin's
-        # first load inside the slice, against the slice's reference register.
+        # first load inside the slice, against the slice's reference register. The slice's own
+        # timing adds the port's driver and the wire to that load after its minimum (up to 1.4 ps
+        # at FF), so 2 ps are taken off the launch.
         lassign $earliest_in_constraints in_constraints earliest_pin
+        set in_constraints [expr {$in_constraints - 2.0}]
         if {$in_constraints < $minimum} {
             puts [format "flat: %s %s earliest %.1f ps in the slice's constraints (%s) is below its minimum input delay of %.1f ps" \
                 $label $group $in_constraints $earliest_pin $minimum]

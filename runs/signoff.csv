@@ -5,18 +5,18 @@ aps,bench_cycles,3069
 aps,bench_falling_walk_idle_cycles,30
 aps,bench_lane_samples_per_cycle,1
 aps,bench_loop_latency_cycles,27
-aps,cell_area_um2,8482.4
+aps,cell_area_um2,8589.15
 aps,core_area_um2,21347.9
 aps,die_area_um2,115070
 aps,excepted_endpoints,36
 aps,exceptions,3
-aps,hold_slack_ns,0.005434
-aps,period_ns,0.888
-aps,power_mw,211.221
-aps,setup_slack_ns,0.035294
-aps,synth_cells,34627
+aps,hold_slack_ns,0.008865
+aps,period_ns,0.8
+aps,power_mw,231.25
+aps,setup_slack_ns,0.027747
+aps,synth_cells,35133
 aps,timed_endpoints,55876
-aps,wire_length_um,489035
+aps,wire_length_um,505400
 aps_eco,bench_bank_latency_cycles,13
 aps_eco,bench_bank_latency_spread_cycles,0
 aps_eco,bench_cycles,3069
@@ -41,15 +41,15 @@ aps_slice,bench_cycles,3069
 aps_slice,bench_falling_walk_idle_cycles,30
 aps_slice,bench_lane_samples_per_cycle,1
 aps_slice,bench_loop_latency_cycles,27
-aps_slice,cell_area_um2,2379.81
+aps_slice,cell_area_um2,2430.35
 aps_slice,core_area_um2,10817.4
 aps_slice,die_area_um2,11273.7
 aps_slice,excepted_endpoints,0
 aps_slice,exceptions,2
-aps_slice,hold_slack_ns,0.006069
-aps_slice,period_ns,0.888
-aps_slice,power_mw,24.73
-aps_slice,setup_slack_ns,0.026335
-aps_slice,synth_cells,14315
+aps_slice,hold_slack_ns,0.011525
+aps_slice,period_ns,0.8
+aps_slice,power_mw,26.962
+aps_slice,setup_slack_ns,0.033227
+aps_slice,synth_cells,14829
 aps_slice,timed_endpoints,10084
-aps_slice,wire_length_um,99084.3
+aps_slice,wire_length_um,98415.1

@@ -12,7 +12,13 @@ record, rows T1 to T6 from the review of the top's clock trunk and of
 the func mode's exception on ``scan_in``, which came after release 2.0's
 first build, and rows M1 to M5 from the review of release 2.1's memory
 clock gate and derived minimum input delays, before its first layout of
-record.
+record, and rows G1 to G6 from the review of release 3.0's plan for the
+800 ps speed grade, before its first layout of record. That review also
+worked through the cases that hold: no pipeline edge moves (the testbench
+at 800 ps prints a bank latency of 13 with spread 0 and a loop latency of
+27), the loop at the shortest swath is a count of cycles, a memory read keeps
+over 470 ps at SS, and the top's inputs and status outputs meet their
+355 ps and 445 ps from the reference register.
 
 .. list-table::
    :header-rows: 1
@@ -388,3 +394,60 @@ record.
      - low
      - The term is dropped.
      - testbench with assertions on (``make bench``, ``make bench-random``)
+   * - G1
+     - The minimum input delays were the first top's launch at 800 ps less
+       12 ps, but the launch moves by up to 14 ps between tops: release 2.1's
+       top launched ``pulse_`` at 31.6 ps against 33 and ``rot_`` at
+       25.3 ps against 26. The next top did the same at ``lane_``,
+       ``pulse_`` and ``corr_rd_`` (down to 23.9 ps against 28), so the new
+       launch check failed.
+     - medium
+     - The minima are the earliest launch over three tops less 6 ps (23, 24,
+       19, 17 and 27 ps), and the launch check holds the rebuilt top to
+       them.
+     - flat timing at FF in both modes, lines ``flat: launch`` (``make
+       top-flat``)
+   * - G2
+     - The top's synthesis margin (a late derate of 1.10) covers about
+       38 ps on the tracker's longest paths, against the 30 to 50 ps that
+       layout took from them at 800 ps.
+     - medium
+     - None before the layout of record. The loop has three spare cycles,
+       and a CORDIC of two iterations an edge gives the same netlist when
+       its second iteration is formed both ways and selected, so an RTL
+       change there would have to add a stage.
+     - the top's layout at 800 ps (``make top-endpoints``, tracker inside
+       the unit) and its sign-off setup
+   * - G3
+     - On the first top at 800 ps ``m_axis_tdata[9]`` read +0.9 ps in the
+       layout tool's timer: 71 ps of clock to output and 219 ps of five
+       buffers and wire from a register clocked 25 ps after the mean.
+     - medium
+     - None in the plan. Sign-off reads these ports from the late arrival
+       of its reference register, about 20 ps kinder. The output FIFO's
+       registers stay where placement puts them unless sign-off misses.
+     - the top's sign-off at ``m_axis_*`` (``make top-signoff``)
+   * - G4
+     - The specification and the interface note gave 1.125 GHz, 561 ps for
+       the slice and the minima of release 2.1, and no budget for
+       ``scan_out``.
+     - low
+     - Both documents are updated (Slice port budgets).
+     - reading
+   * - G5
+     - The launch check reads the arrival at a pin's first load, while the
+       slice's sign-off adds its port driver and the wire to that load (up
+       to 1.4 ps at FF) after the minimum, so the check passed launches
+       slightly earlier than the slice was timed for.
+     - low
+     - The check takes 2 ps off the launch. It was seen to fail with the
+       minima raised to 45 ps.
+     - flat timing at FF (``make top-flat``)
+   * - G6
+     - Both sign-off modes hold ``scan_en`` by case analysis, so the fall of
+       ``scan_en`` before a capture edge, to the SE pins and the clock
+       gates' test enables, is timed only in the flow's own mode (+29.3 ps
+       at SS in the slice at 800 ps).
+     - low
+     - None. It stays listed under what is not checked.
+     - the flow's own timing

@@ -26,8 +26,8 @@ item                            value
 die                             117.288 x 96.12 um (11,274 um2)
 core                            115.128 x 93.96 um (2,132 sites by 348 rows)
 ring between die and core       1.08 um
-utilisation                     55.8% of the core by sign-off: 3,613 um2 of
-                                memories, 2,380 um2 of logic cells and the taps
+utilisation                     56.3% of the core by sign-off: 3,613 um2 of
+                                memories, 2,430 um2 of logic cells and the taps
 memories                        accumulators on the west (MY) and east (R0)
                                 edges, previous-pulse store (MY) and register
                                 file (R0) on the north edge, all flush with the

@@ -116,7 +116,8 @@ on VSS.
 Clock
 -----
 
-``clk`` is the only clock, 888 ps in function and 5 ns in shift. It enters at
+``clk`` is the only clock, 800 ps in function (888 ps in releases up to 2.1)
+and 5 ns in shift. It enters at
 the north edge above the central channel, and a trunk carries it to the
 slices' pins and to the root of the top's register tree (specification,
 Clock distribution). The views give the insertion delay from the pin to the sinks of the tree as
@@ -238,12 +239,15 @@ Slice budgets
 Every slice is built to the same port budgets in both modes (the
 specification, Slice port budgets). An input may arrive up to 300 ps after
 the clock arrival at the slice's register nearest the mean, and an output
-must be ready 300 ps before the next edge. Of the 888 ps period, 27 ps go to
-setup uncertainty and 300 ps to the top, and the slice keeps 561 ps between
-its pin and its register. The inputs' minimum delays are the top's fastest
-launch into each group at FF less 4 ps, counted from that register's early
-arrival, and the outputs' minimum is 0. The slice is timed with a
-``BUFx4_ASAP7_75t_L`` driving each input and 10 fF on each output.
+must be ready 300 ps before the next edge. Of the 800 ps period, 27 ps go to
+setup uncertainty and 300 ps to the top, and the slice keeps 473 ps between
+its pin and its register. The scan outputs must be ready 620 ps before the
+next edge, since they run on across the top to its own scan ports. The
+inputs' minimum delays are the earliest launch into each group at FF over
+three tops laid out at 800 ps less 6 ps, counted from that register's early
+arrival, and the outputs' minimum is 0. A top that launches earlier than a
+minimum fails flat timing. The slice is timed with a ``BUFx4_ASAP7_75t_L``
+driving each input and 10 fF on each output.
 
 The slack is the worst over the paths through the interface's pins of all
 eight slices, in flat timing of both levels' routed netlists with their SPEF

@@ -12,7 +12,7 @@ Top ports
 =========================  =====  ======  ===================================================
 port                       width  dir     meaning
 =========================  =====  ======  ===================================================
-``clk``                    1      in      the clock, 1.125 GHz in function, 200 MHz in shift
+``clk``                    1      in      the clock, 1.25 GHz in function, 200 MHz in shift
 ``rst_n``                  1      in      synchronous reset, active low, at least 16 cycles
 ``s_axis_tdata``           256    in      eight samples, lane k in [32k+31:32k]
 ``s_axis_tvalid``          1      in      source has a beat

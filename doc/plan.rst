@@ -9,7 +9,8 @@ the Doppler of every block, and low-pass filters and decimates in azimuth.
 Presummed pulses leave on a second 256-bit AXI4-Stream toward the azimuth
 processor, each behind two header beats of per-block rate estimates.
 
-The design has one clock (``clk``, 1.125 GHz), one synchronous active-low
+The design has one clock (``clk``, 1.25 GHz from release 3.0 and 1.125 GHz
+in the releases before it), one synchronous active-low
 reset (``rst_n``) and eight identical hardened lane slices (``aps_slice``,
 instances ``u_slice_0`` to ``u_slice_7``) around the top (``aps``). Lane
 ``k`` is handled by slice ``k``. ``LANES`` is 8 and is not a parameter that
@@ -537,8 +538,8 @@ An input with no minimum delay still needs about 27 ps at FF for the
 derates, the uncertainty and the hold time, so the top's input bits keep one
 or two hold buffers, and the slice's inputs count from the top's launch
 (Slice port budgets). Hold is repaired once, on the extracted wires of the
-routed layout, to 9 ps beyond the uncertainty in the slice and 7 ps at the
-top, and the repair leaves every end that meets the margin as it is. The
+routed layout, to 9 ps beyond the uncertainty in the slice and 10 ps at the
+top (7 ps before release 3.0), and the repair leaves every end that meets the margin as it is. The
 default repair also padded ends that met it, which in release 2.0 took 283
 buffers a slice at a margin of 6 ps. Repaired also on the estimates after
 the tree and on global routes, it over-fixed the input registers' paths by
@@ -721,47 +722,75 @@ Slice port budgets
 
 Every slice port has a register beside its pin, and the top has its launch or
 return register in a band beside the slice's port edge, so each crossing is a
-single register-to-register path. The scan inputs and ``scan_en`` are the
-exception, since they come straight from the top's ports. Of the 861 ps left
-by the period after the setup uncertainty, the top takes 300 ps (the launch
-register's clock to output of 60 to 90 ps at SS and its wire to the pin) and
-the slice keeps 561 ps from its pin to its register. The budgets are 300 ps
-of input and output delay, counted from the clock arrival at the slice's
-register nearest the mean (sign-off's reference register), and its early
-arrival for the minimum.
+single register-to-register path. The scan ports and ``scan_en`` are the
+exception, since they come straight from or go straight to the top's ports.
+The budgets count from the clock arrival at the slice's register nearest the
+mean (sign-off's reference register), and from its early arrival for the
+minimum.
 
-The minimum input delays come from the top's fastest launch into each group
-at FF. Flat timing of release 2.0's routed layouts gives it against the mean
-clock arrival at that slice's flip-flops (``make top-flat``, lines ``flat:
-launch``), and the same figure in both modes. The slice's reference register
-is clocked 8.1 ps before the mean at FF on the early side, and the pin's
-first load is 0.6 ps inside, so a launch counts 7.5 ps more in the slice's
-constraints. We keep 4 ps below that, which the rebuilt top must not lose,
-and round down. At ``rot_phase[5]`` the pin's first load lies 0.7 ps further
-inside than the conversion takes, so ``rot_`` gets 13 ps.
+Of the 773 ps left by the 800 ps period after the setup uncertainty, the top
+takes 300 ps of input and output delay and the slice keeps 473 ps from its
+pin to its register (561 ps at 888 ps in the releases before 3.0). The top
+needs less than half of its share. Flat timing gives the share that the top
+takes of the worst crossing of each interface at SS in the slice's own frame
+(``make top-flat``, lines ``flat: budget``), and release 2.1's layouts timed
+at 800 ps gave 128 to 153 ps:
 
-==========  ===================  =========  ===========  ===========  =======
-group       fastest bit          launch vs  in the       minimum      release
-                                 mean (FF)  constraints  input delay  2.0
-==========  ===================  =========  ===========  ===========  =======
-``lane_``   ``lane_sample[25]``  14.1 ps    21.6 ps      17 ps        0
-``pulse_``  ``pulse_coef_a[9]``  14.3 ps    21.8 ps      17 ps        0
-``rot_``    ``rot_phase[5]``     10.6 ps    18.1 ps      13 ps        0
-``corr_``   ``corr_rd_addr[3]``  10.3 ps    17.8 ps      13 ps        0
-``rst_n``   ``rst_n``            18.7 ps    26.2 ps      22 ps        0
-``scan_``   top port             none       none         0            0
-==========  ===================  =========  ===========  ===========  =======
+===============  ====================  ===============
+interface        top's share at SS     budget
+===============  ====================  ===============
+``lane_``        137.1 ps              300 ps
+``pulse_``       131.9 ps              300 ps
+``rot_``         128.2 ps              300 ps
+``corr_rd_``     140.4 ps              300 ps
+``corr_sum``     153.3 ps              300 ps
+``out_``         138.6 ps              300 ps
+===============  ====================  ===============
 
-Each launch is the top register's clock 21 to 28 ps ahead of the slice's mean
-(the early derate against a midpoint), its clock to output of 28 to 30 ps and
-8.5 to 11.2 ps of wire. The scan inputs have no launch register at the top, and
-a minimum above 0 would only move their hold buffers into the top. The outputs
-keep a minimum of 0. The top's sign-off against the slice's view, and flat
-timing at FF in both modes, check the split. In flat timing the top keeps at
-least 4 ps beyond the slice's own hold slack at each of these pins. The top's
-sign-off reads the slice through its timing view, which at these pins gives
-2 to 9 ps less than flat timing, so there the slice's hold margin of 9 ps
-(Clock distribution) and the top's own repair carry the rest.
+The scan outputs cross the top to its own ``scan_out`` ports, which the func
+mode times against their 445 ps of output delay, so the slice gives them
+620 ps of output delay. On the first top laid out at 800 ps the slice's
+``clk`` pin saw its clock at 193 ps at SS, the top took 121 ps of buffers and
+wire from the slice's pin to its port, and the port had to be reached by
+800 + 350 - 27 - 445 + 9 = 687 ps (the top's mean clock arrival of 350 ps and
+9 ps of common path). The slice's arc from ``clk`` to ``scan_out`` may so take
+687 - 121 - 193 = 373 ps, and 353 ps with the top's 10 ps of setup margin
+and 10 ps more. With the slice's mean clock arrival of 199 ps, that is an
+output delay of 800 + 199 - 27 - 353 = 619 ps, rounded to 620 ps. The shift
+mode and the hold side keep their slack (the scan outputs' minimum stays 0).
+
+The minimum input delays come from the top's earliest launch into each group
+at FF, read in the slice's constraints: flat timing gives the arrival at each
+pin's first load inside the slice less the early clock arrival at the slice's
+reference register (lines ``flat: launch``), the same in both modes. We took
+the earliest over three tops laid out at 800 ps (release 2.1's, and two
+built at 800 ps before the layout of record), less 6 ps, and rounded down.
+The launch moved by up to 16 ps between those tops, so the rebuilt top is
+held to the minima by a check: flat timing fails where the earliest launch
+into a group, less 2 ps for the slice's port driver and its wire to the first
+load, falls below the slice's minimum as sign-off read it.
+
+==========  ==========  ==========  ==========  ===========  =======  =======
+group       release     first top   second top  minimum      release  release
+            2.1's top   at 800 ps   at 800 ps   input delay  2.1      2.0
+==========  ==========  ==========  ==========  ===========  =======  =======
+``lane_``   30.3 ps     42.4 ps     29.0 ps     23 ps        17 ps    0
+``pulse_``  31.6 ps     45.6 ps     30.3 ps     24 ps        17 ps    0
+``rot_``    25.3 ps     38.1 ps     30.2 ps     19 ps        13 ps    0
+``corr_``   28.7 ps     40.2 ps     23.9 ps     17 ps        13 ps    0
+``rst_n``   33.2 ps     41.5 ps     38.0 ps     27 ps        22 ps    0
+``scan_``   top port    top port    top port    0            0        0
+==========  ==========  ==========  ==========  ===========  =======  =======
+
+Each launch is the top register's clock ahead of the slice's reference
+register on the early side, its clock to output and its wire to the pin. The
+scan inputs have no launch register at the top, and a minimum above 0 would
+only move their hold buffers into the top. The outputs keep a minimum of 0.
+The top's sign-off against the slice's view, flat timing at FF in both modes
+and the launch check hold the split. The top's sign-off reads the slice
+through its timing view, which at the return registers of the slice's
+outputs read hold 3 ps better than flat timing on the first top at 800 ps,
+so the top repairs hold to 10 ps (Clock distribution).
 
 Floorplan
 ---------

@@ -279,6 +279,19 @@ mutant of the store's enable was drawn. One that drops ``block_last`` or
 ``corr_rd_en`` from it would pass sign-off's runs, which are built without
 assertions, and fail the project's own (``make bench``).
 
+Release 3.0
+~~~~~~~~~~~
+
+Release 3.0 is a speed grade at 800 ps with release 2.1's RTL, model,
+testbench and cases. The testbench takes its clock from the design's first
+clock, so every run, the workload among them, runs at 1.25 GHz, and the
+workload's activity gives sign-off's power at that clock. It prints the same
+figures as at 888 ps: bank latency 13, spread 0, loop latency 27 and 1.0
+samples a lane a cycle, since the latencies are counts of edges. Sign-off's
+function checks drew the same mutants as in release 2.1 and the same four
+survive (the shifter bit and ``finished`` in the slice, the pipeline gate's
+enable, lane 5's decimation clamp at the top), with the same reasons.
+
 Equivalence
 -----------
 

@@ -96,22 +96,23 @@ bumps are about 28 um apart. A chip that places its bumps otherwise must run
 the drop analysis again.
 
 The power and drop come from the whole sign-off runs of both levels on these
-layouts, at the typical corner with the testbench's workload as activity.
+layouts, at the typical corner with the testbench's workload at 1.25 GHz as
+activity.
 
 ==============================  ===========================================
 figure                          value
 ==============================  ===========================================
-top at the workload             261.8 mW
-of which in the eight slices    245.2 mW
-one slice                       30.6 mW, of which 21.4 mW in its memories
-static drop at the top          1.54% on VDD, 1.57% on VSS
-static drop in a slice          0.71% on VDD, 0.72% on VSS
+top at the workload             231.25 mW
+of which in the eight slices    215.70 mW
+one slice                       26.96 mW, of which 17.39 mW in its memories
+static drop at the top          1.36% on VDD, 1.38% on VSS
+static drop in a slice          0.19% on VDD, 0.18% on VSS
 ==============================  ===========================================
 
-At 0.7 V the top draws about 0.37 A on each net, 6.8 mA a VDD bump and
-5.7 mA a VSS bump on average. The limit is 3% a rail, shared as 1% in a slice
-and 2% at the top. The drops of the two levels add to 2.25% on VDD and 2.30%
-on VSS.
+At 0.7 V the top draws about 0.33 A on each net, 6.0 mA a VDD bump and
+5.0 mA a VSS bump on average. The limit is 3% a rail, shared as 1% in a slice
+and 2% at the top. The drops of the two levels add to 1.55% on VDD and 1.56%
+on VSS. These figures follow each release.
 
 Clock
 -----
@@ -251,13 +252,11 @@ driving each input and 10 fF on each output.
 
 The slack is the worst over the paths through the interface's pins of all
 eight slices, in flat timing of both levels' routed netlists with their SPEF
-in the func mode (``make top-flat``, run record *Memory clock gates*). Over
-all paths flat timing leaves 21.0 ps of setup slack at SS (inside a slice,
-from the mixer to the correlator) and 6.7 ps of hold slack at FF (in the
-top's crossbar). The setup of paths from ``scan_in`` is not timed in the
-func mode (Scan). Flat timing reads the top's constraints as the top's
-sign-off read them back, so that the top's port budgets count from the same
-register.
+in the func mode (``make top-flat``, run record *Speed grade layouts*). Over
+all paths flat timing leaves 14.9 ps of setup slack at SS and 9.3 ps of hold
+slack at FF. The setup of paths from ``scan_in`` is not timed in the func
+mode (Scan). Flat timing reads the top's constraints as the top's sign-off
+read them back, so that the top's port budgets count from the same register.
 
 Flat timing reads the flow's own parasitics, the SPEF that the routed-repair
 stage of each level extracts with the platform's rules, while sign-off
@@ -268,24 +267,24 @@ net of release 1.3), so the flat setup figures are the more conservative.
 ================================  ======  =====  ======================  =================  =================
 interface                         pins    dir.   budget (ps)             setup slack at SS  hold slack at FF
 ================================  ======  =====  ======================  =================  =================
-``lane_``                         34      in     input delay 17 to 300   333.6 ps           19.2 ps
-``pulse_``                        36      in     input delay 17 to 300   578.9 ps           18.1 ps
-``rot_``                          17      in     input delay 13 to 300   423.5 ps           17.0 ps
-``corr_rd_addr``, ``corr_rd_en``  6       in     input delay 13 to 300   285.4 ps           18.9 ps
-``corr_sum``, ``corr_valid``      47      out    output delay 0 to 300   567.2 ps           11.5 ps
-``out_``                          33      out    output delay 0 to 300   592.4 ps           17.8 ps
-``rst_n``                         1       in     input delay 22 to 300   not listed         14.3 ps
-``scan_in``                       4       in     input delay 0 to 300    not timed (func)   31.9 ps
-``scan_out``                      4       out    output delay 0 to 300   32.9 ps            81.0 ps
+``lane_``                         34      in     input delay 23 to 300   244.9 ps           18.1 ps
+``pulse_``                        36      in     input delay 24 to 300   498.6 ps           16.5 ps
+``rot_``                          17      in     input delay 19 to 300   313.5 ps           14.6 ps
+``corr_rd_addr``, ``corr_rd_en``  6       in     input delay 17 to 300   253.1 ps           16.7 ps
+``corr_sum``, ``corr_valid``      47      out    output delay 0 to 300   399.6 ps           21.9 ps
+``out_``                          33      out    output delay 0 to 300   437.6 ps           9.3 ps
+``rst_n``                         1       in     input delay 27 to 300   not listed         14.5 ps
+``scan_in``                       4       in     input delay 0 to 300    not timed (func)   24.9 ps
+``scan_out``                      4       out    output delay 0 to 620   39.0 ps            41.0 ps
 ================================  ======  =====  ======================  =================  =================
 
-Of the 4 ps kept below the launch, the rebuilt top keeps 5.4 ps at
-``lane_``, 6.7 ps at ``pulse_``, 4.4 ps at ``rot_``, 7.8 ps at ``corr_rd_``
-and 3.3 ps at ``rst_n``. These count the launch in this slice's frame, whose
-reference register is clocked early at 108.2 ps against a mean of 118.5 ps
-at FF, 9.7 ps more than the flat figure once the pin's first load is taken
-off. Every boundary meets hold in flat timing by 11.5 ps or more, and the
-slice's own margin of 9 ps stands on top of these.
+The top's earliest launch into each group, in the slice's constraints and
+less 2 ps for the slice's port driver and its wire to the first load, keeps
+6.1 ps above the minimum at ``lane_``, 5.3 ps at ``pulse_``, 6.6 ps at
+``rot_``, 4.2 ps at ``corr_rd_`` and 3.5 ps at ``rst_n``, at FF in both
+modes. Flat timing fails where a launch falls below its minimum. Of each
+crossing at SS the top takes 121 to 134 ps of the inputs' 300 ps and 118 to
+163 ps of the outputs' (lines ``flat: budget``).
 
 Every functional crossing is a single register-to-register path, from the
 top's launch register in the band beside the slice's port edge to the
@@ -422,9 +421,9 @@ Not checked
 -----------
 
 - The memories have a typical view only, so every slack through them, the
-  power and the drop are estimates. Their views give the slice's memories
-  21.4 mW, about four times the specification's 5.6 mW, so the drop is
-  overstated.
+  power and the drop are estimates. With the specification's 5.6 mW added
+  to their views' power, the slice's memories take 17.4 mW at 1.25 GHz, so
+  the drop is overstated.
 - The memories are empty cells in the GDS, since the platform holds no
   layout for them.
 - Sign-off's DRC ran on the windows that it samples on a die of this size,
@@ -435,6 +434,10 @@ Not checked
   chooses one at each corner. The budgets then move by the spread of the
   port registers about the mean arrival, which the sign-off runs of release
   2.0 put at 36.7 ps at the top and 16.0 ps in the slice.
+- The slice's view states a minimum period without the common path's credit
+  on its clock tree (780.8 ps at SS, where the timer gives 762.8 ps with
+  it), which the top's sign-off holds to the period. A chip that reads the
+  view with another period gets that pessimism.
 - ``scan_en`` is held constant in both of sign-off's modes, so its fall
   before the capture edge after a shift, to the clock gates' test enables
   and the SE pins, is timed only in the flow's own mode, where it is free.

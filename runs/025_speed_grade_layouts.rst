@@ -95,3 +95,45 @@ The rest of the slice's power (memories' other pins, spares, the
 specification's 5.6 mW of memory power) is unchanged. The logic takes 15%
 more power at 11% more clock, for the sizes and threshold voltages of
 800 ps.
+
+Top of record
+-------------
+
+Sign-off's record run::
+
+    SIGNOFF PASS aps: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    figures: ... power_mw=231.25 setup_slack_ns=0.027747 hold_slack_ns=0.008865 ...
+
+Every slice's ``clk`` pin passes the view's minimum period. Flat timing at
+800 ps leaves +14.9 ps of setup at SS and +9.3 ps of hold at FF over all
+paths of both levels, no end below the margins in either mode, and the
+top's earliest launch into each slice input group 3.5 to 6.6 ps above the
+slice's minimum.
+
+========================================  ==================  ==================
+top                                       release 2.1         release 3.0
+========================================  ==================  ==================
+setup at SS, hold at FF (sign-off)        +35.3, +5.4 ps      +27.7, +8.9 ps
+flat setup at SS, hold at FF              +21.0, +6.7 ps      +14.9, +9.3 ps
+power at the workload, whole block        211.22 mW           231.25 mW
+energy a cycle, whole block               187.8 pJ            185.0 pJ
+slices                                    197.84 mW           215.70 mW
+flip-flops                                5.11 mW             5.69 mW
+clock tree buffers                        2.94 mW (738)       4.09 mW (1,288)
+clock gates                               0.55 mW (227)       0.56 mW (227)
+hold buffers                              0.26 mW (691)       0.36 mW (773)
+other logic                               4.35 mW             4.66 mW
+SLVT                                      4.6%                8.7%
+static drop, VDD and VSS                  1.24%, 1.27%        1.36%, 1.38%
+top's flip-flops at SS, mean              370.8 ps            369.6 ps
+slices' ``clk`` pins at SS                187.0 to 189.9 ps   187.2 to 192.3 ps
+cells, routed                             51,352              51,081
+========================================  ==================  ==================
+
+The top's tree grew from 738 to 1,288 buffers, all above the clock gates,
+under the repair's higher price of period, and takes 1.15 mW more. The hold
+buffers are 10 at the scan inputs, 525 at the port inputs, 3 at the slices'
+pins and 235 between registers.
+
+Not checked: the memories' timing and power rest on their typical view, and
+DRC at the top ran on the windows that sign-off samples.

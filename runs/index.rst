@@ -261,3 +261,35 @@ view and so are estimates.
      - 0 (router and deck)
      - 51,352 top, 15,761 a slice
      - 8,482 top, 2,380 a slice
+   * - :doc:`024_speed_grade_timing`
+     - both
+     - release 2.1's routed layouts timed at 800 ps; no change
+     - -62.7 slice, -59.8 top, -67.0 flat
+     - -25.2 ns slice, -44.9 ns top
+     - +6.1 slice, +4.5 top (FF, layout tool)
+     - none
+     - 0 (router and deck)
+     - 51,352 top, 15,761 a slice
+     - 8,482 top, 2,380 a slice
+   * - :doc:`025_speed_grade_layouts`
+     - both
+     - four trials at 800 ps to sign-off; the last is release 3.0's layout,
+       and sign-off's record runs passed
+     - 0 (worst +33.2 slice, +27.7 top; +14.9 flat)
+     - 0
+     - +11.5 slice, +8.9 top (FF, sign-off)
+     - none
+     - 0 (router and deck)
+     - 51,081 top, 16,215 a slice
+     - 8,589 top, 2,430 a slice
+   * - :doc:`026_slice_drop`
+     - ``aps_slice``
+     - release 2.0's slice rebuilt for its drop analysis, beside release
+       2.1's
+     - n/a
+     - n/a
+     - n/a
+     - none
+     - n/a
+     - 15,761 a slice (release 2.1)
+     - 2,380 a slice (release 2.1)

@@ -406,7 +406,7 @@ over 470 ps at SS, and the top's inputs and status outputs meet their
        19, 17 and 27 ps), and the launch check holds the rebuilt top to
        them.
      - flat timing at FF in both modes, lines ``flat: launch`` (``make
-       top-flat``)
+       top-flat``): 3.5 to 6.6 ps kept on release 3.0's top
    * - G2
      - The top's synthesis margin (a late derate of 1.10) covers about
        38 ps on the tracker's longest paths, against the 30 to 50 ps that
@@ -417,7 +417,9 @@ over 470 ps at SS, and the top's inputs and status outputs meet their
        its second iteration is formed both ways and selected, so an RTL
        change there would have to add a stage.
      - the top's layout at 800 ps (``make top-endpoints``, tracker inside
-       the unit) and its sign-off setup
+       the unit) and its sign-off setup: +27.7 ps on release 3.0's top, with
+       the slice also synthesized with the margin (run record *Speed grade
+       layouts*)
    * - G3
      - On the first top at 800 ps ``m_axis_tdata[9]`` read +0.9 ps in the
        layout tool's timer: 71 ps of clock to output and 219 ps of five
@@ -426,7 +428,8 @@ over 470 ps at SS, and the top's inputs and status outputs meet their
      - None in the plan. Sign-off reads these ports from the late arrival
        of its reference register, about 20 ps kinder. The output FIFO's
        registers stay where placement puts them unless sign-off misses.
-     - the top's sign-off at ``m_axis_*`` (``make top-signoff``)
+     - the top's sign-off at ``m_axis_*`` (``make top-signoff``): +54.8 ps
+       at ``m_axis_tdata[187]`` on release 3.0's top
    * - G4
      - The specification and the interface note gave 1.125 GHz, 561 ps for
        the slice and the minima of release 2.1, and no budget for

@@ -161,28 +161,29 @@ clock arrival at the level's own registers, with a setup uncertainty of
 
 The handed-off SDC gives every port delay with ``-reference_pin`` to the
 register whose clock arrival is nearest the mean at all three corners
-(``u_gather.g_rate[22].rate[7]$_SDFF_PP0_/CLK`` at the top and
-``u_filter.u_even_buffer.held_data[36]$_DFF_P_/CLK`` in the slice), so the
-budgets follow the tree in a timer that reads the routed netlist and its
-SPEF. Timed so, with the slices' views, the top's ports keep these margins in
-the func mode (the read-back of ``make handoff``):
+(``u_out_fifo.g_entry[13].beat[4]$_DFF_P_/CLK`` at the top and
+``corr_sum[7]$_DFFE_PP_/CLK`` in the slice), so the budgets follow the tree
+in a timer that reads the routed netlist and its SPEF. Timed so, with the
+slices' views, the top's ports keep these margins in the func mode at
+800 ps (the read-back of ``make handoff``):
 
 =========================  =====================================  =====================================
 ports                      setup slack at SS                      hold slack at FF
 =========================  =====================================  =====================================
-``s_axis_`` inputs         142.3 ps (``s_axis_tvalid``)           13.1 ps (``s_axis_tuser[1]``)
-``m_axis_tready``          31.0 ps                                26.9 ps
-``rst_n``                  288.4 ps                               21.9 ps
-``scan_in``                not timed in this mode                 24.2 ps (``scan_in[0]``)
-``s_axis_tready``          84.4 ps                                94.2 ps
-``m_axis_`` outputs        24.6 ps (``m_axis_tvalid``)            47.3 ps (``m_axis_tdata[237]``)
-``status_`` outputs        24.6 ps (``status_corr_block[1]``)     70.4 ps (``status_error[2]``)
-``scan_out``               17.2 ps (``scan_out[31]``)             57.4 ps (``scan_out[3]``)
+``s_axis_`` inputs         87.5 ps (``s_axis_tvalid``)            13.6 ps (``s_axis_tdata[28]``)
+``m_axis_tready``          34.0 ps                                18.6 ps
+``rst_n``                  206.7 ps                               19.0 ps
+``scan_in``                not timed in this mode                 19.6 ps (``scan_in[21]``)
+``s_axis_tready``          77.1 ps                                63.6 ps
+``m_axis_`` outputs        19.9 ps (``m_axis_tuser[0]``)          33.1 ps (``m_axis_tdata[115]``)
+``status_`` outputs        27.9 ps (``status_corr_valid``)        61.1 ps (``status_error[2]``)
+``scan_out``               22.0 ps (``scan_out[0]``)              48.1 ps (``scan_out[20]``)
 =========================  =====================================  =====================================
 
 The slice's ports, timed the same way on its own netlist, keep at least
-166.3 ps of setup slack at SS (``lane_first``) and 10.4 ps of hold slack at
-FF (``lane_sample[29]``).
+13.4 ps of setup slack at SS (``scan_out[2]``, against its 620 ps of output
+delay; 84.2 ps at ``corr_rd_en`` among the other ports) and 12.1 ps of hold
+slack at FF (``rot_phase[2]``).
 
 In the top's view each port is timed against the edge at the ``clk`` pin. A
 negative setup means that the input may change after that edge, because the
@@ -195,44 +196,44 @@ constraints (``flow/handoff/compare_views.tcl``, in ``make handoff``).
 input                  setup at SS,    setup at SS,    hold at FF,     hold at FF,
                        view (ps)       flat (ps)       view (ps)       flat (ps)
 =====================  ==============  ==============  ==============  ==============
-``s_axis_tdata[0]``    -141.9          -141.9          155.2           155.2
-``s_axis_tdata[255]``  -131.5          -131.5          150.5           150.5
-``s_axis_tvalid``      21.2            21.1            113.0           113.0
-``s_axis_tlast``       -141.9          -141.9          153.4           153.4
-``s_axis_tuser[1]``    -153.2          -153.2          157.8           157.8
-``m_axis_tready``      113.7           113.7           151.1           151.1
-``rst_n``              -143.0          -143.0          155.5           155.5
-``scan_en``            892.3           899.1           116.6           116.6
-``scan_in[0]``         -126.0          -126.0          147.1           147.1
-``scan_in[4]``         -49.1           -42.5           132.8           129.3
+``s_axis_tdata[0]``    -143.4          -143.4          163.8           163.8
+``s_axis_tdata[255]``  -141.4          -141.4          162.8           162.8
+``s_axis_tvalid``      -28.8           -28.8           163.1           163.1
+``s_axis_tlast``       -146.0          -146.0          165.2           165.2
+``s_axis_tuser[1]``    -151.6          -151.6          164.2           164.2
+``m_axis_tready``      11.5            11.6            169.6           169.6
+``rst_n``              -169.0          -169.0          171.8           171.8
+``scan_en``            949.0           955.9           118.9           118.9
+``scan_in[0]``         -163.5          -163.5          163.4           163.3
+``scan_in[4]``         -61.0           -54.3           141.8           138.2
 =====================  ==============  ==============  ==============  ==============
 
 =====================  ==============  ==============  ==============  ==============
 output                 latest at SS,   latest at SS,   earliest at     earliest at
                        view (ps)       flat (ps)       FF, view (ps)   FF, flat (ps)
 =====================  ==============  ==============  ==============  ==============
-``s_axis_tready``      627.0           626.5           302.8           303.0
-``m_axis_tdata[0]``    684.1           682.9           332.3           332.4
-``m_axis_tdata[255]``  546.1           545.8           269.1           269.3
-``m_axis_tvalid``      694.2           693.2           336.3           336.4
-``m_axis_tlast``       653.6           652.7           319.4           319.5
-``m_axis_tuser[0]``    674.7           673.6           326.1           326.2
-``status_corr_valid``  671.1           670.1           336.4           336.5
-``status_error[0]``    587.3           586.9           285.2           285.3
-``scan_out[0]``        679.9           678.9           350.4           350.5
-``scan_out[4]``        609.1           599.7           304.8           301.8
+``s_axis_tready``      564.8           564.6           284.1           284.1
+``m_axis_tdata[0]``    601.6           600.7           305.3           305.3
+``m_axis_tdata[255]``  534.7           534.2           270.0           270.0
+``m_axis_tvalid``      583.2           582.8           292.3           292.4
+``m_axis_tlast``       601.5           600.9           294.4           294.7
+``m_axis_tuser[0]``    630.6           629.6           308.1           308.1
+``status_corr_valid``  614.8           613.9           324.6           324.6
+``status_error[0]``    581.1           581.0           291.4           291.4
+``scan_out[0]``        620.4           619.7           333.0           333.3
+``scan_out[4]``        510.6           502.2           275.1           272.9
 =====================  ==============  ==============  ==============  ==============
 
 The output figures are clock to output. The view and flat timing agree
-within 1.2 ps at every port of the top's own registers. Through slice 0's
-view they differ by up to 9.3 ps (``scan_out[4]`` at SS) and 6.6 ps
-(``scan_in[4]``), and at ``scan_en`` by 6.7 ps, where the view is the
-earlier or the tighter, since release 2.0's chains start and end deeper
-inside the slice. Note that the views' setup
-and hold checks already hold the derates, while their clock-to-output and
-clock tree arcs do not. A timer must therefore apply the 5% derates to the
-views' arcs as to its own cells. Without them the top's clock to output is up
-to 33.1 ps early at SS and 18.5 ps late at FF (``m_axis_tvalid``, ``scan_out[0]``).
+within 1.0 ps at every port of the top's own registers. Through slice 0's
+view they differ by up to 8.4 ps (``scan_out[4]`` at SS) and 6.7 ps
+(``scan_in[4]``), and at ``scan_en`` by 6.9 ps, where the view is the
+earlier or the tighter, since the chains start and end deeper inside the
+slice. Note that the views' setup and hold checks already hold the derates,
+while their clock-to-output and clock tree arcs do not. A timer must
+therefore apply the 5% derates to the views' arcs as to its own cells.
+Without them the top's clock to output is up to 30.0 ps early at SS and
+17.6 ps late at FF (``m_axis_tuser[0]``, ``scan_out[0]``).
 
 Slice budgets
 -------------

@@ -1014,7 +1014,11 @@ the registers that hold their value for many cycles go behind clock gates
 (Clock gating). Release 2.1 changes it again, for the power split of release
 2.0, which gives the correlation store's two clock pins 6.06 mW of the
 slice's 29.77 mW for a store written and read once a block: the store's
-clocks go behind a gate of their own (Memory clocks).
+clocks go behind a gate of their own (Memory clocks). Release 3.0 changes
+no RTL. It lays the same design out again at 800 ps, since release 2.1's
+layouts timed at that period missed by nearly the same amount in every unit,
+which sizing and threshold voltage could recover (run record *Release 2.1 at
+800 ps*).
 
 The slice's core follows from 56% utilisation of its memories and its routed
 cells, as derived under the floorplan, and the routed slice of release 1.2

@@ -293,3 +293,14 @@ view and so are estimates.
      - n/a
      - 15,761 a slice (release 2.1)
      - 2,380 a slice (release 2.1)
+   * - :doc:`027_release`
+     - both
+     - release 3.0 at 800 ps, sign-off passed with the release bars; every
+       bar of release 3.0 met
+     - 0 (worst +33.2 slice, +27.7 top; +14.9 flat)
+     - 0
+     - +11.5 slice, +8.9 top (FF)
+     - none
+     - 0 (router and deck)
+     - 51,081 top, 16,215 a slice
+     - 8,589 top, 2,430 a slice

@@ -4,30 +4,47 @@ include tools/scan.mk
 
 .DEFAULT_GOAL := slice-place
 
-SLICE := build/aps_slice
+# LEVELS
+# Release 3.0's levels unless others are named. The column derivative runs the same stages on
+# its own levels (make SLICE_LEVEL=aps_col_slice TOP_LEVEL=aps_col ..., or the column targets),
+# each with its own outline data and build folder.
+SLICE_LEVEL ?= aps_slice
+TOP_LEVEL ?= aps
+export SLICE_LEVEL TOP_LEVEL
+
+SLICE := build/$(SLICE_LEVEL)
 SLICE_RTL := $(sort $(wildcard rtl/common/*.v rtl/slice/*.v))
 SLICE_SDC := constraints/aps_slice.sdc
-SLICE_CONFIG := flow/slice/config.tcl
+SLICE_CONFIG := flow/slice/config.tcl flow/slice/levels/$(SLICE_LEVEL).tcl
 
 .PHONY: ci function slice-synth slice-floorplan slice-place slice-early slice-check slice-equiv slice-abstract slice-picture
 .PHONY: slice-stitch slice-cts slice-route slice-final slice-gds slice-views slice-signoff slice-check-final slice-final-picture
 
 # CONTINUOUS INTEGRATION
-# Sources and testbench with coverage and mutants at both levels, the testbench from random start states, the phase conversion over every phase, the slice
-# through global placement with its checks and proof, and the early sign-off of both levels on
-# their placed layouts.
+# Sources and testbench with coverage and mutants at both levels, the testbench from random
+# start states, the phase conversion over every phase, the slice through global placement with
+# its checks and proof, and the early sign-off of both levels on their placed layouts, for
+# release 3.0's levels and then for the column derivative's.
 ci: function bench-random bench-phase slice-place slice-check slice-equiv slice-early top-early
+	$(MAKE) SLICE_LEVEL=aps_col_slice TOP_LEVEL=aps_col slice-place slice-check slice-equiv slice-early top-early
 
 # SIGN-OFF
 # Every level from its sources to GDS, the whole sign-off of each, the project's own checks on
 # the final layouts, and the hand-off views with their read-back. The slice goes first, since
-# the top reads the routed slice's views.
-.PHONY: signoff
+# the top reads the routed slice's views. Release 3.0's layouts must rebuild to the digests of
+# its release. The column derivative's levels are signed off by make column-signoff.
+RELEASE_DIGESTS := $(if $(filter aps,$(TOP_LEVEL)),runs/release_3.0.sha256)
+
+.PHONY: signoff column-signoff
 signoff:
 	$(MAKE) slice-signoff slice-check-final slice-memory-clocks slice-shift
 	$(MAKE) TOP_SLICE_DB=$(SLICE)/final.odb top-signoff top-flat top-shift top-equiv
+	$(if $(RELEASE_DIGESTS),sha256sum -c $(RELEASE_DIGESTS))
 	$(MAKE) bench-four-state bench-random
 	$(MAKE) handoff
+
+column-signoff:
+	$(MAKE) SLICE_LEVEL=aps_col_slice TOP_LEVEL=aps_col signoff
 
 # A mutant's bench can fail to start with ETXTBSY when the sign-off command writes and starts its
 # run script in one moment; that run is repeated once, and any other failure stands.
@@ -46,9 +63,9 @@ function_run = log=build/function_$(1).log; mkdir -p build; \
 .PHONY: record
 record:
 	$(MAKE) $(SLICE)/final.def $(SLICE)/final.gds
-	signoff run signoff/aps_slice.toml --record
-	$(MAKE) TOP_SLICE_DB=$(SLICE)/final.odb $(TOP)/final.def $(TOP)/final.gds signoff/aps_feeds.toml
-	signoff run signoff/aps.toml --record
+	signoff run signoff/$(SLICE_LEVEL).toml --record
+	$(MAKE) TOP_SLICE_DB=$(SLICE)/final.odb $(TOP)/final.def $(TOP)/final.gds $(TOP_FEEDS)
+	signoff run signoff/$(TOP_LEVEL).toml --record
 
 function: SHELL := /bin/bash
 function:
@@ -60,7 +77,7 @@ slice-floorplan: $(SLICE)/scan.odb
 slice-place: $(SLICE)/place.odb
 
 slice-early: $(SLICE)/place.def
-	signoff run signoff/aps_slice.toml --early $(SLICE)/place.def
+	signoff run signoff/$(SLICE_LEVEL).toml --early $(SLICE)/place.def
 
 slice-check: $(SLICE)/place.def
 	$(call read_layout,tests/check_floorplan.tcl,$(SLICE)/check_floorplan.log)
@@ -85,7 +102,7 @@ slice-views: $(SLICE)/aps_slice.lef $(SLICE)/aps_slice_slow.lib $(SLICE)/aps_sli
   $(SLICE)/aps_slice_fast.lib $(SLICE)/final.v $(SLICE)/final.spef $(SLICE)/final.gds
 
 slice-signoff: $(SLICE)/final.def $(SLICE)/final.gds
-	signoff run signoff/aps_slice.toml
+	signoff run signoff/$(SLICE_LEVEL).toml
 
 slice-check-final: $(SLICE)/final.def
 	CHECK_DEF=$(SLICE)/final.def $(call read_layout,tests/check_floorplan.tcl,$(SLICE)/check_final.log)
@@ -102,7 +119,7 @@ slice-memory-clocks: $(SLICE)/final.odb
 
 slice-final-picture: $(SLICE)/final.def
 	PICTURE_STAGE=final $(call read_layout,flow/slice/picture.tcl,$(SLICE)/final_picture.log)
-	magick $(SLICE)/final.png -resize 520x -colors 64 runs/aps_slice_final.png
+	magick $(SLICE)/final.png -resize 520x -colors 64 runs/$(SLICE_LEVEL)_final.png
 
 # CONTENT OF THE INPUTS
 # Each stage keeps the sums of the committed files that it reads. The file changes only when a
@@ -165,7 +182,7 @@ $(SLICE)/final.odb $(SLICE)/final.def $(SLICE)/final.v $(SLICE)/final.spef &: $(
 
 # The GDS merge runs in KLayout, with the platform's layer map and cell layouts where they lie.
 $(SLICE)/final.gds: $(SLICE)/final.def $(SLICE)/gds.inputs
-	klayout -zz -rd level=aps_slice -r flow/common/gds.py > $(SLICE)/gds.log 2>&1 || (tail -20 $(SLICE)/gds.log; exit 1)
+	klayout -zz -rd level=$(SLICE_LEVEL) -r flow/common/gds.py > $(SLICE)/gds.log 2>&1 || (tail -20 $(SLICE)/gds.log; exit 1)
 
 # One session a corner, named by its role. The slow one also writes the LEF.
 $(SLICE)/aps_slice_slow.lib $(SLICE)/aps_slice.lef &: $(SLICE)/final.odb $(SLICE)/abstract.inputs

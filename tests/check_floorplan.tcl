@@ -40,6 +40,25 @@ foreach inst [$block getInsts] {
     }
 }
 
+# OUTLINE
+# The core is the level's own, and the die keeps within the outline goal of the level's limits.
+set core_size [list [microns [$core dx]] [microns [$core dy]]]
+if {$core_size ne [list [format %.3f $core_width] [format %.3f $core_height]]} {
+    miss "core [join $core_size { x }] um, not the level's $core_width x $core_height um"
+}
+set limits_file signoff/$level.limits.toml
+set file [open $limits_file]
+set limits [read $file]
+close $file
+if {![regexp {figure = "die_area_um2"\s*\nmax = ([0-9.]+)} $limits -> area_goal]} {
+    error "no die_area_um2 goal in $limits_file"
+}
+set die_area [expr {double([$die dx]) * [$die dy] / $dbu / $dbu}]
+puts [format "die %s x %s um, %.0f um2 against %s" [microns [$die dx]] [microns [$die dy]] $die_area $area_goal]
+if {$die_area > $area_goal} {
+    miss [format "die area %.0f um2 over the goal of %s" $die_area $area_goal]
+}
+
 # UTILISATION
 # Cells, taps and memories over the core, between 50% and 62%. Fill cells are not counted.
 set used 0
@@ -89,7 +108,8 @@ foreach inst $macros {
     }
 
     # PIN EDGE
-    # The signal pins must lie on M4 along one edge of the memory, and face the middle of the core.
+    # The signal pins must lie on M4 along one edge of the memory, and face rows of logic just
+    # beyond the halo, not the core edge or the back of another memory.
     set count 0
     set sum_x 0.0
     set sum_y 0.0
@@ -113,13 +133,22 @@ foreach inst $macros {
         left [expr {$pin_x - [$box xMin]}] right [expr {[$box xMax] - $pin_x}] \
         bottom [expr {$pin_y - [$box yMin]}] top [expr {[$box yMax] - $pin_y}]]
     set side [lindex [lsort -real -stride 2 -index 1 $sides] 0]
-    set middle_x [expr {([$core xMin] + [$core xMax]) / 2.0}]
-    set middle_y [expr {([$core yMin] + [$core yMax]) / 2.0}]
+    set reach [expr {round(($macro_halo + 2.0) * $dbu)}]
+    set near [expr {round($macro_halo * $dbu)}]
+    set quarter_x [expr {([$box xMax] - [$box xMin]) / 4}]
+    set quarter_y [expr {([$box yMax] - [$box yMin]) / 4}]
     switch $side {
-        left { set facing [expr {$middle_x < [$box xMin]}] }
-        right { set facing [expr {$middle_x > [$box xMax]}] }
-        bottom { set facing [expr {$middle_y < [$box yMin]}] }
-        top { set facing [expr {$middle_y > [$box yMax]}] }
+        left { set probe [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] + $quarter_y}] [expr {[$box xMin] - $near}] [expr {[$box yMax] - $quarter_y}]] }
+        right { set probe [list [expr {[$box xMax] + $near}] [expr {[$box yMin] + $quarter_y}] [expr {[$box xMax] + $reach}] [expr {[$box yMax] - $quarter_y}]] }
+        bottom { set probe [list [expr {[$box xMin] + $quarter_x}] [expr {[$box yMin] - $reach}] [expr {[$box xMax] - $quarter_x}] [expr {[$box yMin] - $near}]] }
+        top { set probe [list [expr {[$box xMin] + $quarter_x}] [expr {[$box yMax] + $near}] [expr {[$box xMax] - $quarter_x}] [expr {[$box yMax] + $reach}]] }
+    }
+    set facing 0
+    foreach row [$block getRows] {
+        if {[overlaps [$row getBBox] {*}$probe]} {
+            set facing 1
+            break
+        }
     }
     puts "$name: [$inst getOrient], flush [join $flush {, }], pins on its $side edge"
     if {$side in $flush || !$facing} {

@@ -12,24 +12,30 @@ def fail(message):
 
 
 # LEVEL
-# The level is named on the command line, as in klayout -zz -rd level=aps_slice -r gds.py.
+# The level is named on the command line, as in klayout -zz -rd level=aps_slice -r gds.py. A top
+# level also names the slice level whose layout it merges (-rd slice_level=aps_slice).
 level = globals().get("level", "")
+slice_level = globals().get("slice_level", "")
 platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
 lef_files = [os.path.join(platform, "lef", "asap7_tech_1x_201209.lef")]
 lef_files += [os.path.join(platform, "lef", f"asap7sc7p5t_28_{vt}_1x_220121a.lef") for vt in ("L", "R", "SL")]
 cell_gds = [os.path.join(platform, "gds", f"asap7sc7p5t_28_{vt}_220121a.gds") for vt in ("L", "R", "SL")]
-if level == "aps_slice":
-    build = "build/aps_slice"
+slice_levels = {"aps_slice", "aps_col_slice"}
+top_levels = {"aps": "aps_slice", "aps_col": "aps_col_slice"}
+build = os.path.join("build", level)
+if level in slice_levels:
+    design = "aps_slice"
     memories = ("fakeram_256x64", "fakeram_256x128", "fakeregfile_32x46")
     lef_files += [os.path.join(platform, "lef", f"{memory}.lef") for memory in memories]
     part_gds = []
-elif level == "aps":
-    build = "build/aps"
-    lef_files.append(os.path.abspath("build/aps_abstract/aps_slice.lef"))
-    part_gds = ["build/aps_slice/final.gds"]
+elif level in top_levels:
+    if slice_level != top_levels[level]:
+        fail(f"gds: the level {level} merges the slice level {top_levels[level]}, not {slice_level!r}")
+    design = "aps"
+    lef_files.append(os.path.abspath(f"build/{level}_abstract/aps_slice.lef"))
+    part_gds = [f"build/{slice_level}/final.gds"]
 else:
-    fail(f"gds: no level {level!r}, give -rd level=aps_slice or aps")
-design = level
+    fail(f"gds: no level {level!r}, give -rd level= one of {sorted(slice_levels | set(top_levels))}")
 def_file = os.path.join(build, "final.def")
 gds_file = os.path.join(build, "final.gds")
 

@@ -1,14 +1,14 @@
 # POWER AND CLOCK SPLIT
 # Another release is measured by naming its sign-off folder and database, for example
 # TOP_SPLIT_SIGNOFF=build/signoff/aps_eco TOP_SPLIT_DB=build/aps_eco/final.odb.
-SLICE_SPLIT_SIGNOFF ?= build/signoff/aps_slice
+SLICE_SPLIT_SIGNOFF ?= build/signoff/$(SLICE_LEVEL)
 SLICE_SPLIT_DB ?= $(SLICE)/final.odb
 SLICE_SPLIT_OUT ?= $(SLICE)
-TOP_SPLIT_SIGNOFF ?= build/signoff/aps
+TOP_SPLIT_SIGNOFF ?= build/signoff/$(TOP_LEVEL)
 TOP_SPLIT_DB ?= $(TOP)/final.odb
 TOP_SPLIT_OUT ?= $(TOP)
 TOP_SPLIT_SLICE_REPORT ?= $(SLICE_SPLIT_SIGNOFF)/report.json
-TOP_SPLIT_SLICE_LIMITS ?= signoff/aps_slice.limits.toml
+TOP_SPLIT_SLICE_LIMITS ?= signoff/$(SLICE_LEVEL).limits.toml
 TOP_SPLIT_ABSTRACT ?= $(TOP_ABSTRACT)
 
 # $(call split_session,LEVEL,SIGNOFF,DATABASE,OUT,CORNER): one corner's session of the layout tool.
@@ -37,8 +37,8 @@ top-power-split:
 # POWER RECOVERY ESTIMATE
 # The cells' power of a final layout at the typical corner, as laid and with the recovered cells
 # back on their former masters, at the workload activity of a sign-off run of that level.
-SLICE_ESTIMATE_ACTIVITY ?= build/signoff/aps_slice/activity/activity.tcl
-TOP_ESTIMATE_ACTIVITY ?= build/signoff/aps/activity/activity.tcl
+SLICE_ESTIMATE_ACTIVITY ?= build/signoff/$(SLICE_LEVEL)/activity/activity.tcl
+TOP_ESTIMATE_ACTIVITY ?= build/signoff/$(TOP_LEVEL)/activity/activity.tcl
 
 # $(call estimate_session,LEVEL,ACTIVITY,CHANGES,LOG)
 estimate_session = ESTIMATE_LEVEL=$(1) ESTIMATE_ACTIVITY=$(2) ESTIMATE_CHANGES=$(3) \
@@ -61,10 +61,10 @@ top-power-estimate: $(TOP)/final.def $(TOP)/final.spef $(TOP_VIEWS)
 # naming its database, sign-off folder and views, for example
 # SLICE_ENDPOINT_DB=other/final.odb SLICE_ENDPOINT_SIGNOFF=other/signoff.
 SLICE_ENDPOINT_DB ?= $(SLICE)/final.odb
-SLICE_ENDPOINT_SIGNOFF ?= build/signoff/aps_slice
+SLICE_ENDPOINT_SIGNOFF ?= build/signoff/$(SLICE_LEVEL)
 SLICE_ENDPOINT_OUT ?= $(SLICE)/endpoints
 TOP_ENDPOINT_DB ?= $(TOP)/final.odb
-TOP_ENDPOINT_SIGNOFF ?= build/signoff/aps
+TOP_ENDPOINT_SIGNOFF ?= build/signoff/$(TOP_LEVEL)
 TOP_ENDPOINT_VIEWS ?= $(TOP_ABSTRACT)
 TOP_ENDPOINT_OUT ?= $(TOP)/endpoints
 ENDPOINT_RUNS := SS-func SS-shift FF-func FF-shift

@@ -3,7 +3,7 @@
 # LEF, Liberty and SPEF at each corner, the routed netlist and the SDC of each mode. The top's
 # slices come from the views that the top was built on. The source folders can be named on the
 # command line, to take the views of another copy of the layouts.
-HANDOFF := build/handoff
+HANDOFF := build/$(if $(filter aps,$(TOP_LEVEL)),handoff,$(TOP_LEVEL)_handoff)
 HANDOFF_SLICE := $(SLICE)
 HANDOFF_TOP := $(TOP)
 HANDOFF_ABSTRACT := $(TOP_ABSTRACT)

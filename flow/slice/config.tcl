@@ -2,7 +2,11 @@
 set platform $::env(FLOW_HOME)/platforms/asap7
 set liberty_dir $platform/lib/NLDM
 set lef_dir $platform/lef
-set build build/aps_slice
+set level aps_slice
+if {[info exists ::env(SLICE_LEVEL)]} {
+    set level $::env(SLICE_LEVEL)
+}
+set build build/$level
 set design aps_slice
 set sdc_file constraints/aps_slice.sdc
 set thread_count 8
@@ -40,26 +44,18 @@ set dont_use_cells {
 set slvt_share_limit 25
 
 # FLOORPLAN
-# The row count is 4 modulo 8, which puts the core's top edge on the 0.048 um pitch of the M4
-# tracks, so that the memories stand flush with it and their pins fall on tracks. The height
-# keeps the accumulators' 84 um and a port band below them, and with the spine's height sets
-# the top's ratio near 2:1. The width then gives 56% utilisation to the routed cells, taps and
-# memories.
+# The outline, the memories' places, the pin plan and the chain order are the level's own.
 set site asap7sc7p5t
-set core_width 115.128               ;# 2132 sites
-set core_height 93.96                ;# 348 rows
 set core_margin 1.08
+source flow/slice/levels/$level.tcl
 
 # MACROS
-# The halo is cut out of the rows, and the grid keeps its rails out of it too. The channel
-# between a side memory and a far-edge memory leaves 14.58 um of rows inside the two halos,
-# since a row piece under 14 um gets no tap.
+# The halo is cut out of the rows, and the grid keeps its rails out of it too.
 set macro_halo 2.16
-set macro_gap 18.9
 
 # PINS
-set pin_layer M5
-set pin_edge bottom
+# Ports on a south or north edge are on M5, on an east or west edge on M4.
+set pin_layer [dict get {bottom M5 top M5 left M4 right M4} $pin_edge]
 
 # TAPS AND GRID
 set tap_cell TAPCELL_ASAP7_75t_L

@@ -6,6 +6,7 @@ set core [$block getCoreArea]
 set dbu [$block getDbUnitsPerMicron]
 set core_left [expr {double([$core xMin]) / $dbu}]
 set core_right [expr {double([$core xMax]) / $dbu}]
+set core_bottom [expr {double([$core yMin]) / $dbu}]
 set core_top [expr {double([$core yMax]) / $dbu}]
 
 proc macro_named {master pattern} {
@@ -27,39 +28,43 @@ proc size_of {inst} {
     list [expr {double([$master getWidth]) / $dbu}] [expr {double([$master getHeight]) / $dbu}]
 }
 
-# The memories stand on the west, north and east edges, flush with the core, so that the port
-# edge in the south and the middle stay free for the logic. Every memory has its pins on its
-# left edge in R0, so a memory on the west edge is mirrored (MY) to turn them to the logic.
-
-# ACCUMULATORS
-# Even words on the west edge, odd words on the east edge, both tall and up against the north edge.
-set even [macro_named fakeram_256x128 *even*]
-lassign [size_of $even] width height
-place_macro -macro_name [$even getName] -orientation MY \
-    -location [list $core_left [expr {$core_top - $height}]]
-
-set odd [macro_named fakeram_256x128 *odd*]
-lassign [size_of $odd] width height
-place_macro -macro_name [$odd getName] -orientation R0 \
-    -location [list [expr {$core_right - $width}] [expr {$core_top - $height}]]
-
-# FAR EDGE
-# The previous-pulse store and the correlation store stand on the north edge, facing each other
-# across the correlator, with a channel to each accumulator that keeps its pin edge free.
-set previous [macro_named fakeram_256x64 *]
-lassign [size_of $previous] width height
-set previous_left [expr {$core_left + [lindex [size_of $even] 0] + $macro_gap}]
-place_macro -macro_name [$previous getName] -orientation MY \
-    -location [list $previous_left [expr {$core_top - $height}]]
-
-set sums [macro_named fakeregfile_32x46 *]
-lassign [size_of $sums] width height
-set sums_left [expr {$core_right - [lindex [size_of $odd] 0] - $macro_gap - $width}]
-place_macro -macro_name [$sums getName] -orientation R0 \
-    -location [list $sums_left [expr {$core_top - $height}]]
-
-foreach inst [list $even $odd $previous $sums] {
+# PLACES
+# Every memory has its pins on its left edge in R0, so a memory whose pins face east is mirrored
+# (MY). A column is the west or east edge, or a gap after or before a memory placed earlier in
+# the level's table; a row is the north or south edge, or a gap below a memory placed earlier.
+set placed {}
+foreach {role master pattern orientation column row} $memory_places {
+    set inst [macro_named $master $pattern]
+    lassign [size_of $inst] width height
+    switch [lindex $column 0] {
+        west { set x $core_left }
+        east { set x [expr {$core_right - $width}] }
+        after {
+            lassign [dict get $placed [lindex $column 1]] left bottom right top
+            set x [expr {$right + [lindex $column 2]}]
+        }
+        before {
+            lassign [dict get $placed [lindex $column 1]] left bottom right top
+            set x [expr {$left - [lindex $column 2] - $width}]
+        }
+        default { error "macros: $role has no column $column" }
+    }
+    switch [lindex $row 0] {
+        north { set y [expr {$core_top - $height}] }
+        south { set y $core_bottom }
+        below {
+            lassign [dict get $placed [lindex $row 1]] left bottom right top
+            set y [expr {$bottom - [lindex $row 2] - $height}]
+        }
+        default { error "macros: $role has no row $row" }
+    }
+    place_macro -macro_name [$inst getName] -orientation $orientation -location [list $x $y]
     $inst setPlacementStatus FIRM
+    dict set placed $role [list $x $y [expr {$x + $width}] [expr {$y + $height}]]
+    puts [format "macros: %s %s %s at (%.3f, %.3f)" $role [$inst getName] $orientation $x $y]
+}
+if {[dict size $placed] != 4} {
+    error "macros: [dict size $placed] memories placed, not 4"
 }
 check_macros
 

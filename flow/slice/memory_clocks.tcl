@@ -13,7 +13,7 @@ if {[info exists ::env(MEMORY_CLOCK_SLEW_LIMIT)]} {
 
 # LAYOUT AND PARASITICS
 # Sign-off's own extraction of this corner, so that the slews are those that sign-off times.
-set spef build/signoff/aps_slice/parasitics/$corner.spef
+set spef build/signoff/$level/parasitics/$corner.spef
 foreach file [list $build/final.odb $spef] {
     if {![file exists $file]} {
         error "memory clocks: $file is missing"

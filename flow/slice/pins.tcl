@@ -4,22 +4,19 @@ open_stage macros
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die_width [expr {double([[$block getDieArea] dx]) / $dbu}]
+set die_height [expr {double([[$block getDieArea] dy]) / $dbu}]
+set edge_length [expr {$pin_edge in {bottom top} ? $die_width : $die_height}]
 
 proc stretch {from to} {
-    format "%s:%.3f-%.3f" $::pin_edge [expr {$from * $::die_width}] [expr {$to * $::die_width}]
+    format "%s:%.3f-%.3f" $::pin_edge [expr {$from * $::edge_length}] [expr {$to * $::edge_length}]
 }
 
-# Every port is on the edge that faces the top's logic. Inputs of the bank path and the phase
-# broadcast take the west part, the clock, reset and scan the middle, and the correlation read
-# and the presummed samples the east part, in the order in which the top's logic runs.
-set bank_inputs [get_ports {lane_* pulse_* rot_*}]
-set control_ports [get_ports {clk rst_n scan_*}]
-set return_ports [get_ports {corr_* out_*}]
+# Every port is on the edge that faces the top's logic, in groups along it as the level's pin
+# plan gives them.
+foreach {names from to} $pin_groups {
+    set_io_pin_constraint -pin_names [get_ports $names] -region [stretch $from $to]
+}
 
-set_io_pin_constraint -pin_names $bank_inputs -region [stretch 0.02 0.45]
-set_io_pin_constraint -pin_names $control_ports -region [stretch 0.45 0.55]
-set_io_pin_constraint -pin_names $return_ports -region [stretch 0.55 0.98]
-
-place_pins -hor_layers M4 -ver_layers $pin_layer
+place_pins -hor_layers M4 -ver_layers M5
 
 save_stage pins

@@ -8,21 +8,26 @@ set flops [scan_flops_by_place $chain_count]
 set flop_count [llength $flops]
 
 # CHAIN ORDER
-# The flops are cut by x into four strips of equal count, one a chain. A chain climbs the west
-# half of its strip and comes down the east half, in bands of two rows that alternate in x, so
-# that it starts and ends near the ports in the middle of the south edge.
+# The flops are cut into four strips of equal count along the level's strip axis, one a chain,
+# and each chain runs out through one half of its strip and back through the other, in bands of
+# two rows, so that it starts and ends near the ports.
 set band [expr {2 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
-set by_x [lsort -integer -index 1 $flops]
+set strip_index [dict get {x 1 y 2} $chain_strips]
+set by_strip [lsort -integer -index $strip_index $flops]
 set chains {}
 set start 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
     set length [expr {$flop_count / $chain_count + ($chain < $flop_count % $chain_count)}]
-    set strip [lrange $by_x $start [expr {$start + $length - 1}]]
+    set strip [lrange $by_strip $start [expr {$start + $length - 1}]]
     incr start $length
     set half [expr {$length / 2}]
-    set west [lrange $strip 0 [expr {$half - 1}]]
-    set east [lrange $strip $half end]
-    lappend chains [concat [serpentine $west y $band] [serpentine $east y $band 0]]
+    set first [lrange $strip 0 [expr {$half - 1}]]
+    set second [lrange $strip $half end]
+    if {$chain_strips eq "x"} {
+        lappend chains [concat [serpentine $first y $band] [serpentine $second y $band 0]]
+    } else {
+        lappend chains [concat [serpentine $first x $band 0] [serpentine $second x $band]]
+    }
 }
 
 # STITCHING

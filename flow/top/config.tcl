@@ -3,11 +3,20 @@ set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 set cell_lefs [lmap vt {L R SL} { file join $platform_dir/lef asap7sc7p5t_28_${vt}_1x_220121a.lef }]
 set memories {fakeram_256x64 fakeram_256x128 fakeregfile_32x46}
-set build build/aps
+set level aps
+if {[info exists ::env(TOP_LEVEL)]} {
+    set level $::env(TOP_LEVEL)
+}
+set slice_level aps_slice
+if {[info exists ::env(SLICE_LEVEL)]} {
+    set slice_level $::env(SLICE_LEVEL)
+}
+set build build/$level
 if {[info exists ::env(TOP_BUILD)]} {
     set build $::env(TOP_BUILD)
 }
-set abstract build/aps_abstract
+set abstract build/${level}_abstract
+set slice_build build/$slice_level
 set sdc_file constraints/aps.sdc
 set slice_sdc_file constraints/aps_slice.sdc
 set thread_count 4

@@ -4,7 +4,7 @@ set database $build/floorplan.odb
 if {[info exists ::env(FEEDS_DATABASE)]} {
     set database $::env(FEEDS_DATABASE)
 }
-set feeds_file signoff/aps_feeds.toml
+set feeds_file signoff/${level}_feeds.toml
 if {[info exists ::env(FEEDS_FILE)]} {
     set feeds_file $::env(FEEDS_FILE)
 }

@@ -23,8 +23,8 @@ proc input_file {variable default} {
 }
 set top_netlist [input_file FLAT_TOP_NETLIST $build/final.v]
 set top_spef [input_file FLAT_TOP_SPEF $build/final.spef]
-set slice_netlist [input_file FLAT_SLICE_NETLIST build/aps_slice/final.v]
-set slice_spef [input_file FLAT_SLICE_SPEF build/aps_slice/final.spef]
+set slice_netlist [input_file FLAT_SLICE_NETLIST $slice_build/final.v]
+set slice_spef [input_file FLAT_SLICE_SPEF $slice_build/final.spef]
 
 # LIBRARIES OF ONE CORNER
 # One corner a session, since with several loaded the fast corner's
@@ -48,7 +48,7 @@ link_design aps
 # SDC would pick the register that its port budgets count from among the slices' flip-flops as
 # well, 11 ps earlier at FF than the top's own, and time the top's ports in another frame.
 set signoff_sdc [input_file FLAT_SIGNOFF_SDC \
-    build/signoff/aps/timing/$mode/[dict get {slow SS fast FF} $corner]/effective.sdc]
+    build/signoff/$level/timing/$mode/[dict get {slow SS fast FF} $corner]/effective.sdc]
 set_cmd_units -time ns -capacitance fF -resistance kohm
 read_sdc $signoff_sdc
 set_cmd_units -time ps -capacitance fF -resistance kohm
@@ -157,7 +157,7 @@ if {$mode eq "func"} {
 set period [sta::time_sta_ui [[get_clocks clk] period]]
 set setup_uncertainty 27.0
 if {$corner eq "slow" && $mode eq "func"} {
-    set slice_max_sdc [input_file FLAT_SLICE_SLOW_SDC build/signoff/aps_slice/timing/func/SS/effective.sdc]
+    set slice_max_sdc [input_file FLAT_SLICE_SLOW_SDC build/signoff/$slice_level/timing/func/SS/effective.sdc]
     set slice_max_reference [slice_reference_register $slice_max_sdc -max]
     set slice_max_inputs [slice_delays $slice_max_sdc set_input_delay -max]
     set slice_max_outputs [slice_delays $slice_max_sdc set_output_delay -max]
@@ -281,7 +281,7 @@ proc slice_pin_arrival {slice pin} {
 set launch_failures 0
 if {$corner eq "fast"} {
     set label "launch [dict get $corners $corner] $mode"
-    set slice_sdc [input_file FLAT_SLICE_SIGNOFF_SDC build/signoff/aps_slice/timing/$mode/FF/effective.sdc]
+    set slice_sdc [input_file FLAT_SLICE_SIGNOFF_SDC build/signoff/$slice_level/timing/$mode/FF/effective.sdc]
     set slice_minima [slice_delays $slice_sdc set_input_delay -min]
 
     # The slice's minimum input delays count from the early clock arrival at its reference

@@ -24,11 +24,11 @@ if {$step ni {powers drop} || $stage ni {final floorplan}} {
     error "power: POWER_STEP $step and POWER_STAGE $stage, not powers or drop and final or floorplan"
 }
 set power_table $build/power_instances.tcl
-set slice_power_file build/aps_slice/power.txt
+set slice_power_file $slice_build/power.txt
 if {[info exists ::env(SLICE_POWER_FILE)]} {
     set slice_power_file $::env(SLICE_POWER_FILE)
 }
-set feeds_file signoff/aps_feeds.toml
+set feeds_file signoff/${level}_feeds.toml
 if {[info exists ::env(FEEDS_FILE)]} {
     set feeds_file $::env(FEEDS_FILE)
 }

@@ -1,7 +1,8 @@
 include tools/top_tools.mk
 
-TOP := build/aps
-TOP_ABSTRACT := build/aps_abstract
+TOP := build/$(TOP_LEVEL)
+TOP_ABSTRACT := build/$(TOP_LEVEL)_abstract
+TOP_FEEDS := signoff/$(TOP_LEVEL)_feeds.toml
 TOP_RTL := $(sort $(wildcard rtl/top/*.v) rtl/common/aps_clock_gate.v)
 TOP_SDC := constraints/aps.sdc
 TOP_CONFIG := flow/top/config.tcl flow/top/checks.tcl
@@ -25,16 +26,16 @@ top-cts: $(TOP)/cts.odb
 top-route: $(TOP)/route.odb
 top-final: $(TOP)/final.odb
 top-gds: $(TOP)/final.gds
-top-final-picture: runs/aps_final.png
+top-final-picture: runs/$(TOP_LEVEL)_final.png
 top-flat: $(TOP)/flat.log
 top-power: $(TOP)/power.log
 
 top-early: $(TOP)/place.def $(TOP_VIEWS)
-	signoff run signoff/aps.toml --early $(TOP)/place.def
+	signoff run signoff/$(TOP_LEVEL).toml --early $(TOP)/place.def
 
 # The whole run needs the slice's own whole run, for the check of the levels.
-top-signoff: $(TOP)/final.def $(TOP)/final.gds signoff/aps_feeds.toml
-	signoff run signoff/aps.toml
+top-signoff: $(TOP)/final.def $(TOP)/final.gds $(TOP_FEEDS)
+	signoff run signoff/$(TOP_LEVEL).toml
 
 # CONTENT OF THE INPUTS
 top_abstract_inputs := flow/top/abstract.tcl $(SLICE_SDC) $(TOP_CONFIG)
@@ -100,21 +101,21 @@ $(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef &: $(TOP)/rou
 
 # The GDS merge runs in KLayout and takes the slice's own GDS.
 $(TOP)/final.gds: $(TOP)/final.def $(TOP)/gds.inputs $(SLICE)/final.gds
-	klayout -zz -rd level=aps -r flow/common/gds.py > $(TOP)/gds.log 2>&1 || (tail -20 $(TOP)/gds.log; exit 1)
+	klayout -zz -rd level=$(TOP_LEVEL) -rd slice_level=$(SLICE_LEVEL) -r flow/common/gds.py > $(TOP)/gds.log 2>&1 || (tail -20 $(TOP)/gds.log; exit 1)
 
 $(TOP)/final.png: $(TOP)/final.def flow/top/picture.tcl
 	PICTURE_STAGE=final $(call read_layout,flow/top/picture.tcl,$(TOP)/final_picture.log)
 
-runs/aps_final.png: $(TOP)/final.png
+runs/$(TOP_LEVEL)_final.png: $(TOP)/final.png
 	magick $< -resize 900x -colors 64 $@
 
 # STATIC DROP
 # The feed points of the sign-off configuration come from the floorplan's M9 straps.
 .PHONY: top-feeds slice-power
-top-feeds: signoff/aps_feeds.toml
+top-feeds: $(TOP_FEEDS)
 slice-power: $(SLICE)/power.log
 
-signoff/aps_feeds.toml: $(TOP)/floorplan.odb flow/top/feeds.tcl $(TOP_CONFIG)
+$(TOP_FEEDS): $(TOP)/floorplan.odb flow/top/feeds.tcl $(TOP_CONFIG)
 	$(call layout_stage,flow/top/feeds.tcl,$(TOP)/feeds.log)
 
 # The workload's activity comes from the testbench run on the routed netlists: the top's with
@@ -141,7 +142,7 @@ $(SLICE)/power.log: $(SLICE)/final.def $(SLICE)/final.spef $(SLICE)/workload.sai
 	@grep '^power:' $@
 
 $(TOP)/power.log: $(TOP)/final.def $(TOP)/final.spef $(TOP)/workload.saif $(TOP_VIEWS) $(SLICE)/power.log \
-  signoff/aps_feeds.toml $(TOP)/power.inputs
+  $(TOP_FEEDS) $(TOP)/power.inputs
 	$(call read_layout,flow/top/power.tcl,$(TOP)/power_cells.log)
 	POWER_STEP=drop $(call read_layout,flow/top/power.tcl,$@)
 	@grep '^power:' $@

@@ -1,0 +1,15 @@
+include = ["signoff/aps_col_slice.limits.toml", "signoff/slice_common.toml"]
+design = "designs/aps_col_slice.json"
+
+[files]
+synth = "build/aps_col_slice/synth.v"
+def = "build/aps_col_slice/final.def"
+gds = "build/aps_col_slice/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/aps_slice.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/aps_slice.sdc"]

@@ -30,13 +30,13 @@ scan_shift = mkdir -p $(SCAN_DIR)/$(1) && \
   echo "$$errors errors reported, simulator exit $$code"; \
   [ $$code -eq 0 ] && [ $$errors -eq 0 ] && grep -q '^SCAN PASS' $$log && ! grep -q 'SCAN FAIL' $$log
 
-SCAN_SLICE_NETLIST ?= build/aps_slice/final.v
-SCAN_TOP_NETLIST ?= build/aps/final.v
+SCAN_SLICE_NETLIST ?= $(SLICE)/final.v
+SCAN_TOP_NETLIST ?= $(TOP)/final.v
 
 .PHONY: slice-shift top-shift
 
 slice-shift: $(SCAN_DIR)/cells.v $(SCAN_SLICE_NETLIST)
-	@$(call scan_shift,slice,SCAN_LEVEL_SLICE,$(SCAN_SLICE_NETLIST),$(call scan_flops,$(SCAN_SLICE_NETLIST)))
+	@$(call scan_shift,$(SLICE_LEVEL),SCAN_LEVEL_SLICE,$(SCAN_SLICE_NETLIST),$(call scan_flops,$(SCAN_SLICE_NETLIST)))
 
 top-shift: $(SCAN_DIR)/cells.v $(SCAN_TOP_NETLIST) $(SCAN_SLICE_NETLIST)
-	@$(call scan_shift,top,SCAN_LEVEL_TOP,$(SCAN_TOP_NETLIST) $(SCAN_SLICE_NETLIST),$$(( $(call scan_flops,$(SCAN_TOP_NETLIST)) + 8 * $(call scan_flops,$(SCAN_SLICE_NETLIST)) )))
+	@$(call scan_shift,$(TOP_LEVEL),SCAN_LEVEL_TOP,$(SCAN_TOP_NETLIST) $(SCAN_SLICE_NETLIST),$$(( $(call scan_flops,$(SCAN_TOP_NETLIST)) + 8 * $(call scan_flops,$(SCAN_SLICE_NETLIST)) )))

@@ -25,8 +25,8 @@ SLICE_CONFIG := flow/slice/config.tcl flow/slice/levels/$(SLICE_LEVEL).tcl
 # start states, the phase conversion over every phase, the slice through global placement with
 # its checks and proof, and the early sign-off of both levels on their placed layouts, for
 # release 3.0's levels and then for the column derivative's.
-ci: function bench-random bench-phase slice-place slice-check slice-equiv slice-early top-early
-	$(MAKE) SLICE_LEVEL=aps_col_slice TOP_LEVEL=aps_col slice-place slice-check slice-equiv slice-early top-early
+ci: function bench-random bench-phase slice-place slice-check slice-equiv slice-early top-early top-check
+	$(MAKE) SLICE_LEVEL=aps_col_slice TOP_LEVEL=aps_col slice-place slice-check slice-equiv slice-early top-early top-check
 
 # SIGN-OFF
 # Every level from its sources to GDS, the whole sign-off of each, the project's own checks on
@@ -38,7 +38,7 @@ RELEASE_DIGESTS := $(if $(filter aps,$(TOP_LEVEL)),runs/release_3.0.sha256)
 .PHONY: signoff column-signoff
 signoff:
 	$(MAKE) slice-signoff slice-check-final slice-memory-clocks slice-shift
-	$(MAKE) TOP_SLICE_DB=$(SLICE)/final.odb top-signoff top-flat top-shift top-equiv
+	$(MAKE) TOP_SLICE_DB=$(SLICE)/final.odb top-signoff top-check-final top-flat top-shift top-equiv
 	$(if $(RELEASE_DIGESTS),sha256sum -c $(RELEASE_DIGESTS))
 	$(MAKE) bench-four-state bench-random
 	$(MAKE) handoff
@@ -131,7 +131,7 @@ pins_inputs := flow/slice/pins.tcl $(SLICE_SDC) $(SLICE_CONFIG)
 pdn_inputs := flow/slice/pdn.tcl $(SLICE_SDC) $(SLICE_CONFIG)
 scan_inputs := flow/slice/scan_swap.tcl flow/common/scan.tcl $(SLICE_SDC) $(SLICE_CONFIG)
 place_inputs := flow/slice/place.tcl flow/common/spares.tcl $(SLICE_SDC) $(SLICE_CONFIG)
-abstract_inputs := flow/slice/abstract.tcl $(SLICE_SDC) $(SLICE_CONFIG)
+abstract_inputs := flow/slice/abstract.tcl flow/common/view_period.tcl $(SLICE_SDC) $(SLICE_CONFIG)
 stitch_inputs := flow/slice/scan_stitch.tcl flow/common/scan.tcl $(SLICE_SDC) $(SLICE_CONFIG)
 cts_inputs := flow/slice/cts.tcl flow/common/scan_order.tcl flow/common/eco.tcl $(LAYOUT_HOOKS) $(SLICE_SDC) $(SLICE_CONFIG)
 route_inputs := flow/slice/route.tcl flow/common/eco.tcl $(LAYOUT_HOOKS) $(SLICE_SDC) $(SLICE_CONFIG)

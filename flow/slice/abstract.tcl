@@ -1,4 +1,5 @@
 source flow/slice/config.tcl
+source flow/common/view_period.tcl
 set role slow
 if {[info exists ::env(ABSTRACT_ROLE)]} {
     set role $::env(ABSTRACT_ROLE)
@@ -27,7 +28,17 @@ extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 
 # VIEWS
 report_clock_latency -clocks clk
-write_timing_model -library_name aps_slice_$role -cell_name $design $build/${design}_$role.lib
+
+# The view is written beside its place and moved there once complete, so that a session that
+# stops leaves no view that make would take as up to date.
+set view $build/${design}_$role.lib
+write_timing_model -library_name aps_slice_$role -cell_name $design $view.part
+switch -- $view_min_period {
+    model {}
+    timer { restate_min_period $view.part clk [timer_min_period clk] }
+    default { error "abstract: view_min_period is $view_min_period, not model or timer" }
+}
+file rename -force $view.part $view
 
 # The slice routes M1 to M6, so the top sees those layers blocked over the whole block, with the
 # signal pins on the port edge and the supply pins on the M6 straps.

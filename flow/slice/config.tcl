@@ -113,25 +113,16 @@ set clock_max_skew 30
 set clock_slew_aim 60
 
 # REPAIR
-# Hold is repaired once, on the extracted wires of the routed slice, to 9 ps beyond the 8 ps of
-# uncertainty: sign-off's 5 ps and 4 ps for flat timing across both levels, which has read hold
-# inside a slice up to 6 ps worse than the slice alone. Ends that meet the margin are left as they
-# are, where the default repair padded them as well and left the slice at +11.2 ps with 283
-# buffers.
-set hold_margin 9
+# The setup and hold margins of the repair and of the power recovery are the level's own.
+foreach setting {setup_margin hold_margin recover_setup_margin recover_hold_margin view_min_period} {
+    if {![info exists $setting]} {
+        error "flow/slice/levels/$level.tcl sets no $setting"
+    }
+}
 
-# Setup is repaired to 35 ps. The top's sign-off holds the slice to the minimum period of its
-# timing view, which counts the derates on the whole clock path without the common path's
-# credit, about 30 ps more than the slice's own sign-off at 800 ps.
-set setup_margin 35
-
-# At the default price of area the repair stopped short of this margin with half the core's row
-# area free, so 1% of the period is worth 20% of area in every repair.
+# At the default price of area the repair stopped short of release 3.0's margin with half the
+# core's row area free, so 1% of the period is worth 20% of area in every repair.
 set area_per_period 20
-
-# POWER RECOVERY
-set recover_setup_margin 37   ;# the repair's 35 ps and 2 ps for the reroute
-set recover_hold_margin 11    ;# the repair's 9 ps and 2 ps for the reroute after it (6.1 ps fell to 5.9 in release 2.0)
 
 # FILL
 # The placer fills each gap with cells of its neighbours' Vt, so every flavour's set is given.

@@ -1,4 +1,5 @@
 source flow/top/config.tcl
+source flow/common/view_period.tcl
 
 set role $::env(ABSTRACT_ROLE)
 set corner [dict get {slow SS typical TT fast FF} $role]
@@ -68,7 +69,18 @@ if {[design_is_routed]} {
 
 # VIEWS
 report_clock_latency -clocks clk
-write_timing_model -library_name aps_slice_$role -cell_name aps_slice $abstract/aps_slice_$role.lib
+
+# The view is written beside its place and moved there once complete, so that a session that
+# stops leaves no view that make would take as up to date.
+set view $abstract/aps_slice_$role.lib
+set view_min_period [slice_level_setting $slice_level view_min_period]
+write_timing_model -library_name aps_slice_$role -cell_name aps_slice $view.part
+switch -- $view_min_period {
+    model {}
+    timer { restate_min_period $view.part clk [timer_min_period clk] }
+    default { error "abstract: view_min_period of $slice_level is $view_min_period, not model or timer" }
+}
+file rename -force $view.part $view
 if {$role eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $abstract/aps_slice.lef
 }

@@ -20,14 +20,17 @@ set memory_places {
 }
 
 # PINS
-# Every port is on the east edge. The spine runs from the ingress in the north to the gather in
+# Every port is on the east edge. The spine runs from the crossbar in the north to the gather in
 # the south, so the bank and phase inputs take the north part, the clock, reset and scan the
-# middle, and the correlation read and the presummed samples the south part.
+# middle, and the correlation read and the presummed samples the south part. The lane inputs
+# take the north end of the input part, nearest the crossbar, since the lane path from the
+# crossbar to the southmost slices is the longest stage of the bank path.
 set pin_edge right
 set pin_groups {
-    {lane_* pulse_* rot_*} 0.55 0.98
-    {clk rst_n scan_*}     0.45 0.55
-    {corr_* out_*}         0.02 0.45
+    {lane_*}           0.80 0.98
+    {pulse_* rot_*}    0.55 0.80
+    {clk rst_n scan_*} 0.45 0.55
+    {corr_* out_*}     0.02 0.45
 }
 
 # SCAN
@@ -35,3 +38,19 @@ set pin_groups {
 # the south half of its strip and comes back east through the north half, so that it starts and
 # ends near the ports on the east edge.
 set chain_strips y
+
+# REPAIR
+# The views state the timer's least period, with the common path's credit, so the setup margin
+# answers only to the bar of 10 ps at SS. The flow's timer has read the routed slice's paths
+# between registers 4 to 8 ps worse than sign-off, and its port paths 15 ps worse or more, so
+# 15 ps in the repair keeps the bar with 5 ps to spare for the reroute after it.
+set setup_margin 15
+set recover_setup_margin 17   ;# the repair's 15 ps and 2 ps for the reroute
+
+# Hold as in release 3.0's slice. The recovery leaves 11 ps, sign-off's 5 ps and the 6 ps by which
+# flat timing has read hold inside a slice worse than the slice alone.
+set hold_margin 9
+set recover_hold_margin 11
+
+# TIMING VIEW
+set view_min_period timer     ;# the timer's least period, with the common path's credit

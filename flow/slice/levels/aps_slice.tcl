@@ -36,3 +36,22 @@ set pin_groups {
 # half of its strip and comes down the east half, in bands of two rows that alternate in x, so
 # that it starts and ends near the ports in the middle of the south edge.
 set chain_strips x
+
+# REPAIR
+# Hold is repaired once, on the extracted wires of the routed slice, to 9 ps beyond the 8 ps of
+# uncertainty: sign-off's 5 ps and 4 ps for flat timing across both levels, which has read hold
+# inside a slice up to 6 ps worse than the slice alone. Ends that meet the margin are left as they
+# are, where the default repair padded them as well and left the slice at +11.2 ps with 283
+# buffers.
+set hold_margin 9
+
+# Setup is repaired to 35 ps. The top's sign-off holds the slice to the minimum period of its
+# timing view, which counts the derates on the whole clock path without the common path's
+# credit, about 30 ps more than the slice's own sign-off at 800 ps.
+set setup_margin 35
+
+set recover_setup_margin 37   ;# the repair's 35 ps and 2 ps for the reroute
+set recover_hold_margin 11    ;# the repair's 9 ps and 2 ps for the reroute after it (6.1 ps fell to 5.9 in release 2.0)
+
+# TIMING VIEW
+set view_min_period model     ;# as the model writer states it

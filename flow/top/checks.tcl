@@ -74,8 +74,8 @@ proc check_supplies {args} {
 }
 
 # SLICES
-# Eight slices, fixed, inside the die, on the manufacturing grid, apart from
-# each other, the upper row in R0 and the lower row in MX.
+# Eight slices, fixed, inside the die, on the manufacturing grid, apart from each other, each in
+# the orientation that the level's grid of slices gives it.
 proc check_macros {} {
     set block [ord::get_db_block]
     set die [$block getDieArea]
@@ -89,7 +89,7 @@ proc check_macros {} {
         set name [$inst getName]
         set box [$inst getBBox]
         set index [slice_index $inst]
-        set wanted [expr {$index < 4 ? "R0" : "MX"}]
+        set wanted [lindex [dict get $::slice_grid $index] 2]
         if {![$inst isFixed]} {
             puts "macros: $name is not fixed"
             incr faults
@@ -122,39 +122,144 @@ proc check_macros {} {
     }
 
     # CHANNELS
-    # Neighbours in a row are slices k and k + 1 of one row, at most 10 um apart.
+    # Neighbours are slices on one side of the spine, next to each other along it, at most 10 um
+    # apart. A cell or a row in a channel is a fault too.
     set widest [ord::microns_to_dbu $::channel_limit_um]
+    set sides {}
     foreach {name box} $boxes {
-        foreach {other other_box} $boxes {
-            if {[lindex $box 1] != [lindex $other_box 1] || [lindex $other_box 0] < [lindex $box 2]} {
-                continue
-            }
-            set gap [expr {[lindex $other_box 0] - [lindex $box 2]}]
-            set nearer 1
-            foreach {third third_box} $boxes {
-                if {[lindex $third_box 1] == [lindex $box 1] && [lindex $third_box 0] >= [lindex $box 2] &&
-                    [lindex $third_box 0] < [lindex $other_box 0]} {
-                    set nearer 0
-                }
-            }
-            if {$nearer && $gap > $widest} {
+        dict lappend sides [spine_across {*}[lrange $box 0 1]] \
+            [list [spine_along {*}[lrange $box 0 1]] [spine_along {*}[lrange $box 2 3]] $name $box]
+    }
+    set channels {}
+    dict for {across members} $sides {
+        set members [lsort -integer -index 0 $members]
+        for {set k 1} {$k < [llength $members]} {incr k} {
+            lassign [lindex $members [expr {$k - 1}]] - low_end name box
+            lassign [lindex $members $k] high_start - other other_box
+            set gap [expr {$high_start - $low_end}]
+            if {$gap > $widest} {
                 puts [format "macros: the channel from %s to %s is %.2f um, over %.1f um" $name $other \
                     [ord::dbu_to_microns $gap] $::channel_limit_um]
+                incr faults
+            }
+            set across_low [tcl::mathfunc::max [spine_across {*}[lrange $box 0 1]] [spine_across {*}[lrange $other_box 0 1]]]
+            set across_high [tcl::mathfunc::min [spine_across {*}[lrange $box 2 3]] [spine_across {*}[lrange $other_box 2 3]]]
+            lappend channels [list {*}[spine_point $low_end $across_low] {*}[spine_point $high_start $across_high]]
+        }
+    }
+    foreach row [$block getRows] {
+        set row_box [$row getBBox]
+        foreach channel $channels {
+            if {[$row_box xMin] < [lindex $channel 2] && [lindex $channel 0] < [$row_box xMax] &&
+                [$row_box yMin] < [lindex $channel 3] && [lindex $channel 1] < [$row_box yMax]} {
+                puts "macros: row [$row getName] lies in a channel"
                 incr faults
             }
         }
     }
 
     # OUTLINE
-    set ratio [expr {double([$die dx]) / [$die dy]}]
-    puts [format "macros: die %.2f x %.2f um, %.3f:1" [ord::dbu_to_microns [$die dx]] \
+    # The die's extent along the spine over its extent across it.
+    set ratio [expr {double([spine_along [$die dx] [$die dy]]) / [spine_across [$die dx] [$die dy]]}]
+    puts [format "macros: die %.2f x %.2f um, %.3f along the spine over across it" [ord::dbu_to_microns [$die dx]] \
         [ord::dbu_to_microns [$die dy]] $ratio]
     if {$ratio < [lindex $::outline_ratio 0] || $ratio > [lindex $::outline_ratio 1]} {
-        puts [format "macros: the die's width over its height is %.3f, outside %s to %s" $ratio {*}$::outline_ratio]
+        puts [format "macros: the die's ratio is %.3f, outside %s to %s" $ratio {*}$::outline_ratio]
         incr faults
     }
     if {$faults} {
         error "macros: $faults faults"
+    }
+}
+
+# PINS
+# Every signal port on its edge within the spine's span, each slice's scan ports on the edge that
+# the level gives that slice, and the clock, the reset and the scan enable on their edge within
+# 2 um of the outer end of their channel.
+proc check_pins {} {
+    set block [ord::get_db_block]
+    set die [$block getDieArea]
+    lassign [spine_span] spine_low spine_high
+    set faults 0
+    set wanted {}
+    dict for {edge patterns} $::pin_edges {
+        foreach pattern $patterns {
+            dict set wanted [string map {[ \\[ ] \\]} $pattern] $edge
+        }
+    }
+    dict for {index edge} $::slice_scan_edges {
+        for {set chain 0} {$chain < 4} {incr chain} {
+            set bit [expr {4 + 4 * $index + $chain}]
+            dict set wanted "scan_in\\\[$bit\\\]" $edge
+            dict set wanted "scan_out\\\[$bit\\\]" $edge
+        }
+    }
+    set clock_names [dict keys [dict get $::clock_pins offsets]]
+    set clock_edge [dict get $::clock_pins edge]
+    lassign [dict get $::clock_pins channel] first second
+    set channel_ends {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock] && [slice_index $inst] in [list $first $second]} {
+            set box [$inst getBBox]
+            lappend channel_ends [spine_along [$box xMin] [$box yMin]] [spine_along [$box xMax] [$box yMax]]
+        }
+    }
+    set channel_ends [lsort -integer $channel_ends]
+    set channel_middle [expr {([lindex $channel_ends 1] + [lindex $channel_ends 2]) / 2}]
+    set reach [ord::microns_to_dbu 2.0]
+
+    set count 0
+    foreach bterm [$block getBTerms] {
+        set name [$bterm getName]
+        if {[$bterm getSigType] in {POWER GROUND}} continue
+        incr count
+        set pins [$bterm getBPins]
+        if {[llength $pins] != 1} {
+            puts "pins: $name has [llength $pins] pins"
+            incr faults
+            continue
+        }
+        set box [[lindex $pins 0] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set edges {}
+        foreach {edge on} [list left [expr {[$box xMin] <= [$die xMin]}] right [expr {[$box xMax] >= [$die xMax]}] \
+            bottom [expr {[$box yMin] <= [$die yMin]}] top [expr {[$box yMax] >= [$die yMax]}]] {
+            if {$on} {
+                lappend edges $edge
+            }
+        }
+        if {$name in $clock_names} {
+            set along [spine_along $x $y]
+            if {$edges ne [list $clock_edge] || abs($along - $channel_middle) > $reach} {
+                puts [format "pins: %s at %.3f, %.3f um, not on the %s edge at the channel between u_slice_%s and u_slice_%s" \
+                    $name [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] $clock_edge $first $second]
+                incr faults
+            }
+            continue
+        }
+        set edge ""
+        dict for {pattern pattern_edge} $wanted {
+            if {[string match $pattern $name]} {
+                set edge $pattern_edge
+                break
+            }
+        }
+        if {$edge eq ""} {
+            puts "pins: $name has no edge in the level's pin plan"
+            incr faults
+            continue
+        }
+        set across [spine_across $x $y]
+        if {$edges ne [list $edge] || $across < $spine_low || $across > $spine_high} {
+            puts [format "pins: %s at %.3f, %.3f um, not on the %s edge within the spine" \
+                $name [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] $edge]
+            incr faults
+        }
+    }
+    puts "pins: $count signal ports checked"
+    if {$faults} {
+        error "pins: $faults faults"
     }
 }
 

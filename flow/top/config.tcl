@@ -21,6 +21,12 @@ set sdc_file constraints/aps.sdc
 set slice_sdc_file constraints/aps_slice.sdc
 set thread_count 4
 
+# OUTLINE
+# The slices' places, the spine, the pin plan, the bands, the straps, the spares' grid, the bumps
+# and the trunk's shape are the level's own.
+source flow/top/levels/$level.tcl
+source flow/top/outline.tcl
+
 # LIBRARIES
 # The kit has two issues of the RVT FF simple cells: the one of the other
 # groups (211120) is taken, so that every corner has one set of cells.
@@ -46,7 +52,6 @@ set dont_use_cells {
 }
 set slvt_share_limit 25
 set channel_limit_um 10.0
-set outline_ratio {1.90 2.10}
 
 # ROUTING
 set signal_layers M2-M7
@@ -63,11 +68,8 @@ proc slice_index {inst} {
 }
 
 # SPARE CELLS
-# Twenty by two clusters along the spine's rows, each with three tie cells for its 51 inputs.
-# AO21 leads the gates, since a masked clear of the configuration block's status needs an
-# AND-OR term for each lane and bit.
-set spare_columns 20
-set spare_rows 2
+# Each cluster has three tie cells for its 51 inputs. AO21 leads the gates, since a masked clear
+# of the configuration block's status needs an AND-OR term for each lane and bit.
 set spare_mix {
     INVx1_ASAP7_75t_L 4 NAND2x1_ASAP7_75t_L 4 NOR2x1_ASAP7_75t_L 3 AO21x1_ASAP7_75t_L 5
     OA21x2_ASAP7_75t_L 2 XOR2x1_ASAP7_75t_L 2 BUFx2_ASAP7_75t_L 2 SDFHx1_ASAP7_75t_L 3
@@ -99,7 +101,6 @@ proc read_corner_libraries {} {
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_wire_layer M5
-set clock_max_skew 30
 set clock_slew_aim 60
 
 # REPAIR

@@ -76,7 +76,7 @@ check_constrained
 source flow/common/spares.tcl
 mark_spare_flops
 check_spares [expr {$spare_columns * $spare_rows}] $spare_mix
-set faults [report_spares aps [expr {$spare_columns * $spare_rows}] $spare_mix $spare_reach]
+set faults [report_spares $level [expr {$spare_columns * $spare_rows}] $spare_mix $spare_reach]
 if {[llength $faults]} {
     error "spares: [join $faults {; }]"
 }

@@ -14,21 +14,19 @@ set units [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 
 # BUMP PLAN
-# Bumps land on the M9 mesh. Each net's bumps stand 43.2 um apart in x on
-# straps of that net, with the VSS columns halfway between the VDD columns.
-# The rows are 21.6 um apart and centred on the die, as many as fit with
-# their pads on it, and an odd count, so that they alternate between VSS and
-# VDD with VSS next to both die edges. VSS gets the extra row because the
-# slices' VSS drops more than their VDD at the same feed. A 16 um pad lies
-# along its strap, so each bump is five points on the strap, 4 um apart.
-set bump_pitch [expr {round(43.2 * $units)}]
-set row_pitch [expr {round(21.6 * $units)}]
-set pad_length [expr {round(16.0 * $units)}]
+# Bumps land on the M9 mesh, at the level's pitches. Each net's bumps stand on straps of that net,
+# with the VSS columns halfway between the VDD columns. The rows are centred on the die, as many
+# as fit with their pads on it, and an odd count, so that they alternate between VSS and VDD with
+# VSS next to both die edges. VSS gets the extra row because the slices' VSS drops more than
+# their VDD at the same feed. A pad lies along its strap, so each bump is a few points on it.
+set bump_pitch [expr {round([dict get $bump_plan pitch] * $units)}]
+set row_pitch [expr {round([dict get $bump_plan row_pitch] * $units)}]
+set pad_length [expr {round([dict get $bump_plan pad] * $units)}]
 set row_count [expr {([$die dy] - $pad_length) / $row_pitch + 1}]
 if {$row_count % 2 == 0} {
     incr row_count -1
 }
-set point_offsets [lmap offset {-8 -4 0 4 8} { expr {round($offset * $units)} }]
+set point_offsets [lmap offset [dict get $bump_plan points] { expr {round($offset * $units)} }]
 
 # M9 STRAPS
 proc strap_centres {net_name} {
@@ -74,10 +72,19 @@ proc bump_columns {centres first} {
     return $columns
 }
 
-set vdd_straps [strap_centres VDD]
-set vss_straps [strap_centres VSS]
-dict set columns VDD [bump_columns $vdd_straps [lindex $vdd_straps 0]]
-dict set columns VSS [bump_columns $vss_straps [expr {[lindex $vdd_straps 0] + $bump_pitch / 2}]]
+# The plan's first net takes the first column, on its westmost strap, and the other net the
+# columns halfway between.
+set first VDD
+if {[dict exists $bump_plan first]} {
+    set first [dict get $bump_plan first]
+}
+if {$first ni {VDD VSS}} {
+    error "feeds: the bump plan's first net is $first, not VDD or VSS"
+}
+set second [expr {$first eq "VDD" ? "VSS" : "VDD"}]
+set first_straps [strap_centres $first]
+dict set columns $first [bump_columns $first_straps [lindex $first_straps 0]]
+dict set columns $second [bump_columns [strap_centres $second] [expr {[lindex $first_straps 0] + $bump_pitch / 2}]]
 
 # ROWS
 set middle [expr {([$die yMin] + [$die yMax]) / 2}]

@@ -52,6 +52,7 @@ insert_spares $sites $spare_mix $spare_tie $spare_tie_fanout [[$block findBTerm 
 global_connect
 check_supplies -floorplanning
 check_macros
+check_pins
 check_constrained
 
 # TIMING

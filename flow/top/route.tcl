@@ -26,24 +26,17 @@ estimate_parasitics -global_routing
 report_corner_slacks global_route
 
 # SPINE CUTS
-# Nets whose global route crosses the spine at the west quarter, the centre
-# and the east quarter, by layer, against the free tracks of that layer
-# across the spine. Only the horizontal layers carry the through traffic.
+# Nets whose global route crosses the spine at a quarter, the middle and three quarters of its
+# length (west, centre and east for a horizontal spine, south, centre and north for a vertical
+# one), by layer, against the free tracks of that layer across the spine. Only the layers that
+# run along the spine carry the through traffic.
 set die [$block getDieArea]
-set upper_edges {}
-set lower_edges {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-        if {[slice_index $inst] < 4} {
-            lappend upper_edges [[$inst getBBox] yMin]
-        } else {
-            lappend lower_edges [[$inst getBBox] yMax]
-        }
-    }
+lassign [spine_span] spine_low spine_high
+set length [spine_along [$die xMax] [$die yMax]]
+set cuts {}
+foreach name [dict get {x {west centre east} y {south centre north}} $spine_axis] share {1 2 3} {
+    lappend cuts $name [expr {$share * $length / 4}]
 }
-set spine_top [tcl::mathfunc::min {*}$upper_edges]
-set spine_bottom [tcl::mathfunc::max {*}$lower_edges]
-set cuts [list west [expr {[$die xMax] / 4}] centre [expr {[$die xMax] / 2}] east [expr {3 * [$die xMax] / 4}]]
 set crossings {}
 set guide_file [open $build/route.guide]
 set net ""
@@ -52,11 +45,11 @@ while {[gets $guide_file line] >= 0} {
         set net $line
     } elseif {[llength $line] == 5} {
         lassign $line x0 y0 x1 y1 layer
-        if {$y1 <= $spine_bottom || $y0 >= $spine_top} {
+        if {[spine_across $x1 $y1] <= $spine_low || [spine_across $x0 $y0] >= $spine_high} {
             continue
         }
-        foreach {cut x} $cuts {
-            if {$x0 < $x && $x1 > $x} {
+        foreach {cut along} $cuts {
+            if {[spine_along $x0 $y0] < $along && [spine_along $x1 $y1] > $along} {
                 dict set crossings $cut $layer $net 1
             }
         }
@@ -64,8 +57,8 @@ while {[gets $guide_file line] >= 0} {
 }
 close $guide_file
 # A track counts if it lies inside the spine and no supply wire of its layer covers it at the
-# cut, so M2 loses the track under each row's rail and M6 those under the top's straps.
-proc free_tracks {layer_name x bottom top} {
+# cut, so M2 loses the track under each row's rail and the straps take theirs.
+proc free_tracks {layer_name along low high} {
     set layer [[ord::get_db_tech] findLayer $layer_name]
     set grid [[ord::get_db_block] findTrackGrid $layer]
     set reach [expr {[$layer getWidth] / 2}]
@@ -73,18 +66,20 @@ proc free_tracks {layer_name x bottom top} {
     foreach net_name {VDD VSS} {
         foreach swire [[[ord::get_db_block] findNet $net_name] getSWires] {
             foreach box [$swire getWires] {
-                if {![$box isVia] && [$box getTechLayer] eq $layer && [$box xMin] <= $x && [$box xMax] >= $x} {
-                    lappend supplies [list [expr {[$box yMin] - $reach}] [expr {[$box yMax] + $reach}]]
+                if {![$box isVia] && [$box getTechLayer] eq $layer &&
+                    [spine_along [$box xMin] [$box yMin]] <= $along && [spine_along [$box xMax] [$box yMax]] >= $along} {
+                    lappend supplies [list [expr {[spine_across [$box xMin] [$box yMin]] - $reach}] \
+                        [expr {[spine_across [$box xMax] [$box yMax]] + $reach}]]
                 }
             }
         }
     }
     set count 0
-    foreach y [$grid getGridY] {
-        if {$y <= $bottom || $y >= $top} continue
+    foreach track [expr {$::spine_axis eq "x" ? [$grid getGridY] : [$grid getGridX]}] {
+        if {$track <= $low || $track >= $high} continue
         set covered 0
         foreach span $supplies {
-            if {$y > [lindex $span 0] && $y < [lindex $span 1]} {
+            if {$track > [lindex $span 0] && $track < [lindex $span 1]} {
                 set covered 1
                 break
             }
@@ -96,14 +91,14 @@ proc free_tracks {layer_name x bottom top} {
     return $count
 }
 
-foreach {cut x} $cuts {
-    set line [format "route: spine cut %s (x = %.1f um):" $cut [ord::dbu_to_microns $x]]
+foreach {cut along} $cuts {
+    set line [format "route: spine cut %s (%s = %.1f um):" $cut $spine_axis [ord::dbu_to_microns $along]]
     set total 0
-    foreach layer {M2 M4 M6} {
-        set tracks [free_tracks $layer $x $spine_bottom $spine_top]
+    foreach layer $spine_layers {
+        set tracks [free_tracks $layer $along $spine_low $spine_high]
         set used [expr {[dict exists $crossings $cut $layer] ? [dict size [dict get $crossings $cut $layer]] : 0}]
         incr total $used
-        append line [format " %s %d of %d (%.0f%%)" $layer $used $tracks [expr {100.0 * $used / $tracks}]]
+        append line [format " %s %d of %d (%.0f%%)" $layer $used $tracks [expr {100.0 * $used / max($tracks, 1)}]]
     }
     puts "$line, $total nets"
 }

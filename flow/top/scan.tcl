@@ -22,16 +22,18 @@ set flops [scan_flops_by_place $chain_count]
 set flop_count [llength $flops]
 
 # CHAIN ORDER
-# The spine is cut by y into four strips of equal count, one a chain. Each chain runs from the
-# scan inputs on the west edge to the scan outputs on the east edge, up and down columns of
-# 5.4 um, so that no stage is longer than a column.
+# The spine is cut across into four strips of equal count, one a chain. Each chain runs from the
+# scan inputs at one end of the spine to the scan outputs at the other, to and fro in lanes of
+# 5.4 um, so that no stage is longer than a lane.
 set column [ord::microns_to_dbu 5.4]
-set by_y [lsort -integer -index 2 $flops]
+set by_strip [lsort -integer -index [dict get {x 1 y 2} $chain_strips] $flops]
+set lane_axis [dict get {x y y x} $chain_strips]
+set forward [expr {$chain_start in {west south}}]
 set chains {}
 set start 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
     set length [expr {$flop_count / $chain_count + ($chain < $flop_count % $chain_count)}]
-    lappend chains [serpentine [lrange $by_y $start [expr {$start + $length - 1}]] x $column]
+    lappend chains [serpentine [lrange $by_strip $start [expr {$start + $length - 1}]] $lane_axis $column $forward]
     incr start $length
 }
 
@@ -86,11 +88,14 @@ foreach inst [$block getInsts] {
     set pin [$inst findITerm scan_en]
     set pin_box [$pin getBBox]
     set slice_box [$inst getBBox]
-    set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-    if {$index < 4} {
-        set y [expr {[$slice_box yMin] - 2 * $row_height}]
+
+    # one row's height into the spine from the port edge
+    set along [spine_along [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
+    set size [spine_across [$buffer_master getWidth] [$buffer_master getHeight]]
+    if {[spine_side $inst] > 0} {
+        set across [expr {[spine_across [$slice_box xMin] [$slice_box yMin]] - $row_height - $size}]
     } else {
-        set y [expr {[$slice_box yMax] + $row_height}]
+        set across [expr {[spine_across [$slice_box xMax] [$slice_box yMax]] + $row_height}]
     }
     set buffer [odb::dbInst_create $block $buffer_master scan_en_buffer_$index]
     set net [odb::dbNet_create $block scan_en_slice_$index]
@@ -98,7 +103,7 @@ foreach inst [$block getInsts] {
     $pin connect $net
     [$buffer findITerm A] connect $scan_enable
     [$buffer findITerm Y] connect $net
-    $buffer setLocation $x $y
+    $buffer setLocation {*}[spine_point $along $across]
     $buffer setPlacementStatus PLACED
 }
 
@@ -121,7 +126,7 @@ global_connect
 check_supplies -floorplanning
 check_macros
 check_constrained
-set faults [report_spares aps [expr {$spare_columns * $spare_rows}] $spare_mix $spare_reach]
+set faults [report_spares $level [expr {$spare_columns * $spare_rows}] $spare_mix $spare_reach]
 if {[llength $faults]} {
     error "spares: [join $faults {; }]"
 }

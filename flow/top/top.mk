@@ -5,7 +5,7 @@ TOP_ABSTRACT := build/$(TOP_LEVEL)_abstract
 TOP_FEEDS := signoff/$(TOP_LEVEL)_feeds.toml
 TOP_RTL := $(sort $(wildcard rtl/top/*.v) rtl/common/aps_clock_gate.v)
 TOP_SDC := constraints/aps.sdc
-TOP_CONFIG := flow/top/config.tcl flow/top/checks.tcl
+TOP_CONFIG := flow/top/config.tcl flow/top/checks.tcl flow/top/outline.tcl flow/top/levels/$(TOP_LEVEL).tcl
 TOP_ROLES := slow typical fast
 TOP_VIEWS := $(TOP_ABSTRACT)/aps_slice.lef $(TOP_ROLES:%=$(TOP_ABSTRACT)/aps_slice_%.lib)
 
@@ -30,6 +30,16 @@ top-final-picture: runs/$(TOP_LEVEL)_final.png
 top-flat: $(TOP)/flat.log
 top-power: $(TOP)/power.log
 
+# The placed and the final top against its level's outline, pin plan, spares and SLVT share.
+.PHONY: top-check top-check-final
+top-check: $(TOP)/place.def $(TOP_VIEWS)
+	$(call read_layout,tests/check_top_floorplan.tcl,$(TOP)/check_floorplan.log)
+	@tail -1 $(TOP)/check_floorplan.log
+
+top-check-final: $(TOP)/final.def $(TOP_VIEWS)
+	CHECK_DEF=$(TOP)/final.def $(call read_layout,tests/check_top_floorplan.tcl,$(TOP)/check_final.log)
+	@tail -1 $(TOP)/check_final.log
+
 top-early: $(TOP)/place.def $(TOP_VIEWS)
 	signoff run signoff/$(TOP_LEVEL).toml --early $(TOP)/place.def
 
@@ -38,7 +48,7 @@ top-signoff: $(TOP)/final.def $(TOP)/final.gds $(TOP_FEEDS)
 	signoff run signoff/$(TOP_LEVEL).toml
 
 # CONTENT OF THE INPUTS
-top_abstract_inputs := flow/top/abstract.tcl $(SLICE_SDC) $(TOP_CONFIG)
+top_abstract_inputs := flow/top/abstract.tcl flow/common/view_period.tcl flow/slice/levels/$(SLICE_LEVEL).tcl $(SLICE_SDC) $(TOP_CONFIG)
 top_synth_inputs := $(TOP_RTL) $(TOP_SDC) $(TOP_CONFIG) $(TOP_SYNTH_SCRIPT) tools/top_tools.mk
 top_floorplan_inputs := flow/top/floorplan.tcl flow/common/scan.tcl $(TOP_SDC) $(TOP_CONFIG)
 top_place_inputs := flow/top/place.tcl flow/common/spares.tcl $(TOP_SDC) $(TOP_CONFIG)
@@ -59,7 +69,7 @@ $(TOP)/%.inputs: FORCE
 # The top's stages take four threads, whatever the slice's take.
 TOP_LAYOUT_FILES := floorplan place scan cts route final
 $(TOP_VIEWS) $(foreach stage,$(TOP_LAYOUT_FILES),$(TOP)/$(stage).odb $(TOP)/$(stage).def $(TOP)/$(stage).v) \
-  $(TOP)/place.png $(TOP)/final.png $(TOP)/flat.log $(TOP)/power.log: private THREADS := 4
+  $(TOP)/place.png $(TOP)/final.png $(TOP)/flat.log $(TOP)/power.log $(TOP_FEEDS) top-check top-check-final: private THREADS := 4
 
 # SLICE VIEWS
 # One session a corner, named by its role. The slow one also writes the LEF.

@@ -1,10 +1,10 @@
 # CLOCK TRUNK
-# The clock enters at the north pin above the central channel and runs down it on M7 to a root
-# buffer at the channel's mouth. From there one branch runs west and one east along the
-# spine on M6 to a buffer between the two columns of its half, which drives a buffer beside
-# each of the four slice clk pins of that half. The root also drives the top's own register
-# tree, which the builder makes below one buffer beside it and balances to the slices' pins
-# plus the insertion delay in their views.
+# The clock enters at the outer end of a channel between slices and runs along it to a root
+# buffer at the channel's mouth. From there one branch runs each way along the spine to a
+# buffer between the two places of slices of its half, which drives a buffer beside each of
+# the four slice clk pins of that half. The root also drives the top's own register tree, which
+# the builder makes below one buffer beside it and balances to the slices' pins plus the
+# insertion delay in their views. The level names the halves.
 set trunk_root_cell BUFx24_ASAP7_75t_L
 set trunk_half_cell BUFx16f_ASAP7_75t_L
 set trunk_slice_cell BUFx12f_ASAP7_75t_L
@@ -30,28 +30,22 @@ proc build_clock_trunk {} {
     set micron [$block getDbUnitsPerMicron]
     set port [$block findBTerm clk]
     set clock_net [$port getNet]
-    set port_x [[[lindex [$port getBPins] 0] getBBox] xCenter]
+    set port_box [[lindex [$port getBPins] 0] getBBox]
+    set port_along [spine_along [$port_box xCenter] [$port_box yCenter]]
+    set port_across [spine_across [$port_box xCenter] [$port_box yCenter]]
 
-    # slice pins by column, and the spine between the rows
-    set columns {}
-    set upper_edges {}
-    set lower_edges {}
+    # slice pins by their place along the spine, and the spine's middle across it
+    set ranks {}
     foreach inst [$block getInsts] {
         if {![[$inst getMaster] isBlock]} continue
-        set x [lindex [[$inst findITerm clk] getAvgXY] 1]
-        dict lappend columns $x $inst
-        if {[slice_index $inst] < 4} {
-            lappend upper_edges [[$inst getBBox] yMin]
-        } else {
-            lappend lower_edges [[$inst getBBox] yMax]
-        }
+        dict lappend ranks [spine_along {*}[lrange [[$inst findITerm clk] getAvgXY] 1 2]] $inst
     }
-    set column_xs [lsort -integer [dict keys $columns]]
-    if {[llength $column_xs] != 4 || [llength [concat {*}[dict values $columns]]] != 8} {
-        error "trunk: the slice clk pins stand in [llength $column_xs] columns, not 4 of two"
+    set rank_places [lsort -integer [dict keys $ranks]]
+    if {[llength $rank_places] != 4 || [llength [concat {*}[dict values $ranks]]] != 8} {
+        error "trunk: the slice clk pins stand in [llength $rank_places] places along the spine, not 4 of two"
     }
-    set spine_top [tcl::mathfunc::min {*}$upper_edges]
-    set spine_y [expr {($spine_top + [tcl::mathfunc::max {*}$lower_edges]) / 2}]
+    lassign [spine_span] spine_low spine_high
+    set spine_middle [expr {($spine_high + $spine_low) / 2}]
 
     set sinks {}
     foreach iterm [$clock_net getITerms] {
@@ -62,27 +56,30 @@ proc build_clock_trunk {} {
     }
 
     # root and the top's register tree
-    # The root stands at the channel's mouth, since no cell may stand in the channel and the
-    # port's wire down to the centre of the spine gave 61 ps of slew at SS.
-    set root_y [expr {$spine_top - 2 * $micron}]
-    set root_net [trunk_buffer clk_trunk_root $::trunk_root_cell $port_x $root_y $clock_net]
+    # The root stands at the channel's mouth, 2 um inside the spine, since no cell may stand in the
+    # channel and the port's wire down to the centre of the spine gave 61 ps of slew at SS.
+    set inward [expr {$port_across > $spine_middle ? -1 : 1}]
+    set mouth [expr {$inward < 0 ? $spine_high : $spine_low}]
+    set root_across [expr {$mouth + $inward * 2 * $micron}]
+    set root_net [trunk_buffer clk_trunk_root $::trunk_root_cell \
+        {*}[spine_point $port_along $root_across] $clock_net]
     set trunk_nets [list $clock_net $root_net]
-    set register_net [trunk_buffer clk_trunk_registers $::trunk_register_cell $port_x \
-        [expr {$root_y - 2 * $micron}] $root_net]
+    set register_net [trunk_buffer clk_trunk_registers $::trunk_register_cell \
+        {*}[spine_point $port_along [expr {$root_across + $inward * 2 * $micron}]] $root_net]
 
     # halves and slice pins
-    foreach {half first} {west 0 east 2} {
-        set pair [lrange $column_xs $first [expr {$first + 1}]]
-        set half_net [trunk_buffer clk_trunk_$half $::trunk_half_cell [expr {([lindex $pair 0] + [lindex $pair 1]) / 2}] \
-            $spine_y $root_net]
+    foreach half $::trunk_halves first {0 2} {
+        set pair [lrange $rank_places $first [expr {$first + 1}]]
+        set half_net [trunk_buffer clk_trunk_$half $::trunk_half_cell \
+            {*}[spine_point [expr {([lindex $pair 0] + [lindex $pair 1]) / 2}] $spine_middle] $root_net]
         lappend trunk_nets $half_net
-        foreach x $pair {
-            foreach slice [dict get $columns $x] {
+        foreach along $pair {
+            foreach slice [dict get $ranks $along] {
                 # inside the spine, 2 um from the pin
-                set pin_y [lindex [[$slice findITerm clk] getAvgXY] 2]
-                set inward [expr {$pin_y < $spine_y ? 1 : -1}]
-                set slice_net [trunk_buffer clk_trunk_slice_[slice_index $slice] $::trunk_slice_cell $x \
-                    [expr {$pin_y + $inward * 2 * $micron}] $half_net]
+                set pin_across [spine_across {*}[lrange [[$slice findITerm clk] getAvgXY] 1 2]]
+                set side [expr {$pin_across < $spine_middle ? 1 : -1}]
+                set slice_net [trunk_buffer clk_trunk_slice_[slice_index $slice] $::trunk_slice_cell \
+                    {*}[spine_point $along [expr {$pin_across + $side * 2 * $micron}]] $half_net]
                 [$slice findITerm clk] connect $slice_net
                 lappend trunk_nets $slice_net
             }

@@ -1,6 +1,5 @@
 include tools/tools.mk
 -include tools/bench.mk
-include tools/scan.mk
 
 .DEFAULT_GOAL := slice-place
 
@@ -192,5 +191,7 @@ $(SLICE)/aps_slice_%.lib: $(SLICE)/final.odb $(SLICE)/abstract.inputs
 	ABSTRACT_ROLE=$* $(call layout_stage,flow/slice/abstract.tcl,$(SLICE)/abstract_$*.log)
 
 include flow/top/top.mk
+# The scan shift test names the netlists of the levels, so it comes after both levels' folders.
+include tools/scan.mk
 include flow/handoff/handoff.mk
 include flow/common/measure.mk

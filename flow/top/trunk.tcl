@@ -64,8 +64,18 @@ proc build_clock_trunk {} {
     set root_net [trunk_buffer clk_trunk_root $::trunk_root_cell \
         {*}[spine_point $port_along $root_across] $clock_net]
     set trunk_nets [list $clock_net $root_net]
+    # A level may put delay buffers between the root and the register tree's own buffer, so that
+    # the top's registers wait for the slices' registers without the builder's balancing.
+    set register_feed $root_net
+    set delays [expr {[info exists ::trunk_register_delays] ? $::trunk_register_delays : 0}]
+    for {set stage 1} {$stage <= $delays} {incr stage} {
+        set register_feed [trunk_buffer clk_trunk_register_delay_$stage $::trunk_register_cell \
+            {*}[spine_point [expr {$port_along + $stage * 2 * $micron}] [expr {$root_across + $inward * 2 * $micron}]] \
+            $register_feed]
+        lappend trunk_nets $register_feed
+    }
     set register_net [trunk_buffer clk_trunk_registers $::trunk_register_cell \
-        {*}[spine_point $port_along [expr {$root_across + $inward * 2 * $micron}]] $root_net]
+        {*}[spine_point $port_along [expr {$root_across + $inward * 2 * $micron}]] $register_feed]
 
     # halves and slice pins
     foreach half $::trunk_halves first {0 2} {
@@ -109,8 +119,9 @@ proc trunk_routing {} {
             lappend names [[[$inst findITerm Y] getNet] getName]
         }
     }
-    if {[llength $names] != 12} {
-        error "trunk: [llength $names] trunk nets, not 12"
+    set delays [expr {[info exists ::trunk_register_delays] ? $::trunk_register_delays : 0}]
+    if {[llength $names] != 12 + $delays} {
+        error "trunk: [llength $names] trunk nets, not [expr {12 + $delays}]"
     }
     set_net_routing -layers $::trunk_layers [get_nets $names]
 }

@@ -40,30 +40,39 @@ set outside [at_mean_arrival clk]
 set input_max 300
 set output_max 300
 
-# The minimum input delays are the earliest launch into each group at FF over three tops laid out
-# at 800 ps, counted from the reference register's early arrival, less 6 ps, so that the top
-# keeps them when it is rebuilt.
-# Scan inputs come straight from the top's ports, whose own minimum is 0.
+# The minimum input delays are the earliest launch into each group at FF of the level's top,
+# counted from the reference register's early arrival, less 6 ps, so that the top keeps them
+# when it is rebuilt: over three tops laid out at 800 ps for release 3.0's slice, and the
+# column top for the column slice. Scan inputs come straight from the top's ports, whose own
+# minimum is 0.
+set budget_level aps_slice
+if {[info exists ::env(SLICE_LEVEL)]} {
+    set budget_level $::env(SLICE_LEVEL)
+}
+set minimum_delays [dict get {
+    aps_slice     {lane 23 pulse 24 rot 19 corr_rd 17 reset 27}
+    aps_col_slice {lane 21 pulse 18 rot 18 corr_rd 18 reset 27}
+} $budget_level]
 
 # lane inputs from the launch register
 set lane_inputs [get_ports {lane_*}]
 set_input_delay {*}$outside -max $input_max $lane_inputs
-set_input_delay {*}$outside -min 23 $lane_inputs
+set_input_delay {*}$outside -min [dict get $minimum_delays lane] $lane_inputs
 
 # pulse control from the launch register
 set pulse_inputs [get_ports {pulse_*}]
 set_input_delay {*}$outside -max $input_max $pulse_inputs
-set_input_delay {*}$outside -min 24 $pulse_inputs
+set_input_delay {*}$outside -min [dict get $minimum_delays pulse] $pulse_inputs
 
 # phase broadcast
 set phase_inputs [get_ports {rot_*}]
 set_input_delay {*}$outside -max $input_max $phase_inputs
-set_input_delay {*}$outside -min 19 $phase_inputs
+set_input_delay {*}$outside -min [dict get $minimum_delays rot] $phase_inputs
 
 # correlation store read
 set corr_inputs [get_ports {corr_rd_*}]
 set_input_delay {*}$outside -max $input_max $corr_inputs
-set_input_delay {*}$outside -min 17 $corr_inputs
+set_input_delay {*}$outside -min [dict get $minimum_delays corr_rd] $corr_inputs
 
 set corr_outputs [get_ports {corr_sum* corr_valid}]
 set_output_delay {*}$outside -max $output_max $corr_outputs
@@ -77,7 +86,7 @@ set_output_delay {*}$outside -min 0 $sample_outputs
 # reset from the top's reset pipeline
 set reset_input [get_ports rst_n]
 set_input_delay {*}$outside -max $input_max $reset_input
-set_input_delay {*}$outside -min 27 $reset_input
+set_input_delay {*}$outside -min [dict get $minimum_delays reset] $reset_input
 
 # scan
 set test_inputs [get_ports {scan_en scan_in*}]

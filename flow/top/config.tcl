@@ -117,14 +117,19 @@ set setup_margin 20
 # At the default price of area the repair left the tracker's paths 20 to 40 ps short at 800 ps
 # with the spine's rows more than half free, so 1% of the period is worth 20% of area.
 set area_per_period 20
-set hold_margin 10
+
+# The hold margin of the repair and of the power recovery is the level's own.
+foreach setting {hold_margin recover_hold_margin} {
+    if {![info exists $setting]} {
+        error "flow/top/levels/$level.tcl sets no $setting"
+    }
+}
 
 # POWER RECOVERY
 # The reroute after the recovery cost the long return-to-gather wires up to 13 ps, which the
 # rounds that give flavours back cannot take back from resized cells. The setup margin is set
 # above sign-off's 20 ps by that much.
 set recover_setup_margin 30
-set recover_hold_margin 10    ;# as the repair
 
 # FILL
 set fill_cells {}

@@ -73,3 +73,7 @@ set trunk_halves {west east}
 
 # CLOCK TREE
 set clock_max_skew 30                ;# the register tree's skew limit
+
+# HOLD REPAIR
+set hold_margin 10                   ;# the reasons are in flow/top/config.tcl, under REPAIR
+set recover_hold_margin 10           ;# as the repair

@@ -77,9 +77,24 @@ set bump_plan {pitch 43.2 row_pitch 21.6 pad 16.0 points {-8 -4 0 4 8} first VSS
 set trunk_halves {south north}
 
 # The register tree below the trunk's register buffer is built to a skew limit of 45 ps. The
-# builder keeps about 55 ps of its limit back for what cells, legalisation and routing may add,
-# and at 30 ps it met the rest with leaves of four to seven registers: 947 of 1,017 leaves, and
-# 1,277 buffers on release 3.0's top. At 45 ps it built 706 leaves and 755 buffers there, with
-# 42 ps of its own skew.
+# builder keeps about 55 ps of its limit back for what cells, legalisation and routing may add.
+# At 30 ps it balanced the rest with 1,017 leaves, over a third of them driving seven registers
+# or fewer, and 1,277 buffers on release 3.0's top. From 34 ps up it built 706 leaves and 755
+# buffers there, with 42 ps of its own skew.
 set clock_max_skew 45
 set tree_buffer_limit 900           ;# trunk included
+
+# That tree brings the top's registers to about 357 ps at SS, where the slices' pins come at
+# 219 ps and their registers about 220 ps later, so the launch into each slice came 82 ps ahead
+# of the slice's registers and the top needed 1,584 hold buffers, most of them at the slices'
+# inputs. Two more of the register buffer's cells in series ahead of it bring the top's
+# registers to 387 ps, and the top needed 834.
+set trunk_register_delays 2
+
+# HOLD REPAIR
+# The column slice's minimum input delays are the first column top's launch less 6 ps. A top
+# repaired to 10 ps then launched 0.4 to 2.8 ps above them at FF, and scan_in 0.4 ps under its
+# minimum of 0, while flat timing read the input registers behind s_axis_tdata at +4.7 ps. The
+# repair's margin is 14 ps.
+set hold_margin 14
+set recover_hold_margin 14           ;# as the repair

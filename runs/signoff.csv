@@ -23,18 +23,18 @@ aps_col_slice,bench_cycles,3069
 aps_col_slice,bench_falling_walk_idle_cycles,30
 aps_col_slice,bench_lane_samples_per_cycle,1
 aps_col_slice,bench_loop_latency_cycles,27
-aps_col_slice,cell_area_um2,2412.96
+aps_col_slice,cell_area_um2,2416.9
 aps_col_slice,core_area_um2,10820.6
 aps_col_slice,die_area_um2,11277.1
 aps_col_slice,excepted_endpoints,0
 aps_col_slice,exceptions,2
-aps_col_slice,hold_slack_ns,0.011408
+aps_col_slice,hold_slack_ns,0.011954
 aps_col_slice,period_ns,0.8
-aps_col_slice,power_mw,26.8152
-aps_col_slice,setup_slack_ns,0.020661
+aps_col_slice,power_mw,26.855
+aps_col_slice,setup_slack_ns,0.021457
 aps_col_slice,synth_cells,14829
 aps_col_slice,timed_endpoints,10084
-aps_col_slice,wire_length_um,97448.3
+aps_col_slice,wire_length_um,97504.6
 aps_eco,bench_bank_latency_cycles,13
 aps_eco,bench_bank_latency_spread_cycles,0
 aps_eco,bench_cycles,3069

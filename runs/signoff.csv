@@ -17,6 +17,25 @@ aps,setup_slack_ns,0.027747
 aps,synth_cells,35133
 aps,timed_endpoints,55876
 aps,wire_length_um,505400
+aps_col,bench_bank_latency_cycles,13
+aps_col,bench_bank_latency_spread_cycles,0
+aps_col,bench_cycles,3069
+aps_col,bench_falling_walk_idle_cycles,30
+aps_col,bench_lane_samples_per_cycle,1
+aps_col,bench_loop_latency_cycles,27
+aps_col,cell_area_um2,8553.23
+aps_col,core_area_um2,22473.3
+aps_col,die_area_um2,116319
+aps_col,die_height_over_width,2.01258
+aps_col,excepted_endpoints,36
+aps_col,exceptions,3
+aps_col,hold_slack_ns,0.007697
+aps_col,period_ns,0.8
+aps_col,power_mw,229.929
+aps_col,setup_slack_ns,0.018505
+aps_col,synth_cells,35282
+aps_col,timed_endpoints,55876
+aps_col,wire_length_um,510631
 aps_col_slice,bench_bank_latency_cycles,13
 aps_col_slice,bench_bank_latency_spread_cycles,0
 aps_col_slice,bench_cycles,3069

@@ -1,11 +1,11 @@
 # LEVEL, MODE AND CORNER
 # One level, mode and corner a session, on a routed database with sign-off's extraction of that
 # corner, against the committed constraints.
-set level $::env(ENDPOINT_LEVEL)
+set module $::env(ENDPOINT_LEVEL)
 set corner $::env(ENDPOINT_CORNER)
 set mode $::env(ENDPOINT_MODE)
-if {$level ni {aps_slice aps}} {
-    error "endpoints: ENDPOINT_LEVEL is $level, not aps_slice or aps"
+if {$module ni {aps_slice aps}} {
+    error "endpoints: ENDPOINT_LEVEL is $module, not aps_slice or aps"
 }
 if {$corner ni {SS FF}} {
     error "endpoints: ENDPOINT_CORNER is $corner, not SS or FF"
@@ -15,7 +15,7 @@ if {$mode ni {func shift}} {
 }
 
 # CORNER LIBRARIES
-if {$level eq "aps"} {
+if {$module eq "aps"} {
     source flow/top/config.tcl
     set libraries [corner_libs $corner]
     foreach memory $memories {
@@ -33,15 +33,15 @@ if {$level eq "aps"} {
 set_thread_count 4
 
 # INPUTS
-set signoff_dir build/signoff/$level
+set signoff_dir build/signoff/$module
 if {[info exists ::env(ENDPOINT_SIGNOFF)]} {
     set signoff_dir $::env(ENDPOINT_SIGNOFF)
 }
-set database build/$level/final.odb
+set database build/$module/final.odb
 if {[info exists ::env(ENDPOINT_DB)]} {
     set database $::env(ENDPOINT_DB)
 }
-set out_dir build/$level/endpoints
+set out_dir build/$module/endpoints
 if {[info exists ::env(ENDPOINT_OUT)]} {
     set out_dir $::env(ENDPOINT_OUT)
 }
@@ -76,11 +76,11 @@ report_parasitic_annotation
 source flow/common/endpoints.tcl
 file mkdir $out_dir
 if {$corner eq "SS"} {
-    write_endpoints max 10 $out_dir/$level-$mode-$corner-setup.tsv
+    write_endpoints max 10 $out_dir/$module-$mode-$corner-setup.tsv
     report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 \
-        -format full_clock_expanded -fields {input_pins} -digits 1 > $out_dir/$level-$mode-$corner-setup.rpt
+        -format full_clock_expanded -fields {input_pins} -digits 1 > $out_dir/$module-$mode-$corner-setup.rpt
 } else {
-    write_endpoints min 5 $out_dir/$level-$mode-$corner-hold.tsv
+    write_endpoints min 5 $out_dir/$module-$mode-$corner-hold.tsv
     report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 \
-        -format full_clock_expanded -fields {input_pins} -digits 1 > $out_dir/$level-$mode-$corner-hold.rpt
+        -format full_clock_expanded -fields {input_pins} -digits 1 > $out_dir/$module-$mode-$corner-hold.rpt
 }

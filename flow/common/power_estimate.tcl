@@ -1,17 +1,17 @@
 # LEVEL AND INPUTS
 # Typical corner alone, as sign-off prices power. The activity file is one of sign-off's own
 # runs, which sets ::so::activity and applies it to the pins that it names.
-set level $::env(ESTIMATE_LEVEL)
-if {$level eq "aps"} {
+set module $::env(ESTIMATE_LEVEL)
+if {$module eq "aps"} {
     source flow/top/config.tcl
     set lefs [list $tech_lef {*}$cell_lefs $abstract/aps_slice.lef]
     set libraries [list {*}[corner_libs TT] $abstract/aps_slice_typical.lib]
-} elseif {$level eq "aps_slice"} {
+} elseif {$module eq "aps_slice"} {
     source flow/slice/config.tcl
     set lefs $lef_files
     set libraries [corner_liberty_files TT]
 } else {
-    error "estimate: ESTIMATE_LEVEL is $level, not aps_slice or aps"
+    error "estimate: ESTIMATE_LEVEL is $module, not aps_slice or aps"
 }
 set def $build/final.def
 if {[info exists ::env(ESTIMATE_DEF)]} {

@@ -1,16 +1,16 @@
 # LEVEL AND CORNER
 # One corner a session: with both corners loaded, the views and the generated clocks mix their delays.
-set level $::env(MEASURE_LEVEL)
+set module $::env(MEASURE_LEVEL)
 set corner $::env(MEASURE_CORNER)
-if {$level ni {aps_slice aps}} {
-    error "power split: MEASURE_LEVEL is $level, not aps_slice or aps"
+if {$module ni {aps_slice aps}} {
+    error "power split: MEASURE_LEVEL is $module, not aps_slice or aps"
 }
 if {$corner ni {SS FF}} {
     error "power split: MEASURE_CORNER is $corner, not SS or FF"
 }
 
 # CORNER LIBRARIES
-if {$level eq "aps"} {
+if {$module eq "aps"} {
     source flow/top/config.tcl
     set libraries [corner_libs $corner]
 } else {
@@ -19,15 +19,15 @@ if {$level eq "aps"} {
 }
 
 # INPUTS
-set signoff_dir build/signoff/$level
+set signoff_dir build/signoff/$module
 if {[info exists ::env(MEASURE_SIGNOFF)]} {
     set signoff_dir $::env(MEASURE_SIGNOFF)
 }
-set database build/$level/final.odb
+set database build/$module/final.odb
 if {[info exists ::env(MEASURE_DB)]} {
     set database $::env(MEASURE_DB)
 }
-set out_dir build/$level/power_split
+set out_dir build/$module/power_split
 if {[info exists ::env(MEASURE_OUT)]} {
     set out_dir $::env(MEASURE_OUT)
 }
@@ -35,7 +35,7 @@ set slice_views build/aps_abstract
 if {[info exists ::env(MEASURE_ABSTRACT)]} {
     set slice_views $::env(MEASURE_ABSTRACT)
 }
-if {$level eq "aps"} {
+if {$module eq "aps"} {
     lappend libraries $slice_views/aps_slice_[dict get {SS slow FF fast} $corner].lib
 }
 set spef $signoff_dir/parasitics/$corner.spef
@@ -57,8 +57,8 @@ foreach file $libraries {
 }
 read_db $database
 set block [ord::get_db_block]
-if {[$block getName] ne $level} {
-    error "power split: $database holds [$block getName], not $level"
+if {[$block getName] ne $module} {
+    error "power split: $database holds [$block getName], not $module"
 }
 
 # CONSTRAINTS
@@ -175,7 +175,7 @@ foreach arguments [$reader eval {set delays}] {
 }
 interp delete $reader
 
-fact level $level $corner
+fact level $module $corner
 dict for {reference sides} $references {
     dict for {side entry} $sides {
         fact reference [bare $reference] $side [ps [lindex $entry 0]] [lindex $entry 1]
@@ -505,4 +505,4 @@ if {$corner eq "FF"} {
 
 fact end_of_facts
 close $facts
-puts "power split: $level at $corner written to $out_dir/$corner.tsv"
+puts "power split: $module at $corner written to $out_dir/$corner.tsv"

@@ -12,8 +12,10 @@ record, rows T1 to T6 from the review of the top's clock trunk and of
 the func mode's exception on ``scan_in``, which came after release 2.0's
 first build, and rows M1 to M5 from the review of release 2.1's memory
 clock gate and derived minimum input delays, before its first layout of
-record, and rows G1 to G6 from the review of release 3.0's plan for the
-800 ps speed grade, before its first layout of record. That review also
+record, rows G1 to G6 from the review of release 3.0's plan for the
+800 ps speed grade, before its first layout of record, and rows D1 to D13
+from the review of the column derivative's floorplan plan, before its first
+layout. That review also
 worked through the cases that hold: no pipeline edge moves (the testbench
 at 800 ps prints a bank latency of 13 with spread 0 and a loop latency of
 27), the loop at the shortest swath is a count of cycles, a memory read keeps
@@ -454,3 +456,118 @@ over 470 ps at SS, and the top's inputs and status outputs meet their
      - low
      - None. It stays listed under what is not checked.
      - the flow's own timing
+   * - D1
+     - The column outline leaves the crossbar's place to the placer, and the
+       spine is sized for it at the centre. The stage from the ingress to the
+       crossbar's two-beat window (513 nets) then grows from 51 um to 203 um
+       between unit centres. On release 3.0's top this stage kept +102.3 ps
+       over 91 um, and at 1.73 ps/um of buffered wire the extra length costs
+       190 to 260 ps.
+     - high
+     - None in the scripts. The placer put the crossbar, the sequencer, the
+       schedule and the configuration beside the ingress at the north end of
+       the column top (crossbar at y = 362.9 to 460.1 um, ingress at 436.9 to
+       481.1 um), and the spine's width keeps 45% of the free tracks for the
+       crossbar at the centre too.
+     - ``make top-places`` on the column top (floorplan note, Units on the
+       column's spine) and its sign-off setup at SS
+   * - D2
+     - The column slice spread ``lane_sample`` over 68.2 to 88.6 um of its
+       edge, where release 3.0 packed it into 28.4 to 37.2 um. Lane 3's
+       farthest launch is then 415.7 um from the input edge against
+       402.0 um, and at 1.73 ps/um the extra 13.7 um leave 4.8 ps (lane 3)
+       and 9.9 ps (lane 7) of the 28.5 and 33.6 ps that release 3.0's
+       crossbar-to-launch paths kept.
+     - medium
+     - The lane inputs take the north end of the slice's input pins (80% to
+       98% of the edge), the pulse control and the phase broadcast the rest
+       of the input part, and the slice is laid out again.
+     - the column top's sign-off setup at SS, ``make top-flat``
+   * - D3
+     - On the 240.408 x 483.84 um die the bump rules give 21 rows and six
+       VDD but five VSS columns, 60 VDD and 55 VSS bumps, against release
+       3.0's 55 and 66, so VSS loses the larger share that the slices'
+       larger VSS drop called for.
+     - medium
+     - The column top's bump plan starts its columns with VSS (66 VSS and
+       50 VDD bumps). Release 3.0's feed table is unchanged.
+     - ``make top-feeds``, the column top's ir check
+   * - D4
+     - The trunk groups the slices' ``clk`` pins into four columns of two and
+       stops on two columns of four. Its root stands at the port's x inside
+       the spine's top edge, which fits only a north pin, and the scan
+       stitch and the pin and port-band code assume rows in the same way.
+     - low
+     - The spine's axis, the clock port's edge, the trunk's halves, the
+       chain order and the port bands come from each level's data, and
+       release 3.0's DEFs are unchanged.
+     - ``make top-cts`` of the column top, release 3.0's digests in ``make
+       signoff``
+   * - D5
+     - The drafts kept a 45.36 um spine, the crossbar fixed beside the
+       ingress, the register file below the previous-pulse store, a 324 um
+       trunk and 260 ``m_axis_`` ports.
+     - low
+     - The specification and the floorplan note give the outline laid out:
+       a 48.816 um spine, the register file on the west edge, a 327.6 um
+       trunk and 261 ``m_axis_`` ports.
+     - reading
+   * - D6
+     - The drafts gave the output registers within 55 um of their pins and
+       the trunk's half buffers 78 to 83 ps at SS, where release 3.0's top
+       had ``m_axis_tdata[46]`` 170 um from its pin (+21.5 ps) and its half
+       buffers read 87.3 and 94.9 ps at SS on sign-off's extraction.
+     - low
+     - The figures are taken from the layouts.
+     - reading, the column top's sign-off at ``m_axis_*``
+   * - D7
+     - Holds. No register is added, so the bank latency stays 12 and 13 of
+       14 with spread 0.
+     - none
+     - None.
+     - the bench's bank latency figure at both column levels' sign-off
+   * - D8
+     - Holds. The loop stays at 27 of 30, and each pulse steers the pulse
+       after next at 256 bins. The correlation pins of lanes 0 and 3 stand
+       350.4 um apart (359.9 um in release 3.0), so the return to the lane
+       sums does not grow, nor do the ``rot_`` and ``corr_rd_`` broadcasts.
+     - none
+     - None.
+     - the bench's loop latency figure, the column top's sign-off setup
+   * - D9
+     - Holds. The band beside the slice's port edge holds 717 um2 of cells
+       (39% of its 1,842 um2), most of the mixer and the phase conversion
+       among them, and the slice sits at 55.9% after placement.
+     - none
+     - None.
+     - the column slice's floorplan check and sign-off
+   * - D10
+     - Holds. The top's ports keep release 3.0's geometry beside the
+       ingress and the FIFO, and the longest slice scan stretch is about
+       8 um longer, about 7 ps.
+     - none
+     - None.
+     - the column top's sign-off at the ports
+   * - D11
+     - Holds. The trunk is 327.6 um (release 3.0: 331 um), three cells from
+       the port to every slice pin, with 144.4 um branches on M7, and the
+       60 ps limit at TT applies to the registers' clock pins.
+     - none
+     - None.
+     - the column top's clock slew check
+   * - D12
+     - Holds. MY keeps the pin groups' order along the edge. The slice's M6
+       pins run from 1.08 to 94.716 um, symmetric about its middle, so the
+       M7 strap pitch of the west column serves the east one, and each
+       slice's scan ports are on its nearer end of the spine.
+     - none
+     - None.
+     - the column top's grid and ir checks, ``make top-shift``
+   * - D13
+     - Holds. The die is 116,319 um2 at 2.013:1, the channels are 4.296,
+       4.344 and 4.296 um, the slice die is 11,277 um2, and every slice's
+       M4 pins lie on the top's tracks.
+     - none
+     - None.
+     - the column top's floorplan check (``make top-check``) and sign-off
+       goals

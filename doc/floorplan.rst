@@ -150,3 +150,136 @@ The figures come from the testbench's workload run (``make bench``,
 ``test=workload``) on the RTL. Sign-off's gate-level runs of the same
 testbench on the synthesized and routed netlists of both levels report the
 same figures.
+
+Column derivative
+-----------------
+
+The column top ``aps_col`` stacks four slices on each side of a vertical
+spine that holds all of the top's logic. The input stream enters at the
+spine's north end, fans out to the launch registers beside each slice's port
+edge and comes back through the return registers beside the same edge, and
+the presummed stream leaves at the south end. The sizes are derived in the
+specification (Column derivative). The figures below are the routed layouts'
+of the column derivative.
+
+.. image:: ../runs/aps_col_final.png
+   :width: 300
+
+Column slice
+~~~~~~~~~~~~
+
+.. image:: ../runs/aps_col_slice_final.png
+   :width: 260
+
+==============================  ===============================================
+item                            value
+==============================  ===============================================
+die                             95.796 x 117.72 um (11,277 um2, goal 11,450)
+core                            93.636 x 115.56 um (1,734 sites by 428 rows)
+ring between die and core       1.08 um
+utilisation                     56.2% of the core by sign-off
+memories                        even accumulator at the west edge (MY), odd
+                                accumulator (R0) 21.06 um east of it, facing
+                                it, previous-pulse store (MY) back to back
+                                with the odd one, all flush with the north
+                                edge, and the register file (MY) on the west
+                                edge 4.32 um below the even accumulator
+band beside the port edge       18.10 um (15.94 um of rows)
+strip below the accumulators    29.40 um of rows over the whole width
+ports                           184 signal ports on M4 along the east edge:
+                                lane inputs at 80% to 98% of its length,
+                                pulse control and phase broadcast at 55% to
+                                80%, clock, reset and scan in the middle,
+                                correlation and sample outputs at 2% to 45%
+routing                         M1 to M6, supply pins on the M6 straps
+==============================  ===============================================
+
+Column top
+~~~~~~~~~~
+
+==============================  ===============================================
+item                            value
+==============================  ===============================================
+die                             240.408 x 483.84 um (116,319 um2, 2.01:1)
+slices                          west column R0 at x = 0, east column MY at
+                                x = 144.612 um, both at y = 366.096, 244.08,
+                                122.016 and 0 um (slices 0 and 4 north)
+channels between slices         4.296, 4.344 and 4.296 um, blocked for cells
+spine                           48.816 um, x = 95.796 to 144.612 um
+north edge, within the spine    ``s_axis_``, ``s_axis_tready``,
+                                ``status_error``, the top's scan inputs, the
+                                scan ports of slices 0, 1, 4 and 5
+south edge, within the spine    ``m_axis_``, ``m_axis_tready``,
+                                ``status_corr_``, the top's scan outputs, the
+                                scan ports of slices 2, 3, 6 and 7
+west edge, centre channel       ``clk``, ``rst_n`` and ``scan_en`` on M4
+routing                         M1 to M7, M7 straps over the slices crossing
+                                their M6 pins (pitch 5.4 um in both columns),
+                                and an M8 and M9 mesh
+bumps                           VSS in six columns from x = 5.4 um and VDD in
+                                five between them, 43.2 um apart, in 21 rows
+                                21.6 um apart, VSS next to both die edges:
+                                66 VSS and 50 VDD bumps
+==============================  ===============================================
+
+The bumps keep release 3.0's pitches. The first column is VSS's, since the
+slices' VSS drops more than their VDD at the same feed, and with VDD first the
+narrower die gave VDD six columns and VSS five (60 and 55 bumps).
+
+Units on the column's spine
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make top-places`` on the routed column top gives each unit's span from 5%
+to 95% of its cells, in um from the die's south-west corner. The placer put
+the crossbar, the sequencer, the schedule and the configuration beside the
+ingress at the north end, the tracker north of the centre, and the gather
+and the FIFO at the south end.
+
+==================  ======  ====================  ====================
+unit                cells   y (um)                centre (um)
+==================  ======  ====================  ====================
+ingress             523     441.2 to 479.8        119.4, 458.0
+configuration       319     386.1 to 428.5        114.8, 408.5
+schedule            287     392.9 to 427.4        114.4, 407.3
+crossbar            1,334   361.8 to 462.5        120.9, 406.3
+sequencer           218     308.9 to 401.2        126.0, 371.0
+tracker             3,087   220.9 to 339.7        119.5, 292.8
+gather              1,060   35.1 to 307.8         121.3, 160.1
+output FIFO         5,217   20.2 to 181.7         119.4, 100.5
+==================  ======  ====================  ====================
+
+Each lane's launch and return registers stand in a band 4.32 um wide beside
+its slice's port edge, at x = 97.0 to 98.8 um for the west column and 140.3
+to 142.1 um for the east column.
+
+Spine cut
+~~~~~~~~~
+
+Global routing of the column top counts the nets across three cuts of the
+spine (``flow/top/route.tcl``, against the free tracks of the vertical
+layers):
+
+====================  =====  =============  =============  =============
+cut                   nets   M3             M5             M7
+====================  =====  =============  =============  =============
+north, y = 362.9 um   598    295 of 1,341   183 of 987     120 of 677
+centre, y = 241.9 um  850    456 of 1,341   248 of 987     146 of 677
+south, y = 121.0 um   974    450 of 1,341   321 of 987     203 of 677
+====================  =====  =============  =============  =============
+
+The fullest cut, south of the centre beside the gather and the FIFO, takes
+32% of the free vertical tracks, with M3 at 34%. The plan's traffic between
+units (``python3 flow/top/spine_cut.py``) gave at most 590 nets at any cut
+with the crossbar beside the ingress, and 1,042 with it at the centre, for
+which the spine's 48.816 um keep 45%.
+
+Pin edge and lengths
+~~~~~~~~~~~~~~~~~~~~
+
+=========================================  ==============================  ==============================
+figure                                     release 3.0                     column
+=========================================  ==============================  ==============================
+slice signal ports                         184 on M5 in 49.1 um            184 on M4 along 115.56 um
+pins per um, share of the edge's tracks    3.75, 18% of M5                 1.59, 7.6% of M4
+``clk`` pin to the farthest slice pin      331 um                          327.6 um
+=========================================  ==============================  ==============================

@@ -418,6 +418,96 @@ All 18 sessions pass on these layouts. The read-back was seen to fail on an
 SDC with a misspelt port, on a Liberty without one pin, on an SDC that
 sources a script, and on a top whose M9 straps ran 9 nm past the die.
 
+Column derivative
+-----------------
+
+The column derivative hands off the top ``aps_col`` (module ``aps``) and its
+slice ``aps_col_slice`` (module ``aps_slice``) in the same views as release
+3.0's levels. ``make SLICE_LEVEL=aps_col_slice TOP_LEVEL=aps_col handoff``
+writes them to ``build/aps_col_handoff/aps/`` and
+``build/aps_col_handoff/aps_slice/``, reads every one of them back and
+compares the top's timing view with flat timing. The figures come from the
+routed layouts of the run record *Column top*.
+
+=============  ==================  ==============================  =====================  ===================
+level          outline (um)        layers used                     signal pins            supply pins
+=============  ==================  ==============================  =====================  ===================
+aps_col        240.408 x 483.84    M1 to M7, supply mesh M8, M9    607 on M4 and M5       VDD, VSS on M9
+aps_col_slice  95.796 x 117.72     M1 to M6                        184 on M4              VDD, VSS on M6
+=============  ==================  ==============================  =====================  ===================
+
+The input stream enters on the north edge and the output stream leaves on
+the south edge, within the spine (x = 95.796 to 144.612 um). Each slice's
+scan chains have their ports on the end nearer the slice, beside the
+spine's west edge for the west column and its east edge for the east
+column, and the top's own chains run from north to south. The positions are
+the pins' centres.
+
+=====  =====  ==================================================================  ====================
+edge   layer  ports                                                               position (um)
+=====  =====  ==================================================================  ====================
+north  M5     ``s_axis_tdata``, ``tvalid``, ``tlast``, ``tuser``, ``tready``      x 103.98 to 134.51
+north  M5     ``status_error``                                                    x 128.36 to 132.59
+north  M5     ``scan_in`` and ``scan_out`` of chains 4 to 11 and 20 to 27         x 95.92 to 97.36 and
+                                                                                  143.05 to 144.49
+north  M5     ``scan_in`` of chains 0 to 3                                        x 142.48 to 142.76
+south  M5     ``m_axis_tdata``, ``tvalid``, ``tlast``, ``tuser``, ``tready``      x 100.81 to 142.57
+south  M5     ``status_corr_valid``, ``status_corr_block``                        x 129.32 to 130.00
+south  M5     ``scan_in`` and ``scan_out`` of chains 12 to 19 and 28 to 35        x 95.92 to 97.36 and
+                                                                                  143.05 to 144.49
+south  M5     ``scan_out`` of chains 0 to 3                                       x 142.67 to 142.96
+west   M4     ``rst_n``, ``clk``, ``scan_en``                                     y 240.92, 241.93,
+                                                                                  242.89
+=====  =====  ==================================================================  ====================
+
+The column slice has every port on its east edge, which faces the spine:
+the ``lane_`` inputs at y = 94.19 to 112.14 um, ``pulse_`` and ``rot_`` at
+y = 64.81 to 74.51 um, ``clk``, ``rst_n``, ``scan_en`` and the scan ports at
+y = 53.00 to 64.72 um, the ``out_`` outputs at y = 34.48 to 47.63 um and the
+``corr_`` ports at y = 11.63 to 27.37 um. The west column of slices is
+placed R0 and the east column MY, which keeps that order along the edge.
+
+The top's supply pins are its M9 straps, 22 of VDD and 22 of VSS, 2.0 um
+wide and the full height of the die, VDD centred at x = 8.6 + 10.8k um and
+VSS at x = 5.4 + 10.8k um (k = 0 to 21). Each slice has M7 straps of its own
+in the top's grid at a pitch of 5.4 um, crossing its 18 VDD and 18 VSS M6
+supply pins, in both columns. Sign-off's drop analysis feeds the M9 mesh at
+bumps in this pattern (``make top-feeds``):
+
+=====  ===========================  ==============================  =====
+net    bump columns, x (um)         bump rows, y (um)               bumps
+=====  ===========================  ==============================  =====
+VSS    5.4 + 43.2k, k = 0 to 5      25.92 + 43.2k, k = 0 to 10      66
+VDD    30.2 + 43.2k, k = 0 to 4     47.52 + 43.2k, k = 0 to 9       50
+=====  ===========================  ==============================  =====
+
+Each bump is fed at five points 4 um apart on the strap under its 16 um
+pad. VSS takes the first column and the extra row, because the slices' VSS
+drops more than their VDD at the same feed.
+
+==============================  ===========================================
+figure                          value
+==============================  ===========================================
+top at the workload             229.93 mW
+of which in the eight slices    214.84 mW
+one slice                       26.86 mW, of which 17.35 mW in its memories
+static drop at the top          1.29% on VDD, 1.07% on VSS
+static drop in a slice          0.17% on VDD, 0.15% on VSS
+==============================  ===========================================
+
+At 0.7 V the top draws about 0.33 A on each net, 6.6 mA a VDD bump and
+5.0 mA a VSS bump on average. The drops of the two levels add to
+1.46% on VDD and 1.22% on VSS, against 3% a rail.
+
+The column slice's port budgets are release 3.0's, but for the minimum input
+delays, which are the column top's earliest launch into each group at FF
+less 6 ps: 21 ps at ``lane_``, 18 ps at ``pulse_``, ``rot_`` and
+``corr_rd_``, and 27 ps at ``rst_n``. The column slice's views state the
+timer's least period, with the common path's credit, as their minimum
+period (783.1 ps at SS). Flat timing of the column levels leaves
++12.5 ps of setup slack at SS and +11.7 ps of hold slack at FF, and
+the top keeps 0.2 to 10.2 ps above the minima at FF in both modes.
+
 Not checked
 -----------
 
@@ -435,10 +525,11 @@ Not checked
   chooses one at each corner. The budgets then move by the spread of the
   port registers about the mean arrival, which the sign-off runs of release
   2.0 put at 36.7 ps at the top and 16.0 ps in the slice.
-- The slice's view states a minimum period without the common path's credit
-  on its clock tree (780.8 ps at SS, where the timer gives 762.8 ps with
-  it), which the top's sign-off holds to the period. A chip that reads the
-  view with another period gets that pessimism.
+- Release 3.0's slice view states a minimum period without the common
+  path's credit on its clock tree (780.8 ps at SS, where the timer gives
+  762.8 ps with it), which the top's sign-off holds to the period. A chip
+  that reads the view with another period gets that pessimism. The column
+  slice's views state the timer's figure.
 - ``scan_en`` is held constant in both of sign-off's modes, so its fall
   before the capture edge after a shift, to the clock gates' test enables
   and the SE pins, is timed only in the flow's own mode, where it is free.

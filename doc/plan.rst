@@ -18,7 +18,8 @@ the design supports changing.
 
 The ports and registers are given in the interface note. This document fixes
 the arithmetic, the pipeline, the memory schedule, the tracker and the
-floorplan.
+floorplan. The column derivative lays the same design out for a tall slot as
+the levels ``aps_col`` and ``aps_col_slice`` (Column derivative).
 
 Conventions
 -----------
@@ -1026,3 +1027,201 @@ sits at 56.2%, spare cells included. The
 top's outline is four slices and three 4.32 um channels wide and two slices
 and the 46.44 um spine tall, 2.02:1. Its rows, the core that sign-off reports, fill the
 spine inside its power rails.
+
+Column derivative
+-----------------
+
+The column derivative is release 3.0 laid out for a second processor chip,
+which stacks the range compressor, the presummer and the azimuth processor
+in a column. Its slot is about twice as tall as it is wide, with the range
+compressor to the north and the azimuth processor to the south. The RTL, the
+testbench, the cases and the timing grade (800 ps at SS, hold at FF) are
+release 3.0's. The derivative adds two levels, ``aps_col`` (the top, module
+``aps``) and ``aps_col_slice`` (the slice, module ``aps_slice``), and
+release 3.0's levels stay as they are.
+
+Requirements
+~~~~~~~~~~~~
+
+- The outline is tall, about 1:2. The die is at most 120,000 um2 and its
+  height over its width is 1.8 to 2.2. The slice's die is at most
+  11,450 um2.
+- ``s_axis_`` pins are on the north edge and ``m_axis_`` pins on the south
+  edge.
+- Two columns of four slices stand beside a vertical spine that holds all of
+  the top's logic, with the ingress at its north end, the crossbar and the
+  tracker at the centre and the gather and the FIFO at the south end.
+  ``u_slice_0`` to ``u_slice_3`` form the west column from north to south
+  (R0, ports on the east edge), and ``u_slice_4`` to ``u_slice_7`` the east
+  column, mirrored (MY) so that their ports face west. Channels between
+  slices are at most 10 um and hold no logic.
+- The slice keeps its cells, memories, scan chains and spare cells at 56%
+  utilisation. Its outline and pin plan are new, with every port on the edge
+  that faces the spine.
+- The top's clock tree holds at most 900 buffers, the trunk included, and is
+  built to a plan.
+- Every other limit and bar is release 3.0's: the clock and its uncertainty,
+  the port delays, the layers, the drop (0.95% in a slice and 1.90% at the
+  top on each rail, with a bump plan for the new die), the cells, the memory
+  power, the latencies, four balanced chains a level, clock gating, the spare
+  cells, SLVT at most 25% a level, the slice's memory clock gate and the
+  memories' clock check, and setup at least +10 ps at SS and hold at least
+  +5 ps at FF at each level and flat.
+
+Outline
+~~~~~~~
+
+The top is two slices and the spine wide, and four slices and three channels
+tall:
+
+    W = 2w + S,  H = 4h + 3c
+
+where w and h are the slice's die, c the channel and S the spine's width.
+The slice's core area is fixed by 56% utilisation, so its height sets the
+ratio together with the spine.
+
+A memory's pins are M4 shapes on its left edge in R0, and M4 runs
+horizontally, so every memory must stand with that edge vertical. An
+accumulator (16.72 x 84 um) and the previous-pulse store (16.72 x 42 um)
+can't then share a column of the slice. Stacked, they need 84 + 42 + 4.32
+= 130.32 um of core, a slice die of 132.84 um and a top 544.32 um tall,
+which the ratio of 2.2 makes at least 247.4 um wide, 134,700 um2. Each
+memory therefore stands in a column of its own, and the slice is about as
+tall as release 3.0's slice is wide: the core is 1,734 sites by 428 rows
+(93.636 x 115.56 um, 10,821 um2, release 3.0's area within 0.03%) and the
+die 95.796 x 117.72 um (11,277 um2). The row count is 4 modulo 8, so the
+core's top edge lies on the 0.048 um M4 pitch and the memories, all flush
+with the north edge, keep their pins on tracks.
+
+With h = 117.72 um and channels of about 4.32 um, H = 483.84 um. The area
+goal then gives W at most 248.0 um and the ratio of 2.2 at least 219.9 um,
+so S lies between 28.3 and 56.4 um, in steps of 0.432 um (whole sites and
+M5 tracks). The slice is 2,452.5 M4 tracks tall, so uniform channels would
+put half of the slices half a track off the top's M4 grid. The channels are
+4.296, 4.344 and 4.296 um from the south, and the slices stand at y = 0,
+122.016, 244.08 and 366.096 um.
+
+Slice
+~~~~~
+
+- The even accumulator stands at the west edge (MY, pins east) and the odd
+  one (R0, pins west) faces it across the filter's channel of 21.06 um, which
+  keeps 16.74 um of rows inside the two halos.
+- The previous-pulse store stands back to back with the odd accumulator,
+  two halos (4.32 um) away, with its pins east towards the band beside the
+  port edge (18.10 um, 15.94 um of rows).
+- The register file stands on the west edge, 4.32 um below the even
+  accumulator, with its pins east towards the strip of 29.40 um of rows that
+  runs below the accumulators over the whole width.
+- All 184 signal ports are on M4 along the east edge, 1.59 pins per um or
+  7.6% of the 2,407 M4 tracks of the edge, where release 3.0 put them on M5
+  at 3.75 per um (18% of the tracks). The pin edge does not bind. M4 is
+  taken because the slice's M6 supply straps end on that edge.
+- The spine runs from the ingress and crossbar in the north to the gather in
+  the south, so the lane inputs take the north end of the edge (80% to 98%
+  of its length), the pulse control and the phase broadcast the rest of the
+  north part (55% to 80%), the clock, reset and scan the middle, and the
+  correlation read and the presummed samples the south part (2% to 45%). MY
+  flips x only, so the east column keeps this order.
+- The chains are cut by y into four strips of equal count, and each runs
+  west through the south half of its strip and back east through the north
+  half, so that it starts and ends near the ports.
+
+Spine
+~~~~~
+
+The spine's width comes from the nets that run along it (``python3
+flow/top/spine_cut.py``, which counts the nets of the synthesized top across
+a cut with each unit at its place along the spine). The crossbar reads a
+window of two input beats, so 513 nets run from the ingress to the crossbar.
+With the crossbar beside the ingress, as release 3.0's placer put it, the
+traffic between units is at most 590 nets at any cut. With the crossbar at
+the centre it is 1,042 nets through the second row of slices. A cut through
+a unit also carries that unit's own nets, which on release 3.0's routed top
+made the cut through the tracker 2.16 times its traffic between units.
+
+The long nets run on the vertical layers M3, M5 and M7. The spine's M5 and
+M7 straps now run along it and take their tracks, and the M2 rails and the
+M6 straps cross it. A spine of 48.816 um (113 steps) has 1,316 free M3
+tracks, 987 on M5 and 673 on M7. The busiest cut then takes at most 45% of
+the free tracks wherever the placer puts the crossbar, as release 3.0's
+centre cut took 45% of its own. The top is
+
+    W = 2 x 95.796 + 48.816 = 240.408 um
+    H = 483.84 um
+
+or 116,319 um2 at 2.01:1, and the spine's rows hold release 3.0's 8,703 um2
+of top cells and taps at about 37%.
+
+Pins and clock
+~~~~~~~~~~~~~~
+
+- ``s_axis_`` and ``s_axis_tready`` are on the north edge, toward the range
+  compressor, and ``m_axis_`` and ``m_axis_tready`` on the south edge,
+  toward the azimuth processor, all on M5 within the spine, since the slices
+  block M1 to M6 over their area. ``status_error`` leaves north beside the
+  configuration that sets it, and the tracker's ``status_corr_`` strobe
+  south with the output.
+- Each slice's scan ports are on the end of the spine nearer that slice
+  (north for slices 0, 1, 4 and 5), since the slices' scan outputs are timed
+  at 800 ps against 445 ps of output delay. The top's own chains enter north
+  and leave south.
+- ``clk``, ``rst_n`` and ``scan_en`` enter on the west edge at the mouth of
+  the centre channel, the boundary point nearest the middle of the spine,
+  97.8 um from the trunk's root, where the north edge would leave 240 um of
+  port wire.
+
+The trunk (``flow/top/trunk.tcl``, with the level's data in
+``flow/top/levels/aps_col.tcl``) runs from a root buffer at the spine's west
+side of the centre channel south and north along the spine on M7, to a
+buffer between the two rows of slices of each half, which drives a buffer
+beside each of its four slice ``clk`` pins. The root also drives two delay
+buffers and then the register tree's own buffer, below which the builder
+makes the top's register tree to a skew limit of 45 ps.
+
+The builder keeps about 55 ps of its skew limit back for what cells,
+legalisation and routing may add. At release 3.0's limit of 30 ps it
+balanced the rest with many small leaves (1,277 buffers on release 3.0's
+top, 1,403 on the first column top), and from 34 ps up it builds about 710
+leaves of 19 registers on the mean. That tree brings the top's registers to
+about 357 ps at SS, where the slices' pins come at 219 ps and the slices'
+registers about 220 ps later, so the launch into each slice would come
+82 ps ahead of the slices' registers and cost the top 1,584 hold buffers,
+most of them at the slices' inputs. The two delay buffers bring the top's
+registers to about 380 ps and the hold buffers to 834 at release 3.0's
+hold margin. The tree, the trunk included, holds 757 buffers.
+
+Slice port budgets
+~~~~~~~~~~~~~~~~~~
+
+The column slice keeps release 3.0's budgets of 300 ps for the top at every
+crossing and 620 ps for its scan outputs. The top takes 114 to 155 ps of the
+inputs' 300 ps and 153 to 182 ps of the outputs' at SS (lines ``flat:
+budget``). The minimum input delays are derived again from the first column
+top's earliest launch into each group at FF, less 6 ps and rounded down:
+
+==========  ===============  ===========  =============
+group       first column     minimum      release 3.0's
+            top's launch     input delay  minimum
+==========  ===============  ===========  =============
+``lane_``   27.7 ps          21 ps        23 ps
+``pulse_``  24.3 ps          18 ps        24 ps
+``rot_``    24.9 ps          18 ps        19 ps
+``corr_``   24.1 ps          18 ps        17 ps
+``rst_n``   33.0 ps          27 ps        27 ps
+==========  ===============  ===========  =============
+
+A top built against these minima and repaired for hold to 10 ps launched
+0.4 to 2.8 ps above them and 0.4 ps under the scan inputs' minimum of 0,
+since the top's repair moves its launches with the slice's minima, and
+flat timing read its input registers at +4.7 ps. The column top is repaired
+to 14 ps, and the launch check holds it to the minima.
+
+The column slice's views state as their minimum period the timer's least
+period in the same one-corner session, with the uncertainty, the derates and
+the common path's credit, where the view writer counts the derates without
+the credit. The credit is sound for the top's sign-off, since the tree above
+the slice's ``clk`` pin is common to every path that the figure stands for,
+and the slice's port paths are carried by the view's port arcs instead. The
+column slice is therefore repaired to 15 ps of setup, where release 3.0's is
+repaired to 35 ps to keep its view under the period.

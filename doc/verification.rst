@@ -292,6 +292,20 @@ function checks drew the same mutants as in release 2.1 and the same four
 survive (the shifter bit and ``finished`` in the slice, the pipeline gate's
 enable, lane 5's decimation clamp at the top), with the same reasons.
 
+Column derivative
+~~~~~~~~~~~~~~~~~
+
+The column derivative's levels (``aps_col_slice`` and ``aps_col``) have
+release 3.0's RTL, model, testbench and cases, and their design files are
+release 3.0's. Sign-off of each column level runs the whole testbench,
+coverage and mutants again on the same sources and the gate-level runs on the
+column layouts' netlists. They print the same figures (bank latency 13,
+spread 0, loop latency 27, 1.0 samples a lane a cycle) and the same four
+mutants survive. ``make ci`` runs the function checks once, on release 3.0's
+levels, since the sources are shared, and the column slice through global
+placement with its floorplan check and proof and the early sign-off of both
+column levels.
+
 Equivalence
 -----------
 

@@ -304,3 +304,35 @@ view and so are estimates.
      - 0 (router and deck)
      - 51,081 top, 16,215 a slice
      - 8,589 top, 2,430 a slice
+   * - :doc:`028_levels_as_data`
+     - both
+     - release 3.0's levels rebuilt from the shared stages and level data, to
+       the same DEF at every stage and the same digests
+     - 0 (as release 3.0)
+     - 0
+     - as release 3.0
+     - none
+     - 0 (router and deck)
+     - 51,081 top, 16,215 a slice
+     - 8,589 top, 2,430 a slice
+   * - :doc:`029_column_slice`
+     - ``aps_col_slice``
+     - routed and signed off four times; record run passed
+     - 0 (worst +21.5 at sign-off)
+     - 0
+     - +12.0 (FF, sign-off)
+     - none
+     - 0 (router and deck)
+     - 16,152 a slice
+     - 2,417 a slice
+   * - :doc:`030_column_top`
+     - ``aps_col``
+     - tree plan on the clock-tree stage, four routed tops; record run
+       passed
+     - 0 (worst +18.5 at sign-off; +12.5 flat)
+     - 0
+     - +7.7 (FF, sign-off); +11.7 flat
+     - none
+     - 0 (router and deck)
+     - 51,379 top
+     - 8,553 top

@@ -1,10 +1,12 @@
-set level $::env(HANDOFF_LEVEL)
+# The view is named by its module. The configurations set level to the build's own level
+# (aps_col_slice, say), so the two are kept apart.
+set view_level $::env(HANDOFF_LEVEL)
 set mode $::env(HANDOFF_MODE)
 set source_dir $::env(HANDOFF_SOURCE)
 set out_file $::env(HANDOFF_SDC)
 set roles {slow SS typical TT fast FF}
 
-if {$level eq "aps_slice"} {
+if {$view_level eq "aps_slice"} {
     source flow/slice/config.tcl
 } else {
     source flow/top/config.tcl
@@ -17,7 +19,7 @@ if {$level eq "aps_slice"} {
 # every corner, so all three corners are loaded to choose it.
 define_corners {*}[dict keys $roles]
 dict for {role corner} $roles {
-    if {$level eq "aps_slice"} {
+    if {$view_level eq "aps_slice"} {
         foreach file [corner_liberty_files $corner] {
             read_liberty -corner $role $file
         }
@@ -38,7 +40,7 @@ foreach role [dict keys $roles] {
 set ::env(SIGNOFF_MODE) $mode
 unset -nocomplain ::env(SDC_NO_DRIVERS)
 set ::clock_tree_built 1
-if {$level eq "aps_slice"} {
+if {$view_level eq "aps_slice"} {
     read_constraints
 } else {
     read_constraints $sdc_file

@@ -28,10 +28,35 @@ def row_slice_middle(index):
     return (index % 4) * 121.632 + 117.288 / 2
 
 
-MODELS = {
-    "column": {
+def column_model(units, south_of_centre):
+    return {
         "length": COLUMN_HEIGHT,
-        "units": {
+        "units": units,
+        "slice": column_slice_middle,
+        "ports": [
+            ("s_axis_*", COLUMN_HEIGHT),
+            ("status_error*", COLUMN_HEIGHT),
+            ("m_axis_*", 0.0),
+            ("status_corr_*", 0.0),
+            ("clk", COLUMN_HEIGHT / 2),
+            ("rst_n", COLUMN_HEIGHT / 2),
+            ("scan_en", COLUMN_HEIGHT / 2),
+        ],
+        "scan_near": lambda index: COLUMN_HEIGHT if index % 4 < 2 else 0.0,
+        "top_scan": (COLUMN_HEIGHT, 0.0),
+        "cuts": {
+            "channel north": COLUMN_HEIGHT - COLUMN_SLICE - COLUMN_CHANNEL / 2,
+            "north of centre": 250.0,
+            "centre channel": COLUMN_HEIGHT / 2,
+            "south of centre": south_of_centre,
+            "channel south": COLUMN_SLICE + COLUMN_CHANNEL / 2,
+        },
+    }
+
+
+MODELS = {
+    "column": column_model(
+        {
             "u_ingress": 465.0,
             "u_config": 275.0,
             "u_schedule": 275.0,
@@ -42,30 +67,11 @@ MODELS = {
             "u_gather": 90.0,
             "u_out_fifo": 45.0,
         },
-        "slice": column_slice_middle,
-        "ports": [
-            ("s_axis_*", COLUMN_HEIGHT),
-            ("status_error*", COLUMN_HEIGHT),
-            ("m_axis_*", 0.0),
-            ("status_corr_*", 0.0),
-            ("clk", COLUMN_HEIGHT / 2),
-            ("rst_n", COLUMN_HEIGHT / 2),
-            ("scan_en", COLUMN_HEIGHT / 2),
-        ],
-        "scan_near": lambda index: COLUMN_HEIGHT if index % 4 < 2 else 0.0,
-        "top_scan": (COLUMN_HEIGHT, 0.0),
-        "cuts": {
-            "channel north": COLUMN_HEIGHT - COLUMN_SLICE - COLUMN_CHANNEL / 2,
-            "north of centre": 250.0,
-            "centre channel": COLUMN_HEIGHT / 2,
-            "south of centre": 200.0,
-            "channel south": COLUMN_SLICE + COLUMN_CHANNEL / 2,
-        },
-    },
+        200.0,
+    ),
     # The crossbar beside the ingress, since the input window that feeds it is twice a beat wide.
-    "column-north": {
-        "length": COLUMN_HEIGHT,
-        "units": {
+    "column-north": column_model(
+        {
             "u_ingress": 465.0,
             "u_config": 440.0,
             "u_schedule": 440.0,
@@ -76,26 +82,8 @@ MODELS = {
             "u_gather": 90.0,
             "u_out_fifo": 45.0,
         },
-        "slice": column_slice_middle,
-        "ports": [
-            ("s_axis_*", COLUMN_HEIGHT),
-            ("status_error*", COLUMN_HEIGHT),
-            ("m_axis_*", 0.0),
-            ("status_corr_*", 0.0),
-            ("clk", COLUMN_HEIGHT / 2),
-            ("rst_n", COLUMN_HEIGHT / 2),
-            ("scan_en", COLUMN_HEIGHT / 2),
-        ],
-        "scan_near": lambda index: COLUMN_HEIGHT if index % 4 < 2 else 0.0,
-        "top_scan": (COLUMN_HEIGHT, 0.0),
-        "cuts": {
-            "channel north": COLUMN_HEIGHT - COLUMN_SLICE - COLUMN_CHANNEL / 2,
-            "north of centre": 250.0,
-            "centre channel": COLUMN_HEIGHT / 2,
-            "south of centre": 230.0,
-            "channel south": COLUMN_SLICE + COLUMN_CHANNEL / 2,
-        },
-    },
+        230.0,
+    ),
     "row": {
         "length": 482.112,
         "units": {

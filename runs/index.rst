@@ -336,3 +336,16 @@ view and so are estimates.
      - 0 (router and deck)
      - 51,379 top
      - 8,553 top
+   * - :doc:`031_release`
+     - all four
+     - release 4.0: release 3.0's levels rebuilt to their digests and signed
+       off, the column levels rebuilt and signed off with the release bars;
+       every bar of release 4.0 met (a first clean run stopped at the
+       column slice's hand-off SDC)
+     - 0 (worst +21.5 column slice, +18.5 column top; +12.5 flat)
+     - 0
+     - +12.0 column slice, +7.7 column top (FF); +11.7 flat
+     - none
+     - 0 (router and deck)
+     - 51,379 column top, 16,152 a column slice
+     - 8,553 column top, 2,417 a column slice

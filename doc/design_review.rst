@@ -274,12 +274,14 @@ over 470 ps at SS, and the top's inputs and status outputs meet their
    * - C7
      - ``scan_en`` is held constant in both of sign-off's modes, so its fall
        before the capture edge, to the gates' test enables and the SE pins,
-       is timed only in the flow's own mode, where it is left free.
+       is timed only in the slice's flow, where it is left free. The top's
+       flow holds it at 0, so at the top no run times it.
      - low
-     - None in the design. The flow's repair times it, and the scan shift
-       test covers the capture after shift. Stated under what was not
+     - None in the design. ``scan_en`` must fall at least its setup in the
+       top's view (955.9 ps at SS flat) before a capture edge, which a
+       capture at the 200 MHz shift clock meets. Stated under what was not
        checked in the integration note.
-     - flow timing with ``scan_en`` free (``flow/top/cts.tcl``)
+     - the view's setup of ``scan_en`` against flat timing (``make handoff``)
    * - T1
      - The top's registers are balanced to the slice pins plus the clock
        tree delay of the slice's view (about 161 ps at SS), while the slice's
@@ -451,11 +453,12 @@ over 470 ps at SS, and the top's inputs and status outputs meet their
    * - G6
      - Both sign-off modes hold ``scan_en`` by case analysis, so the fall of
        ``scan_en`` before a capture edge, to the SE pins and the clock
-       gates' test enables, is timed only in the flow's own mode (+29.3 ps
-       at SS in the slice at 800 ps).
+       gates' test enables, is timed only in the slice's flow (+29.3 ps at
+       SS at 800 ps), and at the top by no run.
      - low
-     - None. It stays listed under what is not checked.
-     - the flow's own timing
+     - None. It stays listed under what is not checked, with the setup
+       that the top's view asks of ``scan_en``.
+     - the slice flow's own timing
    * - D1
      - The column outline leaves the crossbar's place to the placer, and the
        spine is sized for it at the centre. The stage from the ingress to the

@@ -530,9 +530,14 @@ Not checked
   762.8 ps with it), which the top's sign-off holds to the period. A chip
   that reads the view with another period gets that pessimism. The column
   slice's views state the timer's figure.
-- ``scan_en`` is held constant in both of sign-off's modes, so its fall
-  before the capture edge after a shift, to the clock gates' test enables
-  and the SE pins, is timed only in the flow's own mode, where it is free.
+- The top leaves the fall of ``scan_en`` before a capture edge untimed. Both
+  of sign-off's modes hold it constant, and every setup repair and setup
+  figure of the top's flow holds it at 0, so no run times the top's paths
+  from the port to the SE pins, the clock gates' test enables and the
+  slices' ``scan_en`` pins. ``scan_en`` must fall at least its setup under
+  Port timing (955.9 ps at SS) before a capture edge. A capture at the
+  200 MHz shift clock meets this, and a capture one functional cycle after
+  the fall does not. The slice's flow repairs setup with ``scan_en`` free.
 - The read-back reads no GDS. The bounding box of each level's GDS, read once
   in KLayout, is its outline.
 - The views of the top hold no on-chip variation beyond the 5% derates.

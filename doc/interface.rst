@@ -63,6 +63,10 @@ all of them are cleared. A bit that is set in the cycle of its own clear stays
 set. Release 1.2 and earlier clear every bit on any write to ``ERROR_CLEAR``,
 whatever its data.
 
+A bit is set, and ``ERROR_CLEAR`` acts, at the edge at which the sequencer
+takes the beat concerned (edge 1 of the pipeline when the beat does not wait).
+The walk and ``TAPS`` clamps set bit 3 with the first beat of their pulse.
+
 Configuration registers
 -----------------------
 
@@ -79,7 +83,7 @@ address   name                bits    reset     range        takes effect
 0x03      ``TAPS``            [4:0]   2         1 to 2D      next window boundary
 0x04      ``LOOP_KP``         [7:0]   0         0 to 255     next pulse start
 0x05      ``LOOP_KI``         [7:0]   0         0 to 255     next pulse start
-0x06      ``CORR_THRESHOLD``  [15:0]  0         any          next pulse start
+0x06      ``CORR_THRESHOLD``  [15:0]  0         0 to 65535   next pulse start
 0x07      ``ERROR_CLEAR``     [3:0]   none      any          at once
 0x10+t    ``COEF[t]``         [15:0]  0         signed       next window boundary
 ========  ==================  ======  ========  ===========  ======================================

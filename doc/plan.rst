@@ -291,7 +291,8 @@ open. A pulse is exactly ``N/8`` beats of the active swath:
 
 While the rest of a long pulse is being dropped, a configuration beat is
 dropped too and sets ``status_error[0]``, and ``tuser[0]`` is ignored until
-the ``tlast``. The bit for a long pulse is set when its beat ``N/8`` arrives.
+the ``tlast``. The bit for a long pulse is set when its beat ``N/8 - 1`` is
+taken without ``tlast``.
 
 A pulse with ``N`` different from the previous pulse's is a swath change.
 ``WALK`` keeps the value written. A walk of ``N`` or more is replaced by
@@ -300,7 +301,8 @@ clamps. A ``TAPS`` value is clamped to 1 to 16 when written and to ``2D``
 when the filter configuration takes effect, and each clamp sets
 ``status_error[3]``. A pending filter configuration is applied at any origin:
 after reset, at a swath change and at a window boundary. Pad beats hold
-``s_axis_tready`` low like the walk's tail, one cycle a beat.
+``s_axis_tready`` low for at most one cycle a beat, and for exactly that where
+the source does not pause.
 
 A write to ``ERROR_CLEAR`` clears only the bits of ``status_error`` that are 1
 in its ``data[3:0]``, and where several lanes of one beat write it, the bits of
@@ -362,9 +364,12 @@ empty and ``m_axis_tready`` high.
 The *bank latency* of a sample is the edge at which its output beat appears,
 less the edge at which its own input beat was accepted, less the output path
 depth. At full rate it is 12 for samples from the later beat of the window and
-13 for those from the earlier one. Every lane of a corrected word writes its
-accumulator at the same edge, so the spread over the lanes of one corrected
-word is 0.
+13 for those from the earlier one. These figures hold for a word issued one
+edge after the beat that completes it is accepted. A beat that the ingress
+holds through a stall (pad beats, a falling walk's tail words, or word 0 held
+for its header beats under Output FIFO) takes as many cycles more. Every lane
+of a corrected word writes its accumulator at the same edge, so the spread
+over the lanes of one corrected word is 0.
 
 The *loop latency* of a block is the edge at which ``status_corr_valid``
 appears for it, less the acceptance edge of the beat that completes its last
@@ -438,7 +443,8 @@ At most 20 beats are outstanding, so the FIFO cannot overflow however long
 The header beats enter the gather at edges 13 and 14 of word 0's issue, so
 word 0 of a dump pulse is issued only when no dump word was issued in the two
 cycles before it. This can delay word 0 by up to two cycles only where two
-dump pulses follow each other at a schedule origin.
+dump pulses follow each other at a schedule origin. The input then stalls for
+as many cycles, also where word 0 is a tail word.
 
 Reset
 -----

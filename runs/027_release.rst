@@ -79,4 +79,5 @@ a sample costs 1.5% less energy. The slice's utilisation is 56.3%.
 
 Not checked: the memories' timing and power rest on their typical-only view,
 DRC at the top ran on the windows that sign-off samples, and the fall of
-``scan_en`` before a capture edge is timed only in the flow's own mode.
+``scan_en`` before a capture edge is timed only in the slice's flow, at the
+top by no run.

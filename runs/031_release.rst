@@ -141,4 +141,5 @@ latency 27.
 
 Not checked: the memories' timing and power rest on their typical-only view,
 DRC at the top ran on the windows that sign-off samples, and the fall of
-``scan_en`` before a capture edge is timed only in the flow's own mode.
+``scan_en`` before a capture edge is timed only in the slice's flow, at the
+top by no run.
